@@ -1,0 +1,364 @@
+====================================
+Holyhead-SWA Interface Specification
+====================================
+
+1 Ports
+=======
+
+1.1 Port List
+-------------
+
+swa_engine is the hard macro of one Holyhead-SWA attention engine. It takes queries, keys and values from
+the network interface to the south over a 128-bit AXI4-Stream, returns BF16 attention outputs to the matrix
+array to the north over a 64-bit AXI4-Stream, and is configured over APB from the west. Its function and
+arithmetic are given in the Holyhead-SWA Engine Specification. The ports of swa_engine are listed below.
+
+=============  =========  ====  =========  =====  =============================
+Port           Direction  Bits  Clock      Edge   Function
+=============  =========  ====  =========  =====  =============================
+clk            input      1                west   core clock, 1.125 GHz
+rst_n          input      1     async      west   core reset, active low
+pclk           input      1                west   APB clock, 200 MHz
+presetn        input      1     async      west   APB reset, active low
+paddr          input      12    pclk       west   APB address
+psel           input      1     pclk       west   APB select
+penable        input      1     pclk       west   APB enable
+pwrite         input      1     pclk       west   APB write
+pwdata         input      32    pclk       west   APB write data
+prdata         output     32    pclk       west   APB read data
+pready         output     1     pclk       west   APB ready
+pslverr        output     1     pclk       west   APB error
+s_axis_tdata   input      128   clk        south  ingress beat, 16 FP8 elements
+s_axis_tuser   input      2     clk        south  packet type
+s_axis_tlast   input      1     clk        south  last beat of a packet
+s_axis_tvalid  input      1     clk        south  beat valid
+s_axis_tready  output     1     clk        south  beat taken
+m_axis_tdata   output     64    clk        north  output beat, four BF16 values
+m_axis_tlast   output     1     clk        north  last beat of a block
+m_axis_tvalid  output     1     clk        north  beat valid
+m_axis_tready  input      1     clk        north  beat taken
+scan_en        input      1                west   scan shift enable
+scan_in        input      10    clk, pclk  west   scan chain inputs
+scan_out       output     10    clk, pclk  west   scan chain outputs
+=============  =========  ====  =========  =====  =============================
+
+The engine has no other port. clk and pclk are asynchronous to each other.
+
+1.2 Timing Budgets
+------------------
+
+The delay budgets of the ports are listed below. A budget is the part of the clock period that lies outside
+the engine. It counts from the mean clock arrival at the engine's registers, and its minimum delay is 0.
+Each input is driven by a BUFx4_ASAP7_75t_R, and each output drives 10 fF. rst_n and presetn are
+asynchronous inputs, bounded to one clk period (888.9 ps) from the pin to the synchronizer.
+
+=============================================================  ===========  =====  ===========  ============
+Ports                                                          Clock        Mode   Input delay  Output delay
+=============================================================  ===========  =====  ===========  ============
+s_axis_tdata, tuser, tlast, tvalid, tready                     clk          func   355 ps       355 ps
+m_axis_tdata, tlast, tvalid, tready                            clk          func   400 ps       400 ps
+paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr  pclk         func   2.5 ns       2.5 ns
+every port                                                     clk or pclk  shift  3.0 ns       3.0 ns
+=============================================================  ===========  =====  ===========  ============
+
+2 Ingress Stream
+================
+
+2.1 Packets
+-----------
+
+The ingress is an AXI4-Stream receiver of 128-bit beats. s_axis_tuser gives the packet type of each beat, as
+listed below.
+
+=====  ======  =====  ==================================
+tuser  Packet  Beats  Contents
+=====  ======  =====  ==================================
+0      START   1      start of a sequence, tdata ignored
+1      QUERY   32     the eight query rows of one block
+2      KEY     4      the K row of one key
+3      VALUE   4      the V row of one key
+=====  ======  =====  ==================================
+
+2.2 Beat Layout
+---------------
+
+In each beat, element e (0 to 15) occupies tdata[8e+7:8e] as an FP8 E4M3 byte. The beats of each packet
+carry the elements listed below, where p0 is the first position of the block and j is the key.
+
+======  ===============================  ========================================================
+Packet  Beat                             Elements in the beat
+======  ===============================  ========================================================
+QUERY   4r + i (r = 0 to 7, i = 0 to 3)  elements 16i to 16i + 15 of query row r, position p0 + r
+KEY     i = 0 to 3                       elements 16i to 16i + 15 of the K row of key j
+VALUE   i = 0 to 3                       elements 16i to 16i + 15 of the V row of key j
+======  ===============================  ========================================================
+
+2.3 Packet Order
+----------------
+
+A sequence has N positions, with N a multiple of 8, and is sent as one START packet followed by N/8 blocks.
+Block b (p0 = 8b) consists of its QUERY packet and then, for each key j from p0 to p0 + 7, a KEY packet and
+a VALUE packet. The start of a stream is shown below.
+
+====  ===========================================================  =====
+Step  Packets                                                      Beats
+====  ===========================================================  =====
+1     START                                                        1
+2     QUERY of block 0 (positions 0 to 7)                          32
+3     KEY 0, VALUE 0, KEY 1, VALUE 1, and so on to KEY 7, VALUE 7  64
+4     QUERY of block 1 (positions 8 to 15)                         32
+5     KEY 8, VALUE 8, and so on to KEY 15, VALUE 15                64
+6     further blocks in the same pattern, up to position N - 1
+====  ===========================================================  =====
+
+tlast is high on the last beat of each packet, that is on the START beat, on beat 31 of a QUERY packet and
+on beat 3 of a KEY or VALUE packet, with beats counted from 0. The packet boundaries are set by the beat
+counts, not by tlast.
+
+The host keeps these rules:
+
+* It begins every sequence with a START packet, also after a core reset.
+* It sends the packets in the order above.
+* Before the START of a sequence that depends on a WINDOW write, it waits until STATUS.cfg_pending reads 0.
+* It keeps a beat on the port, unchanged, until the beat is taken.
+
+2.4 Acceptance
+--------------
+
+The ingress holds a beat while any of the conditions below is true for it.
+
+=========  ===============  ============================================================
+Condition  Beat             Held while
+=========  ===============  ============================================================
+1          any              core_rst is set, or the core copy of the configuration has
+                            not been loaded since the core reset
+2          START            the sequencer is not idle (Engine Specification, section
+                            6.5)
+3          QUERY            the tiles' next-block buffers hold a complete block that has
+                            not started
+4          KEY or VALUE of  its ring slot is not free (Engine Specification, section
+           key 16 or above  6.4)
+5          KEY or VALUE     the write buffer of its ring or sink memory is full
+=========  ===============  ============================================================
+
+s_axis_tready is driven from a register and gated only by core_rst, so the ingress takes beats into a short
+input buffer and applies conditions 2 to 5 to the beat at the head of that buffer. A held beat waits there,
+the beats behind it wait in the buffer, and s_axis_tready falls once the buffer is full. A hold does not
+change the order or the content of the stream, and a legal stream cannot deadlock (Engine Specification,
+section 6.6).
+
+2.5 Stream Errors
+-----------------
+
+The ingress checks the type and tlast of each beat against the packet order. Its response to each error is
+listed below. protocol_error is the sticky bit 3 of STATUS.
+
++------------------------------------+-------------------------------------------------------------+
+| Condition                          | Action                                                      |
++====================================+=============================================================+
+| a beat whose type is not the       | The beat is taken and dropped, the expected type stays the  |
+| expected one                       | same, and protocol_error is set. START is always expected.  |
++------------------------------------+-------------------------------------------------------------+
+| tlast low on the last beat of a    | The beat is used as if tlast were right, and protocol_error |
+| packet, or high on another beat    | is set. A START with tlast low takes effect and leaves      |
+|                                    | protocol_error set.                                         |
++------------------------------------+-------------------------------------------------------------+
+| a beat other than START after a    | The beat is taken and dropped, and protocol_error is not    |
+| core reset, before the first START | changed.                                                    |
++------------------------------------+-------------------------------------------------------------+
+
+2.6 Sequence Start and Core Reset
+---------------------------------
+
+A START beat is held until the sequencer is idle and is then taken. The effects of a taken START are given
+in the Engine Specification, section 6.5. A block whose beats were only partly sent before the START
+produces no output.
+
+After a core reset the ingress takes and drops every beat until it takes a START. Beats that the network
+interface still offers from the interrupted sequence therefore never reach the memories or the tiles, and
+the host must begin the sequence again with a START.
+
+3 Output Stream
+===============
+
+The output is an AXI4-Stream transmitter of 64-bit beats. Each block of eight rows gives 128 beats, in the
+order of the blocks on the ingress. Within a block, rows 0 to 7 follow in order with 16 beats each. The
+contents of beat 16r + i (r = 0 to 7, i = 0 to 15) are listed below, where O[r][n] is output n (0 to 63) of
+row r as a BF16 value.
+
+=================  ===========  ============  ============  ============
+Beat of the block  tdata[15:0]  tdata[31:16]  tdata[47:32]  tdata[63:48]
+=================  ===========  ============  ============  ============
+16r + i            O[r][4i]     O[r][4i+1]    O[r][4i+2]    O[r][4i+3]
+=================  ===========  ============  ============  ============
+
+m_axis_tlast is high on beat 127 of each block and low on all other beats. The output values are computed as
+given in the Engine Specification, section 4. When m_axis_tready is low, the engine holds the beat and stops
+the blocks in turn, so no data is lost.
+
+4 APB Registers
+===============
+
+4.1 Transfers
+-------------
+
+The APB port is an APB3 completer with zero wait states. pready is high whenever the APB domain is out of
+reset, so each access completes in its first access cycle, and prdata and pslverr are valid in that cycle.
+While apb_rst is set, pready is low and no access completes. paddr[1:0] are ignored. The result of each kind
+of access is listed below.
+
+=============================================  ================================================
+Access                                         Result
+=============================================  ================================================
+read of ID, WINDOW, STATUS or LANES            register value, bits above the fields read 0
+write of WINDOW with pwdata from 1 to 128      WINDOW takes pwdata[7:0], and cfg_pending is set
+write of WINDOW with pwdata of 0 or above 128  pslverr, WINDOW and cfg_pending unchanged
+write of ID, STATUS or LANES                   pslverr, no effect
+read of any other offset                       prdata of 0 and pslverr
+write of any other offset                      pslverr, no effect
+=============================================  ================================================
+
+4.2 Register Map
+----------------
+
+The registers are listed below. Bits outside the listed fields read 0.
+
+======  ======  ======  ===========  ==================================================================
+Offset  Name    Access  Reset        Fields
+======  ======  ======  ===========  ==================================================================
+0x000   ID      RO      0x5357_4101  [31:0] engine identifier
+0x004   WINDOW  RW      0x0000_0080  [7:0] window length W, 1 to 128
+0x008   STATUS  RO      [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy, [3] protocol_error
+                        see 4.3
+0x00C   LANES   RO      0x0000_0008  [31:0] elements per tile and cycle
+======  ======  ======  ===========  ==================================================================
+
+WINDOW holds the window length of the sequences that start after it has reached the core. LANES is the
+number of elements that a tile handles per cycle, and a tile takes one key every 64/LANES cycles.
+
+4.3 Status
+----------
+
+The fields of STATUS are listed below. Bits 1 to 3 come from the core through synchronizers, so they follow
+the core two to three pclk cycles late, and they have no reset value. cfg_pending is 1 after an APB reset.
+
+===  ==============  =====================================================================
+Bit  Field           Meaning
+===  ==============  =====================================================================
+0    cfg_pending     A WINDOW value has not reached the core yet. It is set by an accepted
+                     WINDOW write and by the end of an APB reset, and it is held set while
+                     the core requests the configuration after a core reset. It is cleared
+                     when the APB side sees the acknowledge of a transfer and WINDOW has
+                     not been written since that transfer's value was latched.
+1    core_ready      The core is out of reset and holds a configuration (core_rst low and
+                     cfg_loaded high).
+2    core_busy       A block is being loaded, waits to start, or is issuing its keys.
+3    protocol_error  Sticky. Set by a stream error (section 2.5), cleared by a taken START
+                     and by a core reset.
+===  ==============  =====================================================================
+
+4.4 Configuration Procedure
+---------------------------
+
+To change the window length, the host writes WINDOW, reads STATUS until cfg_pending is 0, and then sends the
+START of the sequence that uses the new value. The core takes its active copy of the configuration only when
+a START is taken. A sequence that has started is not affected by a later write.
+
+After an APB reset alone, WINDOW holds 128 again, and the host rewrites it before the next START if it needs
+another value. After a core reset alone, the engine fetches the current WINDOW value by itself, and
+s_axis_tready stays low until it has.
+
+5 Scan Ports
+============
+
+scan_en selects mode shift. In mode func it must be held at 0, and scan_in is then ignored. In mode shift
+both clocks run at 10 ns and chain k shifts from scan_in[k] to scan_out[k]. The chains are listed in the
+Engine Specification, section 14. They are inserted during layout, so the RTL and the synthesized netlist
+drive scan_out with 0.
+
+6 Resets at the Ports
+=====================
+
+Both resets are asynchronous and active low, and their minimum low times are given in the Engine
+Specification, section 10.2. The behaviour of each port around a reset is listed below. A reset of both
+domains together has both effects.
+
++---------------+--------------------------------+--------------------------------+------------------------------------+
+| Event         | Ingress                        | Output                         | APB                                |
++===============+================================+================================+====================================+
+| rst_n falls   | s_axis_tready falls at the     | m_axis_tvalid falls at the     | No effect. The status bits of the  |
+|               | second clk edge after the      | same edge. The beats in the    | core follow after the synchronizer |
+|               | fall. A beat can still be      | output FIFO and the blocks in  | delay.                             |
+|               | taken on the first two edges,  | the engine are lost, so a      |                                    |
+|               | and on no later one.           | block being sent ends without  |                                    |
+|               |                                | tlast. A beat can still be     |                                    |
+|               |                                | taken on those two edges.      |                                    |
++---------------+--------------------------------+--------------------------------+------------------------------------+
+| rst_n rises   | s_axis_tready stays low until  | The next beat is the first     | cfg_pending is set by the core's   |
+|               | the core copy is loaded. Beats | beat of the first block of the | request and clears once the        |
+|               | are then taken and dropped     | next sequence.                 | configuration has been sent.       |
+|               | until a START is taken.        |                                |                                    |
++---------------+--------------------------------+--------------------------------+------------------------------------+
+| presetn falls | No effect.                     | No effect.                     | pready falls at the second pclk    |
+|               |                                |                                | edge after the fall. An access can |
+|               |                                |                                | still complete on the first two    |
+|               |                                |                                | edges, and on no later one.        |
++---------------+--------------------------------+--------------------------------+------------------------------------+
+| presetn rises | No effect. A block in flight   | No effect.                     | pready rises with the edge that    |
+|               | is not disturbed.              |                                | clears apb_rst, so an access phase |
+|               |                                |                                | completes on the next edge. The    |
+|               |                                |                                | registers hold their reset values, |
+|               |                                |                                | and the default WINDOW is sent to  |
+|               |                                |                                | the core, where it takes effect at |
+|               |                                |                                | the next START.                    |
++---------------+--------------------------------+--------------------------------+------------------------------------+
+
+7 Concurrent Requests
+=====================
+
+The outcome wherever two requests meet on one address or resource is listed below.
+
++--------------------------------------+------------------------------------------------------------------------+
+| Requests                             | Outcome                                                                |
++======================================+========================================================================+
+| A ring write and a ring read meet on | The read is done first, and the write waits in the write buffer. A     |
+| one bank in one cycle.               | slot is written only once it is free (Engine Specification, section    |
+|                                      | 6.4), so a read never returns a newer key than the block needs.        |
++--------------------------------------+------------------------------------------------------------------------+
+| A sink write arrives while a block   | The write waits for a cycle without a sink read. A sink key is never   |
+| reads the sink memory.               | read before it is written, because a block starts only when every key  |
+|                                      | up to p0 + 7 is written.                                               |
++--------------------------------------+------------------------------------------------------------------------+
+| Query beats of a block arrive while  | The beats wait (condition 3 of section 2.4).                           |
+| the next-block buffers hold a block  |                                                                        |
+| that has not started.                |                                                                        |
++--------------------------------------+------------------------------------------------------------------------+
+| WINDOW is written during a           | WINDOW takes the new value at once and cfg_pending stays set. The      |
+| configuration transfer.              | transfer in flight completes with the value latched at its start, and  |
+|                                      | the latest WINDOW value is sent after it. A value that is overwritten  |
+|                                      | before it is latched does not reach the core.                          |
++--------------------------------------+------------------------------------------------------------------------+
+| WINDOW is read while cfg_pending is  | The read returns the latest written value, which the core may not hold |
+| set.                                 | yet.                                                                   |
++--------------------------------------+------------------------------------------------------------------------+
+| STATUS is read while a core status   | The read returns the old or the new value of the bit.                  |
+| bit changes.                         |                                                                        |
++--------------------------------------+------------------------------------------------------------------------+
+| A START arrives while a sequence is  | The START waits until the sequencer is idle. The running blocks        |
+| running.                             | complete and their outputs are sent, and a partly loaded block is      |
+|                                      | discarded without output.                                              |
++--------------------------------------+------------------------------------------------------------------------+
+| A WINDOW write races a START.        | The host must see cfg_pending = 0 before it sends the START of a       |
+|                                      | sequence that depends on the write. Otherwise the active copy is       |
+|                                      | whichever value the core had received when the START was taken.        |
++--------------------------------------+------------------------------------------------------------------------+
+| A core reset meets a configuration   | The core loads the configuration again after its reset, and            |
+| transfer.                            | cfg_pending stays set until it has.                                    |
++--------------------------------------+------------------------------------------------------------------------+
+| An APB reset meets a configuration   | The core copy keeps the value of the interrupted transfer or the one   |
+| transfer.                            | before it, until the default value arrives with the transfer that      |
+|                                      | follows the reset. The active copy changes only at the next START.     |
++--------------------------------------+------------------------------------------------------------------------+
+| The output stalls while blocks run.  | The output FIFO fills, drain requests stop, the last key of the next   |
+|                                      | block waits, and the ingress then holds beats. No data is lost.        |
++--------------------------------------+------------------------------------------------------------------------+

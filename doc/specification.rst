@@ -1,0 +1,801 @@
+=================================
+Holyhead-SWA Engine Specification
+=================================
+
+1 Design
+========
+
+Holyhead-SWA is a sliding-window attention engine with sink tokens. It is built as an ASAP7 hard macro,
+swa_engine, that runs at 1.125 GHz (period 888.9 ps). The engine computes softmax(Q K^T) V for query blocks
+of eight rows with head dimension 64, and Q, K and V are FP8 E4M3 values. Each row attends to a window of at
+most 128 keys that ends at its own position, and to the 16 sink keys at the start of the sequence. The host
+folds the factors 1/8 and log2(e) into Q, so a score is an exact base-2 dot product and the softmax works
+with powers of two.
+
+The engine contains eight identical tiles, one per row of a query block, and the top logic that feeds them.
+The top receives Q, K and V over a 128-bit AXI4-Stream and keeps K and V in ring memories of 256 keys and in
+sink memories of 16 keys. It streams the keys of each block through the tiles, with a mask bit per row. Each
+tile keeps a running maximum, a row sum and 64 accumulators for its row. At the end of a block the top
+collects the row sums and accumulators over a drain chain, divides each accumulator by its row sum, rounds
+the result to BF16 and sends it out over a 64-bit AXI4-Stream. APB registers in a separate clock domain hold
+the window length and the status. The ports, the stream formats and the registers are given in the
+Holyhead-SWA Interface Specification.
+
+The sizing parameter is LANES, the number of elements that a tile handles per cycle. Eight lanes are
+planned, so a tile takes one key every CHUNKS = 64/LANES = 8 cycles. This interval is called the key period.
+Section 15 gives the rule that fixes LANES. Cycle counts in this specification are for eight lanes.
+
+2 Levels and Names
+==================
+
+The design has the two levels listed below. The tile is hardened once and placed eight times.
+
+======  ==========  =========================================  ================================================
+Level   Module      Instances                                  Build
+======  ==========  =========================================  ================================================
+tile    swa_tile    u_tile_0 to u_tile_7, placed west to east  hardened block, instantiated without parameter
+                                                               overrides
+engine  swa_engine  top level                                  hard macro, contains the tiles and the top logic
+======  ==========  =========================================  ================================================
+
+The top logic contains the units below, at the engine's west end.
+
+===============  ==========================  ===================  ===================================================
+Unit             Instances                   Module               Function
+===============  ==========================  ===================  ===================================================
+Reset control    u_core_reset, u_apb_reset   swa_reset_ctrl       reset synchronizer and reset register of one clock
+                                                                  domain
+Configuration    u_config_sync               swa_config_sync      core side of the configuration transfer
+APB registers    u_apb_regs                  swa_apb_regs         register map, APB side of the configuration
+                                                                  transfer, status synchronizers
+Ingress          u_ingress                   swa_ingress          AXI4-Stream receiver, packet decoding, write
+                                                                  requests, written-key counts, slot freeing
+Ring control     u_kring_ctrl, u_vring_ctrl  swa_ring_ctrl        slot addressing, write buffer, bank multiplexer and
+                                                                  read register of the K or V ring
+Ring memories    u_kring_bank_0 to 3,        swa_sram_256x128     four banks per ring
+                 u_vring_bank_0 to 3
+Sink control     u_ksink_ctrl, u_vsink_ctrl  swa_sink_ctrl        sink addressing and write buffer
+Sink memories    u_ksink, u_vsink            swa_sram_128x64      K and V of the 16 sink keys
+Sequencer        u_sequencer                 swa_sequencer        block schedule, key order, masks, memory reads,
+                                                                  query loads, feed register
+Drain collector  u_drain                     swa_drain_collector  drain requests, room for answers, drain words from
+                                                                  the chain
+Normalizer       u_normalizer                swa_normalizer       reciprocal of the row sum, division and BF16
+                                                                  rounding
+Output           u_output                    swa_output           output FIFO and AXI4-Stream transmitter
+===============  ==========================  ===================  ===================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers below.
+
+================  =========================================  ==================
+Wrapper           Contains                                   Inner instances
+================  =========================================  ==================
+swa_sram_256x128  fakeram_256x128                            u_macro
+swa_sram_128x64   fakeram7_128x64                            u_macro
+swa_clock_gate    ICGx1_ASAP7_75t_R, test enable on scan_en  u_icg
+swa_sync          two DFFHQNx1_ASAP7_75t_R                   u_stage1, u_stage2
+swa_reset_sync    two DFFASRHQNx1_ASAP7_75t_R, asynchronous  u_stage1, u_stage2
+                  clear, synchronous release
+================  =========================================  ==================
+
+3 Clocks, Modes and Configuration
+=================================
+
+3.1 Clocks and Modes
+--------------------
+
+The engine has two clocks, asynchronous to each other, and two modes. Their periods are listed below.
+
+=====  ====  =========  ==========  ==============================
+Clock  Port  Mode func  Mode shift  Domain
+=====  ====  =========  ==========  ==============================
+clk    clk   888.9 ps   10 ns       core logic, memories, tiles
+pclk   pclk  5 ns       10 ns       APB registers, APB side of the
+                                    configuration transfer
+=====  ====  =========  ==========  ==============================
+
+Mode func is normal operation with scan_en held at 0. Mode shift holds scan_en at 1 and shifts all scan
+chains at 100 MHz. The clock uncertainty is 27 ps for setup and 8 ps for hold, on both clocks in both modes.
+Timing is signed off at the SS (0.63 V, 100 C), TT and FF corners with 5% OCV. Setup is closed at SS, and
+hold at SS and FF.
+
+Each control signal that crosses between clk and pclk passes a two-stage synchronizer (swa_sync). The
+configuration value itself crosses as a held bus that the synchronized request qualifies (section 3.2). Each
+crossing is bounded to one clk period (888.9 ps) in timing.
+
+3.2 Configuration Transfer
+--------------------------
+
+The window length is held in the three places listed below.
+
+======================  ======  =======================================================
+Copy                    Domain  Loaded
+======================  ======  =======================================================
+WINDOW register         pclk    by an accepted APB write, or set to 128 by an APB reset
+core copy (cfg_window)  clk     by a configuration transfer
+active copy             clk     from the core copy when a START packet is taken
+======================  ======  =======================================================
+
+A configuration transfer is a four-phase handshake between a request (req, pclk) and an acknowledge (ack,
+clk), each of which is synchronized into the other domain:
+
+1. The APB side starts a transfer when cfg_pending is set, req is low and the synchronized ack is low. It
+   latches WINDOW into a hold register and raises req in the same cycle.
+2. The core side loads the hold register into the core copy when it sees req high with ack low. It then sets
+   cfg_loaded and raises ack.
+3. The APB side lowers req when it sees ack high.
+4. The core side lowers ack when it sees req low.
+
+The hold register changes only when a transfer starts, so it is stable whenever the core can see req high.
+It has no reset, because an APB reset that ends a transfer early must not change a value that the core may
+be loading. The rules that set and clear cfg_pending are given in the Holyhead-SWA Interface Specification,
+section 4.3. The core asks for the configuration with the level ~cfg_loaded, which is synchronized into pclk
+and sets cfg_pending. A core reset clears cfg_loaded (section 10.3).
+
+The core copy can change at any time, but the sequencer works only with the active copy, which is taken when
+a START packet is accepted (section 6.5). A change of WINDOW therefore does not alter a sequence that has
+started.
+
+4 Number Formats and Arithmetic
+===============================
+
+4.1 Formats
+-----------
+
+This section fixes the results bit for bit. The formats of the intermediate values are listed below.
+
+==============================  ================  ====  =======================
+Quantity                        Format            Bits  LSB
+==============================  ================  ====  =======================
+Q, K and V elements             FP8 E4M3          8     (floating point)
+product magnitude               unsigned          36    2^-18
+score S                         two's complement  43    2^-18
+integer score F, running max M  two's complement  25    1
+shift amount d                  unsigned          6     1
+weight w                        unsigned, U1.11   12    2^-11
+row sum L                       unsigned          20    2^-11
+accumulator                     two's complement  32    2^-13
+reciprocal r                    unsigned, U1.16   17    2^-16
+normalizer product P            unsigned          48    (scaled by 2^(lz - 37))
+output                          BF16              16    (floating point)
+==============================  ================  ====  =======================
+
+4.2 FP8 Decoding
+----------------
+
+An FP8 E4M3 byte b has the sign s = b[7], the exponent field e = b[6:3] and the mantissa field m = b[2:0].
+It is decoded into a 4-bit significand sig and an exponent E::
+
+    e = 0        sig = m        E = 1        (subnormal)
+    e > 0        sig = 8 + m    E = e
+    value        (-1)^s * sig * 2^(E - 10)
+
+The two NaN encodings (e = 15 and m = 7, that is 0x7F and 0xFF) are read as zero in Q, K and V. sig is then
+0 to 15 and E is 1 to 15. The largest magnitude is 448 and the smallest nonzero one is 2^-9.
+
+4.3 Score
+---------
+
+Each product of a query element and a key element is formed exactly, in units of 2^-18::
+
+    magnitude = (sig_q * sig_k) << (E_q + E_k - 2)       shift 0 to 28, magnitude < 2^36
+    sign      = s_q XOR s_k                               a zero magnitude is zero whatever the sign
+
+The score S is the sum of the 64 signed products, held as a 43-bit two's complement number with 18 fraction
+bits. It is exact and cannot overflow, because abs(S) <= 64 * 225 * 2^28 < 2^42. Its integer part
+F = S >>> 18 (an arithmetic shift, so the floor) is a 25-bit signed number, and frac6 = S[17:12] holds its
+six leading fraction bits. The lower 12 fraction bits are not used further.
+
+4.4 Online Softmax
+------------------
+
+Each row keeps a running maximum M (25-bit signed) and a row sum L (20-bit unsigned). Both are updated for
+each key of a block in issue order::
+
+    block-first key    M_old = -2^24, L_old = 0, whatever the mask
+    unmasked key       M_new = max(M_old, F)
+                       d     = min(M_new - M_old, 63)
+                       e     = M_new - F
+                       w     = exp2_frac(frac6) >> e, and w = 0 when e >= 12
+    masked key         M_new = M_old, d = 0, w = 0
+    every key          L_new = (L_old >> d) + w           logical shift, 0 when d >= 20
+
+The weight w is a 12-bit unsigned U1.11 number close to 2^(S - M_new), and d is the 6-bit shift amount. The
+initial maximum of -2^24 lies below any score, since abs(F) < 2^24. A block has at most 151 keys, so L stays
+below 151 * 4052 < 2^20 and the row sum cannot overflow.
+
+4.5 Accumulators
+----------------
+
+Accumulator j (0 to 63) of a row belongs to group c = j / LANES and to lane j mod LANES. Value chunk c of a
+key holds the elements LANES*c to LANES*c + LANES - 1. When value chunk c of key n arrives, with the weight
+w_n and the shift amount d_n of that key, each lane updates its accumulator of group c::
+
+    acc_new = (acc_old >>> d_n) + P(w_n, v_j)          acc_old = 0 for the block-first key
+
+The shift is arithmetic, so a shift of 31 or more leaves only sign bits. The product P takes the value v_j
+decoded as in section 4.2, with NaN read as zero::
+
+    mag = w * sig_v                                    16 bits, at most 4095 * 15 = 61425
+    mag = mag << (E_v - 8)                             when E_v >= 8
+    mag = mag >> (8 - E_v)                             when E_v < 8, truncating
+    P   = s_v ? -mag : mag
+
+An accumulator is a 32-bit two's complement number with an LSB of 2^-13, because w has 11 fraction bits and
+v = sig * 2^(E - 10). Each product is at most 61425 * 128 in magnitude, and an arithmetic shift does not
+increase a magnitude. Over a block of at most 151 keys the accumulator therefore stays within
+151 * 61425 * 128 < 2^31, and no saturation is needed.
+
+4.6 Normalizer
+--------------
+
+The normalizer receives the row sum L and the 64 accumulators of a row once the block has been drained. It
+forms the reciprocal of L by leading-zero scaling and a table with a linear correction::
+
+    lz  = leading zeros of L in 20 bits
+    x   = L << lz                                      bit 19 is set
+    idx = x[18:12]
+    dx  = x[11:0]
+    r   = recip_base(idx) - ((recip_slope(idx) * dx) >> 12)
+
+The reciprocal r is a 17-bit U1.16 number on the chord of 1/x between two table points. For each accumulator
+a the normalizer forms the 48-bit unsigned product P = abs(a) * r, with abs(a) taken as 32 bits. The output
+is sign(a) * P * 2^(lz - 37), which equals a / (4 L) because the accumulator LSB is 2^-13 and the row sum
+LSB is 2^-11. The result is rounded to BF16, to nearest with ties to even::
+
+    P = 0        result = 0x0000
+    t            index of the leading one of P, 0 to 47
+    t <= 7       mantissa = (P << (7 - t)) & 0x7F, exact
+    t > 7        mantissa = P[t-1:t-7], guard = P[t-8], sticky = OR of P[t-9:0] (0 when t = 8)
+                 round up when guard AND (sticky OR mantissa[0])
+                 a carry out of the mantissa adds 1 to the exponent and clears the mantissa
+    exponent     t + lz - 37 + 127
+    result       {sign(a), exponent[7:0], mantissa[6:0]}
+
+The biased exponent lies between 90 and 156, so the result neither overflows nor becomes subnormal. If L is
+0, all outputs of the row are 0x0000. A legal stream cannot give L = 0, because key p0 + r is not masked for
+row r.
+
+The division follows the table-based method of "A Fast and Low-Complexity Operator for the Computation of
+the Arctangent of a Complex Number", sections "Range Reduction" and "Computation of the Reciprocal". The
+leading-zero scaling brings the divisor into one octave, so that a small table covers it, and a multiplier
+completes the division. Here a second table of slopes corrects the base value along the chord.
+
+4.7 Tables
+----------
+
+The three tables are defined by the formulas below. The reference model and the RTL take them from one
+generator.
+
+===========  ============  ====  ==================================  ==============
+Table        Index         Bits  Entry                               Range
+===========  ============  ====  ==================================  ==============
+exp2_frac    i = 0 to 63   12    round(2048 * 2^(i/64))              2048 to 4052
+recip_base   i = 0 to 127  17    floor(2^23 / (128 + i) + 1/2)       65536 to 32897
+recip_slope  i = 0 to 127  9     recip_base(i) - recip_base(i + 1),  508 to 129
+                                 with recip_base(128) = 32768
+===========  ============  ====  ==================================  ==============
+
+5 Key Schedule and Masks
+========================
+
+A sequence has the positions 0 to N - 1, with N a multiple of 8. Block b covers the query rows p0 = 8b to
+p0 + 7, and row r of the block is computed by u_tile_r. The window length W is the active copy of WINDOW (1
+to 128). The keys of a block are issued in this order:
+
+* the sinks 0 to min(15, p0 + 7),
+* the window keys max(16, p0 - W + 1) to p0 + 7.
+
+Row r masks key k when k > p0 + r (the diagonal), or when 16 <= k < p0 + r - W + 1 (the far edge of the
+window). Sinks are never masked for their age, and a key below 16 is issued once, as a sink. The key counts
+of a few blocks at W = 128 are listed below.
+
+=============  ============  ==================  ====
+p0             Sinks issued  Window keys issued  Keys
+=============  ============  ==================  ====
+0              0 to 7        none                8
+8              0 to 15       none                16
+120            0 to 15       16 to 127           128
+136            0 to 15       16 to 143           144
+144 and above  0 to 15       p0 - 127 to p0 + 7  151
+=============  ============  ==================  ====
+
+A block starts, which means that its first key chunk is issued, once all of these hold:
+
+(a) its 32 query beats are in the tiles' next-block buffers,
+(b) K and V of every key up to p0 + 7 are written,
+(c) the previous block has issued its last key chunk.
+
+Keys are then issued back to back, one key period apart. The last key of a block waits while the drain
+collector still has drain requests of the previous block to issue (drain_pending), so that a tile's drain
+buffer is read before it is overwritten. A key is issued whole and only once its K and V are written, so it
+never stalls inside the tiles. Key chunk c of a key is issued c cycles after its key chunk 0, and value
+chunk c follows (CHUNKS - 1) + VALUE_GAP + c cycles after key chunk 0, that is 17 + c cycles at eight lanes.
+
+6 Memories and Ingress Flow
+===========================
+
+6.1 Memories
+------------
+
+The engine has the ten SRAM macros listed below, each behind its wrapper.
+
+===================  ===============  ==================  ===========================================
+Instance             Macro            Holds               Organization
+===================  ===============  ==================  ===========================================
+u_kring_bank_0 to 3  fakeram_256x128  K ring, 256 slots   bank c, address s: elements 16c to 16c + 15
+                                                          of the key in slot s
+u_vring_bank_0 to 3  fakeram_256x128  V ring, 256 slots   as the K ring
+u_ksink              fakeram7_128x64  K of sinks 0 to 15  address 8k + i: elements 8i to 8i + 7 of
+                                                          sink key k
+u_vsink              fakeram7_128x64  V of sinks 0 to 15  as u_ksink
+===================  ===============  ==================  ===========================================
+
+A key k of 16 or more is kept in ring slot k mod 256. Keys 0 to 15 are kept only in the sink memories. An
+ingress beat holds 16 elements, so it fills one ring word or two sink words.
+
+The macros have a typical view only (218 ps from clock to read data, 50 ps setup and hold), and timing
+derates them by 10%. Any figure that rests on these views, such as the slack of a memory path, is an
+estimate.
+
+6.2 Reads
+---------
+
+A ring key is read from the four banks in turn, one read every two cycles, and each word serves two key
+chunks. Each bank is therefore read once per key period. The bank multiplexer lies within the read cycle,
+between the macros' outputs and one read register per ring. A macro's output is valid only in the cycle
+after a read with the chip enable high, and is unknown after a cycle without one, so it is captured only in
+that cycle. A sink memory is read on CHUNKS consecutive cycles per sink key, one word per key chunk.
+
+6.3 Writes
+----------
+
+Each ring and each sink memory has a one-beat write buffer, and reads always take precedence over writes. A
+ring beat is written in the first cycle in which its bank is not read, at most one cycle after it arrives. A
+sink beat is written as two words in cycles without a sink read. A sink memory is read in every cycle while
+a block issues its sinks, so a sink beat can wait up to 128 cycles. While a write buffer is full, the
+ingress holds the next beat for that memory (Holyhead-SWA Interface Specification, section 2.4).
+
+6.4 Written Keys and Slot Freeing
+---------------------------------
+
+The ingress counts the keys whose K and V have been written, which decides condition (b) of section 5. Keys
+arrive in order, so one count per memory kind is enough.
+
+A ring slot is free for key j (j >= 256) once the block with p0 = 8 * floor((j - 129) / 8) has issued its
+last key chunk. That block is the last one that can issue key j - 256 at the largest window, and it reads
+the value chunks of that key long before its last key chunk. The rule uses the largest window for any W,
+which only delays writes when the window is shorter. Keys 16 to 255 of a sequence find their slots free.
+
+6.5 Sequence Start
+------------------
+
+A START packet begins a sequence. The ingress takes it only when the sequencer is idle, which means that no
+complete block waits to start and the last block that started has issued its last value chunk. Accepting
+START has these effects:
+
+* a partly loaded block is discarded,
+* the position count restarts at 0,
+* all ring slots are freed and the written-key counts are cleared, those of the sinks included,
+* protocol_error is cleared,
+* the core copy of the configuration becomes the active copy.
+
+The drain and output of the previous sequence's last block may still be running. They are not disturbed,
+because the first block of the new sequence issues its last key only after the previous block's drain
+requests (section 5).
+
+6.6 Freedom from Deadlock
+-------------------------
+
+The ingress holds a beat only under the conditions given in the Holyhead-SWA Interface Specification,
+section 2.4. A legal stream cannot deadlock on them, provided that the receiver of the output stream accepts
+beats eventually. Each condition waits only for a block whose beats all lie earlier in the stream than the
+held beat, so a block never waits for a beat that sits behind a held one:
+
+* A query beat of block b waits while block b - 1 is complete and has not started. All beats of block b - 1
+  precede it. Block b - 1 starts once block b - 2 has issued its last key, and block b - 2 was complete when
+  it started.
+* A K or V beat of key j waits for its slot until the block with p0 = 8 * floor((j - 129) / 8) has issued
+  its last key, which is key j - 122 or lower. That block lies at least 16 blocks before the block of key j,
+  and all of its beats precede the held one.
+* A K or V beat waits for a full write buffer until its memory has a cycle without a read. That takes at
+  most one cycle for a ring and at most 128 cycles for a sink memory.
+* A START waits until the sequencer is idle. Any block that can still start already has all its beats.
+* After a core reset, a beat waits only for the configuration, which needs no beat of the stream.
+
+A started block issues its keys without further beats from the ingress. Its last key waits only for the
+drain requests of the previous block, and these are issued as the output stream drains. By induction over
+the stream order, each held beat is therefore taken after a bounded time.
+
+7 Tiles
+=======
+
+7.1 Units
+---------
+
+Each tile holds the units below, all at full size for either value of LANES.
+
+=======================  ======================================================================
+Unit                     Contents
+=======================  ======================================================================
+Feed register            the single register stage of every feed field, by the west edge
+Query register           64 FP8 elements in use and a next-block buffer of 64 more
+Dot-product unit         LANES FP8 multipliers with exact fixed-point alignment, adder tree and
+                         key accumulator
+Online-softmax unit      running max, shift amount, weight from exp2_frac and a shift, row sum
+Weight-times-value unit  LANES products of the weight and an FP8 value, aligned to the
+                         accumulator LSB
+Accumulators             64 accumulators of 32 bits in CHUNKS groups, one group per value
+                         chunk, and one registered copy of w and d per lane
+Drain buffer             row sum and 64 accumulators of the finished block, the word
+                         multiplexer and the drain register by the east edge
+=======================  ======================================================================
+
+The shift amount is applied per group and not to all 64 accumulators at once. Group c is touched once per
+key period, so its read, shift, add and write can take several cycles. Each lane holds a registered copy of
+w_n and d_n, which replaces a fan-out of the shift amount to 2,048 multiplexer selects.
+
+7.2 Value Gap
+-------------
+
+Value chunk 0 of key n is in the tile's feed register exactly VALUE_GAP cycles after key n's last key chunk
+(section 8.2). By then the tile must have w_n and d_n in its lane copies. The planned stages are listed
+below, counted from the cycle in which the last key chunk is in the feed register.
+
+======  ===============================================================
+Cycle   Work
+======  ===============================================================
+0       last key chunk (index CHUNKS - 1) in the feed register
+1       products of the last chunk, aligned
+2 to 3  adder tree
+4       key accumulator gives the score
+5       compare with the running max, new max and shift amount
+6 to 7  exponent table and shift, weight and row sum
+8 to 9  weight and shift amount staged towards the lanes
+10      value chunk 0 in the feed register, lane copies of w and d load
+======  ===============================================================
+
+The lane copies of w_n and d_n load together with value chunk 0 of key n and hold for one key period. Group
+c of key n therefore uses w_n and d_n, even when key n + 1 raises the maximum while the value chunks of key
+n are still arriving.
+
+7.3 Query and Drain Buffers
+---------------------------
+
+When the stored qsel[0] is 1, the tile loads qdata into its next-block buffer at the beat index qidx. The
+query register in use loads the whole next-block buffer when key chunk 0 of a kfirst key is in the feed
+register.
+
+The row sum after the klast key and the 64 accumulators after the value chunks of the vlast key go into the
+drain buffer. The drain buffer holds the complete block from DRAIN_READY cycles after the last value chunk
+of the vlast key was in the feed register, until key chunk 0 of the next block's klast key is in the feed
+register.
+
+The accumulator groups, the next-block buffer and the drain buffer are clocked through clock gates, since
+each of them loads rarely.
+
+8 Feed and Drain Chains
+=======================
+
+8.1 Tile Ports
+--------------
+
+The tiles form two register chains. Feeds run west to east and drains east to west, each through one
+register per tile. The tile's paired signal pins are listed below. Each west-edge pin has its partner at the
+same offset on the east edge, so that neighbouring tiles connect with straight wires across a channel.
+
+=================  ==================  ====  ==================================================
+West edge (input)  East edge (output)  Bits  Contents
+=================  ==================  ====  ==================================================
+feed_in_rst        feed_out_rst        1     core reset as a feed field, active high
+feed_in_kvalid     feed_out_kvalid     1     key chunk valid
+feed_in_kidx       feed_out_kidx       3     key chunk index c, elements LANES*c and up
+feed_in_kdata      feed_out_kdata      64    LANES FP8 key elements, lane l in bits [8l+7:8l]
+feed_in_kfirst     feed_out_kfirst     1     key is the first of its block
+feed_in_klast      feed_out_klast      1     key is the last of its block
+feed_in_mask       feed_out_mask       8     per-row mask, bit 0 for this tile
+feed_in_vvalid     feed_out_vvalid     1     value chunk valid
+feed_in_vidx       feed_out_vidx       3     value chunk index
+feed_in_vdata      feed_out_vdata      64    LANES FP8 value elements
+feed_in_vfirst     feed_out_vfirst     1     value chunk of a block-first key
+feed_in_vlast      feed_out_vlast      1     value chunk of a block-last key
+feed_in_qsel       feed_out_qsel       8     per-row query-load select
+feed_in_qidx       feed_out_qidx       2     query beat index, elements 16*qidx to 16*qidx + 15
+feed_in_qdata      feed_out_qdata      128   16 FP8 query elements
+feed_in_dsel       feed_out_dsel       8     per-row drain request
+feed_in_didx       feed_out_didx       6     drain word index
+drain_out_valid    drain_in_valid      1     drain word valid (drain runs east to west)
+drain_out_data     drain_in_data       64    drain word
+scan_in_e          scan_out_e          8     eastbound halves of the tile scan chains
+scan_out_w         scan_in_w           8     westbound halves of the tile scan chains
+=================  ==================  ====  ==================================================
+
+clk and scan_en have their pins at mid-width on the north edge, on M5. All other signal pins are on M4, and
+the supplies are the M5 straps. The tile has no parameter that the engine overrides.
+
+8.2 Feed Rules
+--------------
+
+Every feed field passes exactly one register in each tile, the feed register by the west edge. A per-row
+vector (mask, qsel, dsel) is stored as received, the tile uses bit 0 of the stored vector, and it drives
+feed_out with the stored vector shifted right by one place. The other feed_out fields are the stored values.
+The tiles thus stay identical and need no tile number.
+
+The flags kfirst, klast and mask are constant over the key chunks of one key, and vfirst and vlast over its
+value chunks. The tile resets synchronously from the stored rst field. Its valid bits (kvalid, vvalid, qsel,
+dsel and the drain valid) are 0 while the stored rst is 1.
+
+The timing constants of the chains are listed below.
+
+===========  =====  ================================================================
+Constant     Value  Meaning
+===========  =====  ================================================================
+CHUNKS       8      cycles per key period (64/LANES)
+VALUE_GAP    10     cycles from a key's last key chunk to its value chunk 0, in any
+                    feed register
+DRAIN_LAT    2      cycles from a drain request in the feed register to the word in
+                    the drain register
+DRAIN_READY  8      cycles from the last value chunk of a block-last key in the feed
+                    register to a complete drain buffer
+===========  =====  ================================================================
+
+8.3 Drain Rules
+---------------
+
+If the stored dsel[0] is 1 in cycle t, the tile's drain register holds a valid word, selected by the stored
+didx, in cycle t + DRAIN_LAT. Otherwise the drain register takes drain_in each cycle. The drain words are
+listed below.
+
+===========  ===============================================
+didx         Drain word
+===========  ===============================================
+0            {44'b0, L[19:0]}
+i = 1 to 32  {acc[2i-1], acc[2i-2]}, two 32-bit accumulators
+===========  ===============================================
+
+At the engine the sequencer and the drain collector drive u_tile_0's feed inputs from registers, with
+rst = core_rst. The feed outputs of u_tile_i drive the feed inputs of u_tile_i+1, the feed outputs of
+u_tile_7 are left open, and the drain inputs of u_tile_7 are tied to 0. The drain collector reads u_tile_0's
+drain outputs.
+
+A request to row r that leaves the top's register in cycle T is answered at u_tile_0's drain output in cycle
+T + 2r + 1 + DRAIN_LAT. The drain collector keeps this order rule:
+
+* The requests of one block go to rows 0 to 7 in order, each row's row sum first and then its 32 accumulator
+  pairs.
+* After a request to row r, a request to a row r' < r waits at least 2(r - r') + 1 cycles.
+
+The answers then arrive in request order and do not meet in a drain register. The drain collector starts a
+block's requests DRAIN_READY cycles after the block's last value chunk has left the top's feed register, and
+issues a request only while the normalizer and the output have room for its answer. The drain chain
+therefore does not stall. drain_pending is high from the end of the block until the last request of the
+block has been issued.
+
+A neighbour's feed or drain path crosses one tile width and one channel before its capture register, because
+the feed register stands by the west edge and the drain register by the east edge. This gives hold margin
+where the eastern tile's clock arrives later.
+
+9 Throughput
+============
+
+In steady state (p0 >= 144, W = 128) a block has 151 keys and takes 151 key periods, which are 1,208 cycles
+at eight lanes. Blocks run back to back. The next block's queries load into the next-block buffers while the
+current block runs, and the finished row sums and accumulators wait in the drain buffers while the next
+block runs. A steady-state block needs 96 ingress beats, 264 drain words and 128 output beats, all well
+within its 1,208 cycles.
+
+The measured figure block_cycles is the mean number of clk cycles between the last output beats of
+consecutive steady-state blocks, over at least four blocks of 151 keys without an output stall. The goal is
+block_cycles * LANES / (64 * 151) <= 1.05, which allows at most 1,268 cycles per block at eight lanes. The
+workload run of the testbench measures it.
+
+10 Resets
+=========
+
+10.1 Reset Path
+---------------
+
+Each reset pin is asynchronous and active low. It passes a reset synchronizer (swa_reset_sync) and then two
+ordinary clocked registers, the last of which is the reset register of its domain. The reset registers are
+core_rst in the clk domain and apb_rst in the pclk domain, both active high. The synchronizer's output asserts
+as soon as the pin falls and releases on the second clock edge after the pin rises. The first register after
+it takes the asynchronous fall and may go metastable, so the reset register samples only a settled value.
+
+The reset register is the only reset of its domain. It resets the logic synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. It also gates the handshake outputs of the domain's ports:
+s_axis_tready and m_axis_tvalid are ANDed with the inverse of core_rst, and pready with the inverse of
+apb_rst. The gates and the logic use the same register, so no port accepts or offers a transfer while the
+logic behind it is in reset, and the handshake outputs change only after clock edges.
+
+10.2 Reset Timing
+-----------------
+
+The reset timing is listed below. Edges are rising edges of the domain's clock, counted from the change of
+the pin.
+
+=======  ==============  ===============================  ===============================  ================
+Pin      Reset register  Set at                           Cleared at                       Minimum low time
+=======  ==============  ===============================  ===============================  ================
+rst_n    core_rst        second clk edge after the fall   fourth clk edge after the rise   4 clk periods
+presetn  apb_rst         second pclk edge after the fall  fourth pclk edge after the rise  4 pclk periods
+=======  ==============  ===============================  ===============================  ================
+
+A transfer can therefore still complete on the first two edges after the pin falls, but on no later edge
+until the register is cleared. When the pin falls within the setup window of an edge, the first register
+can resolve one edge later, and the rule then holds from that edge.
+
+The minimum low times let the reset register be set even when the pin falls within an edge's setup window,
+and keep it set for at least two further edges. That is enough for all registers of the domain. The tiles
+need no longer reset, because the core reset travels to them as a feed field (section 10.3). The
+configuration transfer recovers by itself from a reset of either side, because the core loads only while req
+is high, when the hold register is stable, and the hold register is not reset.
+
+10.3 Reset of One Domain
+------------------------
+
+Either domain can be reset alone. What each reset clears and what it keeps is listed below.
+
+================  ====================================================  =================================================
+Reset             Cleared                                               Kept
+================  ====================================================  =================================================
+core reset alone  the top's core logic (ingress, ring and sink          the APB registers, and the memory contents, which
+                  control, sequencer, drain collector, normalizer,      are not read again before they are rewritten
+                  output FIFO), protocol_error, cfg_loaded, so that
+                  the configuration is loaded again before any beat is
+                  taken, and all tiles through the feed
+APB reset alone   WINDOW, which returns to 128, and the APB side of     the whole core, its core copy and active copy
+                  the configuration transfer. cfg_pending is set.       included, so a block in flight is not disturbed
+both resets       both of the above                                     the memory contents
+================  ====================================================  =================================================
+
+Tile n stores core_rst n + 1 cycles after the reset register, and stays in reset for as long as core_rst was
+set. A feed field that the top sends after core_rst is cleared travels behind the reset through the same
+registers, so it reaches each tile after that tile has left reset.
+
+After a core reset the core asks for the configuration, and the ingress holds s_axis_tready low until the
+core copy is loaded. The ingress then discards beats until a START packet (Holyhead-SWA Interface
+Specification, section 2.6). After an APB reset the default WINDOW value is sent to the core, and it takes
+effect at the next START.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The engine is a strip of about 5:1 between the network interface to the south and the matrix array to the
+north. The tiles sit west to east at full strip height, with tile 0 next to the west region that holds the
+SRAMs and the top logic. The derivation below starts from the planned cell counts and the macro sizes, and
+it is redone from the cell counts of the first synthesis.
+
+==================  ===============================================================  ============
+Item                Basis                                                            Estimate
+==================  ===============================================================  ============
+Tile cell area      6,400 scan flip-flops at 0.36 um2 and 19,600 other cells at      4,070 um2
+                    0.09 um2
+Tile area at 58%    4,070 / 0.58                                                     7,010 um2
+Top cell area       2,000 flip-flops at 0.36 um2 and 13,000 other cells at 0.09 um2  1,890 um2
+SRAM area           8 x 16.72 x 84 um and 2 x 16.72 x 21.6 um                        11,960 um2
+West region at 52%  (11,960 + 1,890) / 0.52                                          26,630 um2
+Facing pair         2 x 16.72 um of macro and a 12 um pin channel                    45.4 um wide
+Ring SRAM row       four facing pairs, 84 um tall                                    182 um wide
+Channels            seven channels of 6 um between tiles and an east margin of 6 um  48 um
+==================  ===============================================================  ============
+
+With a core height H, the core length is 26,630/H for the west region, 8 * 7,010/H for the tiles and 48 um
+for the channels. Setting the length to 5H gives H of about 133 um, tiles of about 52.5 x 133 um and a west
+region of about 200 um. The west region must also hold the ring SRAM row and a logic zone of about 20 um,
+which needs 202 um, so the west region is 202 um wide and the core about 670 x 133 um. Top utilization is
+measured over the west region and is then about 51%. Tile utilization is measured over the tile. The
+channels of 6 um stay below the limit of 10 um.
+
+11.2 Placement
+--------------
+
+The eight ring SRAMs stand upright in one row along the north side of the west region, as four facing pairs
+whose pin edges share a 12 um channel for their address, data and hold buffers. From the west the pairs are
+K banks 0 and 1, K banks 2 and 3, V banks 0 and 1, and V banks 2 and 3. The two sink SRAMs form a facing
+pair (45.4 x 21.6 um) in the band of about 47 um south of the ring row, next to the logic zone. That band
+also carries the ingress and its write-data bus. The logic zone between the ring row and tile 0 holds the
+sequencer and feed driver, the drain collector, the normalizer and the output. The channels between tiles
+hold only the top's clock and scan_en buffers.
+
+The engine's pins are placed as listed below.
+
+====================================  =====  =======================================
+Ports                                 Edge   Position
+====================================  =====  =======================================
+s_axis_*                              south  under the south band of the west region
+m_axis_*                              north  over the logic zone
+clk, rst_n, pclk, presetn, APB, scan  west   along the west region
+====================================  =====  =======================================
+
+12 Clock Tree
+=============
+
+The engine's clock root is the clk pin on the west edge, and tile 7's clock pin lies about 640 um from it,
+which is about 285 ps of repeated M6 trunk at SS. The trunk runs east on M6 and M7 over the tiles, with
+buffers in the channels. It is balanced so that the tile clock pins are reached within 20 ps of each other
+at both SS and FF. Western branches are padded with wire as well as cells, because wire delay does not scale
+with the corner as cell delay does. Each tile builds its own tree from its north-edge pin.
+
+The top's flip-flops and the SRAMs' clock pins are balanced to the mean arrival at the tile flip-flops. The
+SRAMs' clock pins are connected to the register tree after the tree is built, so that they are not clocked
+early. The limits and the budgets that fit them are listed below. A script of the project measures these
+figures on the flat routed design at SS and FF.
+
+===========================================  ======  ============
+Figure                                       Limit   Budget at SS
+===========================================  ======  ============
+engine root to any tile clock pin                    270 ps
+tile clock pin to any tile flip-flop         350 ps  300 ps
+engine root to any flip-flop                 600 ps  570 ps
+skew within a tile                           80 ps   60 ps
+spread of the tile clock pins, at SS and FF          20 ps
+skew across the engine                       100 ps  80 ps
+===========================================  ======  ============
+
+13 Power Grid
+=============
+
+The grid of each level is listed below. M8 and M9 carry power only.
+
+======  =============  =======================================================  ===============
+Level   Signal layers  Grid                                                     Static IR share
+======  =============  =======================================================  ===============
+tile    M1 to M5       M1 and M2 rails, M5 straps, which are the tile's supply  1.2%
+                       pins
+engine  M1 to M7       M1 and M2 rails in the west region, M6 straps over the   1.8%
+                       tiles onto their M5 pins, M7, M8 and M9 straps, macro
+                       grids over the SRAMs' M4 supply stripes
+======  =============  =======================================================  ===============
+
+Static IR drop is at most 3% per rail. The drops of the two levels add, so the limit is shared out between
+them as the table shows. The engine is fed from bumps at a pitch of at most 40 um, each modelled as source
+points along the M9 straps under its pad, and the run record states the pitch that was used. The analysis
+takes 4 mW for each 256x128 SRAM and 2 mW for each 128x64 SRAM. These budgets alone are 36 mW over about
+26,600 um2 (about 1.35 W/mm2), and the drop near the SRAMs is an estimate because it rests on them.
+
+14 Scan and Clock Gating
+========================
+
+Scan is full. Every flip-flop is a scan flip-flop except the first stage of each swa_sync and the two cells
+of each swa_reset_sync, which have no scan twin. The ten chains are listed below. No chain crosses between
+clock domains.
+
+======  =====  ==================================  ============================================================
+Chain   Clock  Flip-flops                          Path
+======  =====  ==================================  ============================================================
+0 to 7  clk    tile flip-flops, shared evenly      scan_in[k], u_tile_0 to u_tile_7 through scan_in_e[k] and
+               over the eight chains in each tile  scan_out_e[k], turn in the east margin, u_tile_7 to u_tile_0
+                                                   through scan_in_w[k] and scan_out_w[k], scan_out[k]
+8       clk    the top's core flip-flops           scan_in[8] to scan_out[8]
+9       pclk   the APB flip-flops                  scan_in[9] to scan_out[9]
+======  =====  ==================================  ============================================================
+
+The RTL ties the tiles' scan outputs and scan_out[8] and scan_out[9] to 0. The chains are stitched by
+location after the first global placement, and the scan shift simulation checks each of them on the netlist.
+
+Clock gates are ICGx1 cells behind swa_clock_gate, with their test enable on scan_en, so that gated
+registers shift. The SRAMs' chip enables are held off while scan_en is high.
+
+15 Size Budgets and LANES
+=========================
+
+The size budgets of each level are listed below.
+
+=========================================================  =======================  =======================
+Item                                                       Tile                     Engine (own logic)
+=========================================================  =======================  =======================
+planned cells                                              26,000                   15,000
+cells setting in the limits, twice the plan                52,000                   30,000
+largest synthesized count accepted, 1.5 times the setting  78,000                   45,000
+utilization                                                58%                      52% of the west region
+SLVT cells                                                 at most 35%              at most 35%
+setup slack after placement, before routing                within 5% of the period  within 5% of the period
+=========================================================  =======================  =======================
+
+LANES is set after the first synthesis to 8 or 4, whichever gives a tile nearer to 26,000 cells. No other
+value in that range divides 64. At four lanes the key period is 16 cycles and a steady-state block takes
+2,416 cycles. If the tile is still off its estimate with LANES set, the planned size is corrected in this
+specification, and the design is neither padded nor cut.

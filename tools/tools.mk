@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands for synthesis, layout, simulation, equivalence
+# ----------------------------------------------------------------------------
+
+# ---- Tools -----------------------------------------------------------------
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+export PLATFORM_DIR
+
+# Slow-corner views of the given threshold flavours, macros excluded
+ss_libs = $(foreach vt,$(1),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+# ---- Synthesis -------------------------------------------------------------
+
+SYNTH_THREADS ?= 3
+SYNTH_EFFORT  ?= high
+SYNTH_VT      ?= RVT LVT SLVT
+
+# The thread count leaves the netlist as it is, so it stays out of the stamp.
+synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(SYNTH_VT) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*)
+
+.PRECIOUS: $(BUILD)/%/synth.stamp
+$(BUILD)/%/synth.stamp: FORCE
+	@scripts/stamp.sh $@ "$(synth_settings)" $(RTL_$*) $(SDC_$*) tools/synth.tcl
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
+	@echo "synthesis of $(TOP_$*) into $(@D)"
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/synth_stages
+	@SYNTH_TOP=$(TOP_$*) \
+	 SYNTH_RTL="$(RTL_$*)" \
+	 SYNTH_SDC=$(SDC_$*) \
+	 SYNTH_MACROS="$(MACROS_$*)" \
+	 SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
+	 SYNTH_VT="$(SYNTH_VT)" \
+	 SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	 SYNTH_THREADS=$(SYNTH_THREADS) \
+	 SYNTH_OUT=$(@D) \
+	 SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	 $(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	     || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h 'Warning\|FLOW-04[0-4]' $(@D)/synth.log || true
+	@cat $(@D)/synth_vt.txt
+
+# ---- Layout ----------------------------------------------------------------
+
+PNR_THREADS ?= 3
+PNR_RUN      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Netlist of a placed stage, for the equivalence check
+.PRECIOUS: $(BUILD)/%/3_place.v
+$(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb tools/write_netlist.tcl
+	@LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR_RUN) tools/write_netlist.tcl > $(@D)/3_place_netlist.log 2>&1 \
+	     || { tail -n 20 $(@D)/3_place_netlist.log; exit 1; }
+
+# ---- Equivalence -----------------------------------------------------------
+
+EQUIV_THREADS ?= 3
+EQUIV_VT      ?= RVT LVT SLVT
+
+equiv_libs = $(call ss_libs,$(EQUIV_VT)) $(MACROS_$*:%=$(LIB_DIR)/%.lib)
+
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below. Scan
+# outputs that the RTL ties low are taken off both designs, and scan_en is
+# held at 0, where the netlist has scan.
+#   $(1) netlist, $(2) folder name, $(3) ports to remove, $(4) constants
+define equiv_run
+	@echo "equivalence of $(1) and the RTL of $(TOP_$*)"
+	@rm -rf $(realpath $(BUILD))/$*/$(2)
+	@mkdir -p $(realpath $(BUILD))/$*/$(2)/in
+	@cd $(realpath $(BUILD))/$*/$(2) && \
+	 $(SYNTH) ref --top $(TOP_$*) \
+	     $(addprefix --lib ,$(equiv_libs)) \
+	     $(addprefix --blackbox ,$(BLACKBOX_$*)) \
+	     $(addprefix --remove-port ,$(3)) \
+	     --findings in/ref.findings -o in/ref.v \
+	     $(addprefix $(CURDIR)/,$(RTL_$*)) > ref.log 2>&1 \
+	     || { tail -n 30 ref.log; exit 1; }
+	@scripts/drop_ports.py $(1) $(realpath $(BUILD))/$*/$(2)/in/net.v $(TOP_$*) $(3)
+	@cp -r $(BUILD)/$*/synth_stages $(realpath $(BUILD))/$*/$(2)/in/stages
+	@tools/equiv_job.sh $(TOP_$*) "$(CLOCKS_$*)" "$(4)" $(EQUIV_THREADS) $(equiv_libs) \
+	     > $(realpath $(BUILD))/$*/$(2)/job.yaml
+	@cd $(realpath $(BUILD))/$*/$(2) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	     || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(realpath $(BUILD))/$*/$(2)/run.log
+endef
+
+$(BUILD)/%/equiv.pass: $(BUILD)/%/1_synth.v tools/equiv_job.sh
+	@rm -f $@
+	$(call equiv_run,$<,equiv,,)
+	@touch $@
+
+$(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v $(BUILD)/%/1_synth.v tools/equiv_job.sh
+	@rm -f $@
+	$(call equiv_run,$<,equiv_place,$(SCAN_OUT_$*),scan_en: 0)
+	@touch $@
+
+# ---- Simulation ------------------------------------------------------------
+
+SIM_THREADS ?= 2
+SIM_DIR      = $(BUILD)/sim
+SIM_MODELS   = $(SIM_DIR)/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The kit's fakeram model ORs each write into the old word. The copy that
+# the bench uses stores the written word, as the macro does.
+$(SIM_DIR)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+	@mkdir -p $(@D)
+	@sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
+	@grep -q '<= wd_in;' $@
+
+$(SIM_DIR)/sim.stamp: FORCE
+	@scripts/stamp.sh $@ "$(shell $(SIM) --version)" $(SIM_SOURCES)
+
+# Two-state runs, built as sign-off builds the bench
+$(SIM_DIR)/verilate/V$(BENCH_TOP): $(SIM_DIR)/sim.stamp $(SIM_DIR)/fakeram_256x128.v
+	@echo "building $(BENCH_TOP) in two states"
+	@rm -rf $(@D)
+	@$(SIM) verilate --binary --timing --top-module $(BENCH_TOP) -j $(SIM_THREADS) \
+	     -Mdir $(@D) $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_DIR)/verilate.log 2>&1 \
+	     || { tail -n 30 $(SIM_DIR)/verilate.log; exit 1; }
+
+sim-verilate: $(SIM_DIR)/verilate/V$(BENCH_TOP)
+	@scripts/design_files.py design.json plusargs | scripts/bench_runs.sh $(SIM_DIR)/two_state \
+	     +period_ns=$(CORE_PERIOD_NS) $(SIM_DIR)/verilate/V$(BENCH_TOP)
+
+# Four-state runs
+sim-four-state: $(SIM_DIR)/fakeram_256x128.v
+	@scripts/design_files.py design.json plusargs | scripts/bench_runs.sh $(SIM_DIR)/four_state \
+	     +period_ns=$(CORE_PERIOD_NS) $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) \
+	     $(SIM_MODELS) $(SIM_SOURCES)
+
+.PHONY: sim-verilate sim-four-state

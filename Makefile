@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# Makefile : build and check targets of the attention engine
+# ----------------------------------------------------------------------------
+
+BUILD  := build
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+
+design_list = $(shell $(PYTHON) scripts/design_files.py $(1) $(2))
+
+# ---- Levels ----------------------------------------------------------------
+
+TOP_tile      := swa_tile
+RTL_tile      := $(call design_list,designs/tile.json,files)
+SDC_tile      := constraints/tile.func.sdc
+CLOCKS_tile   := clk
+MACROS_tile   :=
+BLACKBOX_tile :=
+SCAN_OUT_tile := scan_out_e scan_out_w
+
+TOP_engine      := swa_engine
+RTL_engine      := $(call design_list,design.json,files)
+SDC_engine      := constraints/engine.func.sdc
+CLOCKS_engine   := clk pclk
+MACROS_engine   := fakeram_256x128 fakeram7_128x64
+BLACKBOX_engine := swa_tile
+SCAN_OUT_engine := scan_out
+
+# ---- Bench -----------------------------------------------------------------
+
+BENCH_TOP      := $(call design_list,design.json,bench_top)
+SIM_SOURCES     = $(RTL_engine) $(wildcard models/*.sv) $(call design_list,design.json,bench_files)
+CORE_PERIOD_NS := 0.8889
+
+# ---- Tools and layout ------------------------------------------------------
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# ---- Targets ---------------------------------------------------------------
+
+all: synth-tile synth-engine $(if $(wildcard flow/layout.mk),layout)
+
+synth-tile: $(BUILD)/tile/1_synth.v
+synth-engine: $(BUILD)/engine/1_synth.v
+
+equiv-tile: $(BUILD)/tile/equiv.pass
+equiv-engine: $(BUILD)/engine/equiv.pass
+
+equiv-place-tile: $(BUILD)/tile/equiv_place.pass
+equiv-place-engine: $(BUILD)/engine/equiv_place.pass
+
+sim: sim-verilate sim-four-state
+
+model-test:
+	cd model && $(PYTHON) -m unittest
+
+tables-check:
+	$(PYTHON) model/gen_tables.py --check
+
+# ---- Continuous integration ------------------------------------------------
+
+# Sign-off checks of every landing, and the flow through placement of both
+# levels, each placed netlist proved against the RTL and held to its
+# constraints by an early sign-off run. scripts/ci.sh runs the steps below
+# in turn, goes on past a failed one and prints the count at the end.
+SIGNOFF     ?= signoff
+CI_CHECKS   ?= lock,design,bench,mutants
+CI_STEPS    ?= tables-check model-test ci-engine ci-tile layout check-tile check-engine \
+               equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine
+
+ci:
+	@scripts/ci.sh $(CI_STEPS)
+
+ci-engine:
+	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_engine
+
+ci-tile:
+	$(SIGNOFF) run signoff/tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
+
+# The engine's early run reads the placed tile's abstract in place of the
+# final views.
+ci-early-tile: $(BUILD)/tile/3_place.odb
+	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/3_place.def --out $(BUILD)/signoff/early_tile
+
+ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
+	$(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/3_place.def --out $(BUILD)/signoff/early_engine \
+	    -D tile_lef=$(BUILD)/tile/swa_tile.lef -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib \
+	    -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
+
+FORCE:
+
+.PHONY: all synth-tile synth-engine equiv-tile equiv-engine equiv-place-tile equiv-place-engine
+.PHONY: sim model-test tables-check ci ci-engine ci-tile ci-early-tile ci-early-engine FORCE

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# tile.func.sdc : swa_tile constraints, functional mode
+# ----------------------------------------------------------------------------
+
+# ---- Clock -----------------------------------------------------------------
+
+set period 888.9
+
+create_clock -name clk -period $period [get_ports clk]
+
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ---- Mode ------------------------------------------------------------------
+
+# Functional mode holds scan_en low, so every scan flip-flop takes its data
+# input and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---- Drivers and loads -----------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ---- Derates ---------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---- Neighbour budgets -----------------------------------------------------
+
+# Every signal port joins a register of the neighbouring tile, with exactly
+# one register per tile on the way. The launching register stands by the
+# far edge (feed register west, drain register east, chain ends by place),
+# so its path crosses this tile, about 55 um, before the pin. The capturing
+# register stands by the near edge, behind a channel of at most 10 um.
+#
+# Setup, with tile clock pins up to 20 ps apart either way:
+#   launch share = clock-to-output and crossing of the launching tile
+#   output max   = period - setup uncertainty - launch share
+#   input max    = launch share + channel + clock spread
+# A tile that meets both alone meets the joined path flat, since
+#   launch share + channel + (period - uncertainty - input max)
+#     = period - uncertainty - spread.
+#
+# Hold: the launching tile alone must cover a capture clock 20 ps late, so
+# output min is -20 ps. The capturing tile takes no credit for that path
+# and has input min 0, which leaves the joined path 8 ps (one hold
+# uncertainty) to spare.
+set launch_share      400.0
+set channel            10.0
+set spread             20.0
+set setup_uncertainty  27.0
+
+set output_max [expr {$period - $setup_uncertainty - $launch_share}]
+set input_max  [expr {$launch_share + $channel + $spread}]
+set output_min [expr {-$spread}]
+set input_min  0.0
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set neighbour_in  [get_ports {feed_in_* drain_in_* scan_in_e[*] scan_in_w[*]}]
+set neighbour_out [get_ports {feed_out_* drain_out_* scan_out_e[*] scan_out_w[*]}]
+
+set_input_delay  {*}$core -max $input_max  $neighbour_in
+set_input_delay  {*}$core -min $input_min  $neighbour_in
+set_output_delay {*}$core -max $output_max $neighbour_out
+set_output_delay {*}$core -min $output_min $neighbour_out

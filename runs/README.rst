@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, with a record of its own beside this file. Figures are at
+the SS corner with 5% derates and the specification's uncertainty. Slack after placement is with ideal
+clocks and estimated wires.
+
+===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
+Run  Record               Level   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
+1    first_synthesis.rst  tile    synthesis  n/a       n/a       n/a        n/a       n/a      3,218.6
+1    first_synthesis.rst  engine  synthesis  n/a       n/a       n/a        n/a       n/a      2,148 own
+2    first_placement.rst  tile    placement  0.0       0.0       not run    not run   not run  3,899.1
+2    first_placement.rst  engine  placement  -39.1     -137.3    not run    not run   not run  2,988.2 own
+===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
+
+Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's
+own cells, without the tiles and the ten SRAMs (11,958 um2).

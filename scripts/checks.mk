@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------------
+# checks.mk : project checks beyond the sign-off command
+# ----------------------------------------------------------------------------
+
+CHECK_DIR          := $(BUILD)/checks
+CHECK_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
+CHECK_THREADS      ?= 3
+CHECK_PYTHON       := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+CHECK_MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeram7_128x64.sv
+
+# Simulator command of the check runs. Timing checks are off in the cell
+# models, and the RTL's own assertions are left to the bench, because they
+# fire on the unknown state before the first reset.
+SIM_CHECK_RUN ?= $(SIM) sim --threads $(CHECK_THREADS) -nospecify --no-assert
+
+# Each level is checked at its latest stage, routed where it exists.
+check_stage      = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final,3_place)
+CHECK_NETLIST_tile   ?= $(BUILD)/tile/$(call check_stage,tile).v
+CHECK_NETLIST_engine ?= $(BUILD)/engine/$(call check_stage,engine).v
+
+# ---- Scan shift ------------------------------------------------------------
+
+# $(1) level, $(2) netlist, $(3) tile netlist at the engine, $(4) work folder
+define scan_check
+	@$(CHECK_PYTHON) scripts/checks/scan_shift.py prepare --level $(1) --netlist $(2) \
+	    $(if $(3),--tile-netlist $(3)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
+	    --platform $(PLATFORM_DIR) --work $(4)
+	@$(SIM_CHECK_RUN) --top scan_shift_tb -f $(4)/files.f > $(4)/sim.log 2>&1; \
+	    echo "SIM EXIT $$?" >> $(4)/sim.log
+	@$(CHECK_PYTHON) scripts/checks/scan_shift.py judge --work $(4)
+endef
+
+check-scan-tile:
+	$(call scan_check,tile,$(CHECK_NETLIST_tile),,$(CHECK_DIR)/scan/tile)
+
+check-scan-engine:
+	$(call scan_check,engine,$(CHECK_NETLIST_engine),$(CHECK_NETLIST_tile),$(CHECK_DIR)/scan/engine)
+
+check-scan:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan-tile check-scan-engine \
+	    && echo "check-scan: PASS" || { echo "check-scan: FAIL"; exit 1; }
+
+# ---- Four-state reset ------------------------------------------------------
+
+XPROP_VIEWS        := rtl synth layout
+XPROP_FILES_tile_rtl      = $(RTL_tile)
+XPROP_FILES_tile_synth    = $(BUILD)/tile/1_synth.v
+XPROP_FILES_tile_layout   = $(CHECK_NETLIST_tile)
+XPROP_FILES_engine_rtl    = $(RTL_engine)
+XPROP_FILES_engine_synth  = $(BUILD)/tile/1_synth.v $(BUILD)/engine/1_synth.v
+XPROP_FILES_engine_layout = $(CHECK_NETLIST_tile) $(CHECK_NETLIST_engine)
+
+# $(1) level, $(2) view, $(3) work folder
+define xprop_check
+	@$(CHECK_PYTHON) scripts/checks/xprop.py prepare --level $(1) --view $(2) --work $(3) \
+	    --period $(CORE_PERIOD_NS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
+	    --platform $(PLATFORM_DIR) $(XPROP_FILES_$(1)_$(2))
+	@$(SIM_CHECK_RUN) --top xprop_tb -f $(3)/files.f > $(3)/sim.log 2>&1; \
+	    echo "SIM EXIT $$?" >> $(3)/sim.log
+	@$(CHECK_PYTHON) scripts/checks/xprop.py judge --level $(1) --view $(2) --work $(3)
+endef
+
+XPROP_TARGETS := $(foreach level,tile engine,$(foreach view,$(XPROP_VIEWS),check-xprop-$(level)-$(view)))
+
+$(XPROP_TARGETS): check-xprop-%:
+	$(call xprop_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_DIR)/xprop/$*)
+
+check-xprop:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(XPROP_TARGETS) \
+	    && echo "check-xprop: PASS" || { echo "check-xprop: FAIL"; exit 1; }
+
+# ---- Flat timing -----------------------------------------------------------
+
+TIMING_DIR     = $(CHECK_DIR)/timing
+
+# Routed levels are timed with the flow's extracted parasitics and a built
+# tree. Until both are routed, each placed database gives its own netlist and
+# estimated parasitics, and clocks are ideal.
+ifneq ($(and $(wildcard $(BUILD)/engine/6_final.odb),$(wildcard $(BUILD)/tile/6_final.odb)),)
+TIMING_STAGE           := 6_final
+TIMING_CLOCKS          := propagated
+TIMING_NETLIST_tile    ?= $(BUILD)/tile/6_final.v
+TIMING_NETLIST_engine  ?= $(BUILD)/engine/6_final.v
+timing_spef             = $(or $(firstword $(wildcard $(BUILD)/$(1)/*[._]$(2).spef \
+                              $(BUILD)/$(1)/*[._]$(shell echo $(2) | tr A-Z a-z).spef)),$(BUILD)/$(1)/6_final_$(2).spef)
+timing_tile_lib         = $(BUILD)/tile/views/swa_tile_$(1).lib
+else
+TIMING_STAGE           := 3_place
+TIMING_CLOCKS          := ideal
+TIMING_NETLIST_tile    ?= $(TIMING_DIR)/swa_tile.v
+TIMING_NETLIST_engine  ?= $(TIMING_DIR)/swa_engine.v
+timing_spef             = $(TIMING_DIR)/swa_$(1).spef
+timing_tile_lib         = $(BUILD)/tile/swa_tile_$(shell echo $(1) | tr A-Z a-z).lib
+endif
+
+TIMING_SPEF_tile_SS    ?= $(call timing_spef,tile,SS)
+TIMING_SPEF_tile_FF    ?= $(call timing_spef,tile,FF)
+TIMING_SPEF_engine_SS  ?= $(call timing_spef,engine,SS)
+TIMING_SPEF_engine_FF  ?= $(call timing_spef,engine,FF)
+TIMING_TILE_LIB_SS     ?= $(call timing_tile_lib,SS)
+TIMING_TILE_LIB_FF     ?= $(call timing_tile_lib,FF)
+
+timing_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TIMING_DIR) NUM_CORES=$(CHECK_THREADS) \
+             TIMING_SDC=$(SDC_engine) TIMING_CLOCKS=$(TIMING_CLOCKS)
+
+flat_inputs  = TIMING_TILE_NETLIST=$(TIMING_NETLIST_tile) TIMING_ENGINE_NETLIST=$(TIMING_NETLIST_engine) \
+               TIMING_TILE_SPEF=$(TIMING_SPEF_tile_$(1)) TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1))
+model_inputs = TIMING_TILE_LIB=$(TIMING_TILE_LIB_$(1)) TIMING_ENGINE_NETLIST=$(TIMING_NETLIST_engine) \
+               TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1))
+
+# $(1) view, $(2) corner, $(3) output, $(4) more of the environment
+define timing_session
+	@$(timing_env) TIMING_VIEW=$(1) TIMING_CORNER=$(2) TIMING_OUTPUT=$(3) $(4) \
+	    $(PNR_RUN) scripts/checks/flat_timing.tcl > $(basename $(3)).log 2>&1 \
+	    || { grep -h 'FAIL\|ERROR' $(basename $(3)).log; echo "check-flat-timing: FAIL, cannot run"; exit 1; }
+	@grep -h '^timing: reading' $(basename $(3)).log | sort -u
+endef
+
+check-flat-timing: PNR_THREADS = $(CHECK_THREADS)
+check-flat-timing:
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/*.tsv
+	@echo "timing: $(TIMING_STAGE) databases, $(TIMING_CLOCKS) clocks"
+ifeq ($(TIMING_STAGE),3_place)
+	$(call timing_session,estimate,SS,$(TIMING_DIR)/swa_tile.spef, \
+	    TIMING_DB=$(BUILD)/tile/3_place.odb TIMING_NETLIST_OUT=$(TIMING_NETLIST_tile))
+	$(call timing_session,estimate,SS,$(TIMING_DIR)/swa_engine.spef, \
+	    TIMING_DB=$(BUILD)/engine/3_place.odb TIMING_NETLIST_OUT=$(TIMING_NETLIST_engine) \
+	    TIMING_TILE_LIB=$(TIMING_TILE_LIB_SS))
+endif
+	$(call timing_session,flat,SS,$(TIMING_DIR)/flat_SS.tsv,$(call flat_inputs,SS))
+	$(call timing_session,model,SS,$(TIMING_DIR)/model_SS.tsv,$(call model_inputs,SS))
+	$(call timing_session,flat,FF,$(TIMING_DIR)/flat_FF.tsv,$(call flat_inputs,FF))
+	$(call timing_session,model,FF,$(TIMING_DIR)/model_FF.tsv,$(call model_inputs,FF))
+	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \
+	    --note "$(TIMING_STAGE) with $(TIMING_CLOCKS) clocks"
+
+# ---- Faults ----------------------------------------------------------------
+
+# Each fault damages a copy of a check's input, and passes only when that
+# check then fails.
+FAULT_DIR := $(CHECK_DIR)/faults
+
+# $(1) fault name, $(2) check target and its overrides
+define expect_failure
+	@if $(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory $(2) CHECK_DIR=$(FAULT_DIR)/$(1); then \
+	    echo "fault $(1): not caught"; exit 1; \
+	else \
+	    echo "fault $(1): caught"; \
+	fi
+endef
+
+fault-scan-swap:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/scan_links.py swap $(CHECK_NETLIST_tile) $(FAULT_DIR)/$@/swa_tile.v
+	$(call expect_failure,$@,check-scan-tile CHECK_NETLIST_tile=$(FAULT_DIR)/$@/swa_tile.v)
+
+fault-scan-cut:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/scan_links.py cut $(CHECK_NETLIST_engine) $(FAULT_DIR)/$@/swa_engine.v
+	$(call expect_failure,$@,check-scan-engine CHECK_NETLIST_engine=$(FAULT_DIR)/$@/swa_engine.v)
+
+fault-xprop-reset:
+	@rm -rf $(FAULT_DIR)/$@
+	@mkdir -p $(FAULT_DIR)/$@
+	@cp -r rtl $(FAULT_DIR)/$@/rtl
+	@patch -s -p1 -d $(FAULT_DIR)/$@ < tests/faults/xprop_output_count.patch
+	$(call expect_failure,$@,check-xprop-engine-rtl \
+	    XPROP_FILES_engine_rtl="$(addprefix $(FAULT_DIR)/$@/,$(RTL_engine))")
+
+fault-timing-model:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/tile_model_delay.py $(TIMING_TILE_LIB_SS) $(FAULT_DIR)/$@/swa_tile_SS.lib \
+	    feed_out_kvalid
+	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib)
+
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-xprop-reset fault-timing-model
+
+check-faults:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \
+	    && echo "check-faults: PASS" || { echo "check-faults: FAIL"; exit 1; }
+
+# ---- All checks ------------------------------------------------------------
+
+check-own:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing \
+	    && echo "check-own: PASS" || { echo "check-own: FAIL"; exit 1; }
+
+.PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS) check-flat-timing check-own
+.PHONY: check-faults $(FAULT_TARGETS)

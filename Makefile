@@ -66,6 +66,7 @@ tables-check:
 # constraints by an early sign-off run. scripts/ci.sh runs the steps below
 # in turn, goes on past a failed one and prints the count at the end.
 SIGNOFF     ?= signoff
+SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,mutants
 CI_STEPS    ?= tables-check model-test ci-engine ci-tile layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine
@@ -74,18 +75,18 @@ ci:
 	@scripts/ci.sh $(CI_STEPS)
 
 ci-engine:
-	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_engine
+	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_engine
 
 ci-tile:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
+	$(SIGNOFF) run signoff/tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tile
 
 # The engine's early run reads the placed tile's abstract in place of the
 # final views.
 ci-early-tile: $(BUILD)/tile/3_place.odb
-	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/3_place.def --out $(BUILD)/signoff/early_tile
+	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tile
 
 ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
-	$(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/3_place.def --out $(BUILD)/signoff/early_engine \
+	$(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_engine \
 	    -D tile_lef=$(BUILD)/tile/swa_tile.lef -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib \
 	    -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
 

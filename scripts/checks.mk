@@ -13,8 +13,9 @@ CHECK_MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeram7_
 # fire on the unknown state before the first reset.
 SIM_CHECK_RUN ?= $(SIM) sim --threads $(CHECK_THREADS) -nospecify --no-assert
 
-# Each level is checked at its latest stage, routed where it exists.
-check_stage      = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final,3_place)
+# Each level is checked on its routed database where that exists, and on
+# its placed one before.
+check_stage           = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final,3_place)
 CHECK_NETLIST_tile   ?= $(BUILD)/tile/$(call check_stage,tile).v
 CHECK_NETLIST_engine ?= $(BUILD)/engine/$(call check_stage,engine).v
 
@@ -42,13 +43,13 @@ check-scan:
 
 # ---- Four-state reset ------------------------------------------------------
 
-XPROP_VIEWS        := rtl synth layout
-XPROP_FILES_tile_rtl      = $(RTL_tile)
-XPROP_FILES_tile_synth    = $(BUILD)/tile/1_synth.v
-XPROP_FILES_tile_layout   = $(CHECK_NETLIST_tile)
-XPROP_FILES_engine_rtl    = $(RTL_engine)
-XPROP_FILES_engine_synth  = $(BUILD)/tile/1_synth.v $(BUILD)/engine/1_synth.v
-XPROP_FILES_engine_layout = $(CHECK_NETLIST_tile) $(CHECK_NETLIST_engine)
+XPROP_VIEWS               := rtl synth layout
+XPROP_FILES_tile_rtl       = $(RTL_tile)
+XPROP_FILES_tile_synth     = $(BUILD)/tile/1_synth.v
+XPROP_FILES_tile_layout    = $(CHECK_NETLIST_tile)
+XPROP_FILES_engine_rtl     = $(RTL_engine)
+XPROP_FILES_engine_synth   = $(BUILD)/tile/1_synth.v $(BUILD)/engine/1_synth.v
+XPROP_FILES_engine_layout  = $(CHECK_NETLIST_tile) $(CHECK_NETLIST_engine)
 
 # $(1) level, $(2) view, $(3) work folder
 define xprop_check
@@ -71,7 +72,12 @@ check-xprop:
 
 # ---- Flat timing -----------------------------------------------------------
 
-TIMING_DIR     = $(CHECK_DIR)/timing
+TIMING_DIR = $(CHECK_DIR)/timing
+
+# A corner's own SPEF where the flow writes one, else its single SPEF
+lower      = $(shell echo $(1) | tr A-Z a-z)
+final_spef = $(or $(firstword $(wildcard $(BUILD)/$(1)/*[._]$(2).spef $(BUILD)/$(1)/*[._]$(call lower,$(2)).spef \
+                 $(BUILD)/$(1)/6_final.spef)),$(BUILD)/$(1)/6_final_$(2).spef)
 
 # Routed levels are timed with the flow's extracted parasitics and a built
 # tree. Until both are routed, each placed database gives its own netlist and
@@ -81,8 +87,7 @@ TIMING_STAGE           := 6_final
 TIMING_CLOCKS          := propagated
 TIMING_NETLIST_tile    ?= $(BUILD)/tile/6_final.v
 TIMING_NETLIST_engine  ?= $(BUILD)/engine/6_final.v
-timing_spef             = $(or $(firstword $(wildcard $(BUILD)/$(1)/*[._]$(2).spef \
-                              $(BUILD)/$(1)/*[._]$(shell echo $(2) | tr A-Z a-z).spef)),$(BUILD)/$(1)/6_final_$(2).spef)
+timing_spef             = $(call final_spef,$(1),$(2))
 timing_tile_lib         = $(BUILD)/tile/views/swa_tile_$(1).lib
 else
 TIMING_STAGE           := 3_place
@@ -90,7 +95,7 @@ TIMING_CLOCKS          := ideal
 TIMING_NETLIST_tile    ?= $(TIMING_DIR)/swa_tile.v
 TIMING_NETLIST_engine  ?= $(TIMING_DIR)/swa_engine.v
 timing_spef             = $(TIMING_DIR)/swa_$(1).spef
-timing_tile_lib         = $(BUILD)/tile/swa_tile_$(shell echo $(1) | tr A-Z a-z).lib
+timing_tile_lib         = $(BUILD)/tile/swa_tile_$(call lower,$(1)).lib
 endif
 
 TIMING_SPEF_tile_SS    ?= $(call timing_spef,tile,SS)
@@ -135,16 +140,75 @@ endif
 	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \
 	    --note "$(TIMING_STAGE) with $(TIMING_CLOCKS) clocks"
 
+# ---- Targets ---------------------------------------------------------------
+
+TARGET_DIR           = $(CHECK_DIR)/targets
+TARGET_STAGE_tile   := $(call check_stage,tile)
+TARGET_STAGE_engine := $(call check_stage,engine)
+TARGET_DB_tile      ?= $(BUILD)/tile/$(TARGET_STAGE_tile).odb
+TARGET_DB_engine    ?= $(BUILD)/engine/$(TARGET_STAGE_engine).odb
+TARGET_IR_tile      ?= $(BUILD)/signoff/tile/report.json
+TARGET_IR_engine    ?= $(BUILD)/signoff/engine/report.json
+
+target_routed   = $(filter 6_final,$(TARGET_STAGE_$(1)))
+target_clocks   = $(if $(call target_routed,$(1)),propagated,ideal)
+target_spef     = $(if $(call target_routed,$(1)),$(call final_spef,$(1),$(2)))
+target_tile_lib = $(or $(wildcard $(BUILD)/tile/views/swa_tile_$(1).lib),$(call timing_tile_lib,$(1)))
+
+target_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TARGET_DIR) NUM_CORES=$(CHECK_THREADS)
+
+# A session that cannot run leaves no figures, and the judge reports why.
+# $(1) view, $(2) corner, $(3) more of the environment
+define target_session
+	@rm -f $(TARGET_DIR)/$(1)_$(2).txt
+	@$(target_env) TARGET_VIEW=$(1) TARGET_CORNER=$(2) TARGET_OUTPUT=$(TARGET_DIR)/$(1)_$(2).txt $(3) \
+	    $(PNR_RUN) scripts/checks/targets.tcl > $(TARGET_DIR)/$(1)_$(2).log 2>&1 \
+	    || rm -f $(TARGET_DIR)/$(1)_$(2).txt
+endef
+
+target_tile_inputs   = TARGET_DB=$(TARGET_DB_tile) TARGET_SPEF=$(call target_spef,tile,$(1)) \
+                       TARGET_CLOCKS=$(call target_clocks,tile) TARGET_SDC=$(SDC_tile)
+target_engine_inputs = TARGET_DB=$(TARGET_DB_engine) \
+                       TARGET_SPEF=$(call target_spef,engine,$(1)) TARGET_TILE_LIB=$(call target_tile_lib,$(1)) \
+                       TARGET_CLOCKS=$(call target_clocks,engine) TARGET_SDC=$(SDC_engine)
+target_flat_inputs   = TARGET_TILE_NETLIST=$(TIMING_NETLIST_tile) TARGET_ENGINE_NETLIST=$(TIMING_NETLIST_engine) \
+                       TARGET_TILE_SPEF=$(TIMING_SPEF_tile_$(1)) TARGET_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1)) \
+                       TARGET_CLOCKS=propagated TARGET_SDC=$(SDC_engine)
+
+check-targets: PNR_THREADS = $(CHECK_THREADS)
+check-targets:
+	@mkdir -p $(TARGET_DIR)
+	$(call target_session,tile,SS,$(call target_tile_inputs,SS))
+	$(call target_session,tile,FF,$(call target_tile_inputs,FF))
+	$(call target_session,engine,SS,$(call target_engine_inputs,SS))
+	$(call target_session,engine,FF,$(call target_engine_inputs,FF))
+ifeq ($(TIMING_STAGE),6_final)
+	$(call target_session,flat,SS,$(call target_flat_inputs,SS))
+	$(call target_session,flat,FF,$(call target_flat_inputs,FF))
+else
+	@rm -f $(TARGET_DIR)/flat_*.txt
+endif
+	@grep -h '^targets: reading' $(TARGET_DIR)/*.log | sort -u
+	@$(CHECK_PYTHON) scripts/checks/targets.py --work $(TARGET_DIR) \
+	    --stage-tile $(TARGET_STAGE_tile) --stage-engine $(TARGET_STAGE_engine) \
+	    --ir-tile $(TARGET_IR_tile) --ir-engine $(TARGET_IR_engine)
+
 # ---- Faults ----------------------------------------------------------------
 
 # Each fault damages a copy of a check's input, and passes only when that
 # check then fails.
 FAULT_DIR := $(CHECK_DIR)/faults
 
-# $(1) fault name, $(2) check target and its overrides
+# The check must fail, and on the item that the fault damages.
+# $(1) fault name, $(2) check target and its overrides, $(3) line of that item
 define expect_failure
-	@if $(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory $(2) CHECK_DIR=$(FAULT_DIR)/$(1); then \
-	    echo "fault $(1): not caught"; exit 1; \
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory $(2) CHECK_DIR=$(FAULT_DIR)/$(1) \
+	    > $(FAULT_DIR)/$(1)/check.log 2>&1; status=$$?; \
+	grep -h '^FAIL\|^check-' $(FAULT_DIR)/$(1)/check.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "fault $(1): not caught, the check passes"; exit 1; \
+	elif ! grep -q '$(3)' $(FAULT_DIR)/$(1)/check.log; then \
+	    echo "fault $(1): not caught, the check fails elsewhere"; exit 1; \
 	else \
 	    echo "fault $(1): caught"; \
 	fi
@@ -153,12 +217,12 @@ endef
 fault-scan-swap:
 	@mkdir -p $(FAULT_DIR)/$@
 	@$(CHECK_PYTHON) tests/faults/scan_links.py swap $(CHECK_NETLIST_tile) $(FAULT_DIR)/$@/swa_tile.v
-	$(call expect_failure,$@,check-scan-tile CHECK_NETLIST_tile=$(FAULT_DIR)/$@/swa_tile.v)
+	$(call expect_failure,$@,check-scan-tile CHECK_NETLIST_tile=$(FAULT_DIR)/$@/swa_tile.v,^FAIL  tile structure)
 
 fault-scan-cut:
 	@mkdir -p $(FAULT_DIR)/$@
 	@$(CHECK_PYTHON) tests/faults/scan_links.py cut $(CHECK_NETLIST_engine) $(FAULT_DIR)/$@/swa_engine.v
-	$(call expect_failure,$@,check-scan-engine CHECK_NETLIST_engine=$(FAULT_DIR)/$@/swa_engine.v)
+	$(call expect_failure,$@,check-scan-engine CHECK_NETLIST_engine=$(FAULT_DIR)/$@/swa_engine.v,^FAIL  engine scan_in)
 
 fault-xprop-reset:
 	@rm -rf $(FAULT_DIR)/$@
@@ -166,15 +230,22 @@ fault-xprop-reset:
 	@cp -r rtl $(FAULT_DIR)/$@/rtl
 	@patch -s -p1 -d $(FAULT_DIR)/$@ < tests/faults/xprop_output_count.patch
 	$(call expect_failure,$@,check-xprop-engine-rtl \
-	    XPROP_FILES_engine_rtl="$(addprefix $(FAULT_DIR)/$@/,$(RTL_engine))")
+	    XPROP_FILES_engine_rtl="$(addprefix $(FAULT_DIR)/$@/,$(RTL_engine))",^FAIL  engine rtl m_axis_tvalid)
 
 fault-timing-model:
 	@mkdir -p $(FAULT_DIR)/$@
 	@$(CHECK_PYTHON) tests/faults/tile_model_delay.py $(TIMING_TILE_LIB_SS) $(FAULT_DIR)/$@/swa_tile_SS.lib \
 	    feed_out_kvalid
-	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib)
+	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib,model differs by)
 
-FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-xprop-reset fault-timing-model
+fault-targets-pin:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(TARGET_DB_tile) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_tile.odb \
+	    $(PNR_RUN) tests/faults/tile_pin_offset.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-targets TARGET_DB_tile=$(FAULT_DIR)/$@/swa_tile.odb,^FAIL  tile pin partners)
+
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-xprop-reset fault-timing-model fault-targets-pin
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \
@@ -183,8 +254,9 @@ check-faults:
 # ---- All checks ------------------------------------------------------------
 
 check-own:
-	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing \
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing check-targets \
 	    && echo "check-own: PASS" || { echo "check-own: FAIL"; exit 1; }
 
-.PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS) check-flat-timing check-own
+.PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
+.PHONY: check-flat-timing check-targets check-own
 .PHONY: check-faults $(FAULT_TARGETS)

@@ -67,7 +67,10 @@ set height      [$tile_master getHeight]
 set ring_master [[lindex $ring_banks 0] getMaster]
 set sram_width  [$ring_master getWidth]
 set pin_channel [expr {round($::pin_channel * $dbu)}]
-set pair_width  [snap_up [expr {2 * $sram_width + $pin_channel}] 54]
+# Neighbouring pairs stand one step apart. A bank's M4 supply pins end
+# 48 nm from its edge, too close to the next bank's obstruction if they abut.
+set pair_gap    $x_step
+set pair_width  [snap_up [expr {2 * $sram_width + $pin_channel + $pair_gap}] 54]
 set ring_row    [expr {4 * $pair_width}]
 
 # The strip height is the tile's. The west region holds the SRAMs and the

@@ -13,15 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps follow the tile's own grid. M6 crosses the tiles' M5
 # supply pins, and M7 to M9 carry the supply from the bumps, whose pads sit
-# over the M9 straps. M8 and M9 carry nothing else.
+# over the M9 straps. M8 and M9 carry nothing else. Straps of 1.6 um on
+# M8 and M9 need 1.0 um to their neighbours by the kit's spacing table.
 define_pdn_grid -name engine_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 2.0
 add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid engine_grid -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid engine_grid -layer M9 -width 1.6   -spacing 0.4   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid engine_grid -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid engine_grid -layer M9 -width 1.6   -spacing 1.0   -pitch 20.0 -offset 4.0
 
 # Cut pitches above M6 keep pdngen's via arrays within the kit's via
 # spacing rules, which its defaults break.

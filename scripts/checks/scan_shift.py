@@ -10,8 +10,7 @@ import re
 import sys
 import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import netlist  # noqa: E402
+import netlist
 
 TILE_CHAINS = 8
 TILES = 8
@@ -78,11 +77,12 @@ def trace_chain(connectivity, scan_in, scan_out, tile_halves):
     while True:
         sinks = scan_sinks(connectivity, net, tile_halves)
         if not sinks:
-            raise ChainError(f"{scan_in}: chain is cut after {length} flops (net {net} reaches no scan input)", elements)
+            raise ChainError(f"{scan_in}: chain is cut after {length} flops "
+                             f"(net {net} reaches no scan input)", elements)
         if len(sinks) > 1:
             names = ", ".join(str(sink[1]) for sink in sinks[:4])
-            raise ChainError(f"{scan_in}: net {net} after {length} flops fans out to {len(sinks)} scan inputs ({names})",
-                             elements)
+            raise ChainError(f"{scan_in}: net {net} after {length} flops fans out to "
+                             f"{len(sinks)} scan inputs ({names})", elements)
         kind, target, path_parity = sinks[0]
         parity ^= path_parity
         if kind == "port":

@@ -9,8 +9,7 @@ import re
 import sys
 import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import netlist  # noqa: E402
+import netlist
 
 TILES = 8
 APB_PERIOD_NS = 5.0

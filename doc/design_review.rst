@@ -10,46 +10,47 @@ the requirements and the plan.
 
 The first review worked concrete cases through ordinary operation, through limits, errors and mode changes,
 and through the budgets. Its findings and the fixes that followed are listed below. Coverage names the
-testbench run, RTL assertion or layout check that is to show each fix, and an item stays planned until that
-check has passed.
+testbench run, RTL assertion or layout check that shows each fix. "Passing" means that every named run passes
+on the RTL of the current commit, with the RTL assertions active in the four-state runs. An item stays planned
+until its check has passed.
 
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | ID  | Failing case                                   | Severity | Fix, or reason for none                        | Coverage                       |
 +=====+================================================+==========+================================================+================================+
-| R1  | Ten upright SRAMs in five facing pairs with    | serious  | Only the eight ring SRAMs form the row         | Planned: the floorplan check   |
+| R1  | Ten upright SRAMs in five facing pairs with    | serious  | Only the eight ring SRAMs form the row         | Passing: the floorplan check   |
 |     | 12 um pin channels need 227 um, against a west |          | (182 um). The sink pair sits in the south band | script in CI, on the first     |
 |     | region of 205 um, before any logic zone. The   |          | next to the logic zone. The outline follows    | placed engine.                 |
 |     | 128x64 SRAM is 21.6 um tall, not 84 um.        |          | from length = 5H and is redone after the first |                                |
 |     |                                                |          | synthesis.                                     |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R2  | At line rate the query beats of block b + 2    | serious  | The ingress holds a query beat while the       | Planned: run +test=ahead       |
+| R2  | At line rate the query beats of block b + 2    | serious  | The ingress holds a query beat while the       | Passing: run +test=ahead       |
 |     | arrive while the next-block buffers still hold |          | buffers hold an unstarted block, a K or V beat | +seed=1, and the RTL assertion |
 |     | block b + 1, and are lost. A host that runs    |          | whose slot is not free, and a beat for a full  | that no ring slot is written   |
 |     | ahead at p0 = 1000 writes key 1137 into slot   |          | write buffer. The slot rule and the packet     | while a block that needs it    |
 |     | 113 over key 881, which block 1008 still       |          | order are fixed, and the specification shows   | may read it.                   |
 |     | needs.                                         |          | that the stalls cannot deadlock.               |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R3  | At p0 = 0 the sequencer issued all 16 sinks,   | serious  | A block issues the sinks 0 to min(15, p0 + 7). | Planned: run +test=early.      |
+| R3  | At p0 = 0 the sequencer issued all 16 sinks,   | serious  | A block issues the sinks 0 to min(15, p0 + 7). | Passing: run +test=early.      |
 |     | but keys 8 to 15 arrive only with block 1, so  |          |                                                |                                |
 |     | a sequence of 8 positions never completes.     |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R4  | At p0 = 200 row 0's window is keys 73 to 200,  | minor    | Row r masks key k when k > p0 + r, or when     | Planned: runs +test=early and  |
+| R4  | At p0 = 200 row 0's window is keys 73 to 200,  | minor    | Row r masks key k when k > p0 + r, or when     | Passing: runs +test=early and  |
 |     | and masking every key before the window masked |          | 16 <= k < p0 + r - W + 1.                      | +test=window.                  |
 |     | the sinks in every row.                        |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R5  | Key n's value chunk 7 is in the feed register  | minor    | The lane copies load with value chunk 0 and    | Planned: run +test=maxrise,    |
+| R5  | Key n's value chunk 7 is in the feed register  | minor    | The lane copies load with value chunk 0 and    | Passing: run +test=maxrise,    |
 |     | in the cycle in which key n + 1's weight and   |          | hold for one key period.                       | and the RTL assertion that     |
 |     | shift were loaded into the lane copies. If key |          |                                                | each lane's copy changes only  |
 |     | n + 1 raises the max, group 7 of key n is      |          |                                                | with value chunk 0.            |
 |     | shifted and weighted with key n + 1's values.  |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R6  | With scan flip-flops in the reset              | serious  | The reset synchronizers are two non-scan       | Planned: runs                  |
+| R6  | With scan flip-flops in the reset              | serious  | The reset synchronizers are two non-scan       | Passing: runs                  |
 |     | synchronizer, s_axis_tready falls two or three |          | flip-flops with asynchronous clear, and the    | +test=reset_core,              |
 |     | edges after rst_n, so beats are taken and then |          | handshake outputs are gated by the reset       | +test=reset_apb and            |
 |     | lost, and m_axis_tvalid stays high into reset. |          | register (see S3).                             | +test=reset_both.              |
 |     | A whole APB write can complete in that time.   |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R7  | WINDOW is written, then the core alone is      | serious  | After its reset the core fetches the           | Planned: run +test=reset_core. |
+| R7  | WINDOW is written, then the core alone is      | serious  | After its reset the core fetches the           | Passing: run +test=reset_core. |
 |     | reset. The core copy returns to its default    |          | configuration and holds s_axis_tready low      |                                |
 |     | while the register still reads the written     |          | until it is loaded.                            |                                |
 |     | value, and the next sequence runs on the       |          |                                                |                                |
@@ -84,7 +85,7 @@ configuration crossing. They and their fixes are listed below.
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | ID | Failing case                                   | Severity | Fix, or reason for none                        | Coverage                       |
 +====+================================================+==========+================================================+================================+
-| S1 | A sequence of 256 positions ends with block    | serious  | A START packet (tuser 0). Once the previous    | Planned: run +test=sequences.  |
+| S1 | A sequence of 256 positions ends with block    | serious  | A START packet (tuser 0). Once the previous    | Passing: run +test=sequences.  |
 |    | p0 = 248, so the blocks that would free slots  |          | sequence's last block has issued, it restarts  |                                |
 |    | 129 to 255 never run. A second sequence        |          | the position count and frees every slot and    |                                |
 |    | restarts at key 0, fills the slots up to key   |          | written mark, those of the sinks included.     |                                |
@@ -92,28 +93,29 @@ configuration crossing. They and their fixes are listed below.
 |    | block p0 = 128 hangs. Tracking written slots   |          |                                                |                                |
 |    | instead lets it read the old keys.             |          |                                                |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| S2 | The core alone is reset after 10 of a block's  | serious  | After a core reset the ingress takes and drops | Planned: run +test=reset_core. |
+| S2 | The core alone is reset after 10 of a block's  | serious  | After a core reset the ingress takes and drops | Passing: run +test=reset_core. |
 |    | 32 query beats. The network interface still    |          | every beat until a START.                      |                                |
 |    | offers beat 11, which the restarted ingress    |          |                                                |                                |
 |    | takes as row 0 of a new block. Later K and V   |          |                                                |                                |
 |    | beats are stored against restarted counts, and |          |                                                |                                |
 |    | the results are wrong without an error.        |          |                                                |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| S3 | The synchronizer's output cleared at once and  | serious  | Each reset passes the synchronizer and then    | Planned: runs                  |
-|    | gated s_axis_tready, m_axis_tvalid and pready  |          | one clocked reset register, which drives both  | +test=reset_core,              |
-|    | directly. A reset pin that falls just before   |          | the logic and the handshake gates, so the      | +test=reset_apb and            |
-|    | an edge changes these outputs inside the setup |          | outputs change only after clock edges. The     | +test=reset_both, and the      |
-|    | window of running neighbours, which can see a  |          | minimum reset length includes that delay.      | sign-off crossings check.      |
-|    | transfer as both taken and not taken.          |          |                                                |                                |
+| S3 | The synchronizer's output cleared at once and  | serious  | Each reset passes the synchronizer and then    | Passing: runs                  |
+|    | gated s_axis_tready, m_axis_tvalid and pready  |          | two clocked stages, the second of which is the | +test=reset_core,              |
+|    | directly. A reset pin that falls just before   |          | reset register that drives both the logic and  | +test=reset_apb and            |
+|    | an edge changes these outputs inside the setup |          | the handshake gates, so the outputs change     | +test=reset_both, and the      |
+|    | window of running neighbours, which can see a  |          | only after clock edges, and never while its    | crossings check (not run).     |
+|    | transfer as both taken and not taken.          |          | input is settling. The minimum length covers   |                                |
+|    |                                                |          | the delay.                                     |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| S4 | A beat fills two sink words, and a sink memory | serious  | Each sink memory has a one-beat buffer that    | Planned: runs +test=early and  |
+| S4 | A beat fills two sink words, and a sink memory | serious  | Each sink memory has a one-beat buffer that    | Passing: runs +test=early and  |
 |    | is read on eight consecutive cycles per sink   |          | writes its two words in cycles without a read, | +test=ahead +seed=1.           |
 |    | key. While block p0 = 0 reads the sinks, later |          | and s_axis_tready is low for a sink beat while |                                |
 |    | sink K beats arrive one per cycle and find no  |          | that buffer is full.                           |                                |
 |    | write cycle. No stall condition covered the    |          |                                                |                                |
 |    | sinks, so sink data was lost.                  |          |                                                |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| S5 | The host writes WINDOW, sees pready and starts | serious  | STATUS.cfg_pending is set by a WINDOW write    | Planned: run                   |
+| S5 | The host writes WINDOW, sees pready and starts | serious  | STATUS.cfg_pending is set by a WINDOW write    | Passing: run                   |
 |    | the stream. If the first beat is taken before  |          | and cleared when the core holds the value. The | +test=config_race.             |
 |    | the value has crossed to the core, the core    |          | host waits for it before START, and the core   |                                |
 |    | keeps the old value for the whole stream while |          | takes its active copy only at START.           |                                |

@@ -80,7 +80,6 @@ proc edge_tracks {edge layer_name span} {
   lassign $span low high
   set low [expr {round($low * $dbu)}]
   set high [expr {round($high * $dbu)}]
-  set clearance [expr {[$layer getSpacing] + [$layer getWidth]}]
   set blocked {}
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -88,6 +87,11 @@ proc edge_tracks {edge layer_name span} {
         if {[$wire getTechLayer] ne $layer} {
           continue
         }
+        # A strap is wider than a wire, so the spacing table's wide-metal
+        # value holds between it and the pin.
+        set width [expr {min([$wire getDX], [$wire getDY])}]
+        set length [expr {max([$wire getDX], [$wire getDY])}]
+        set clearance [expr {[$layer getSpacing $width $length] + [$layer getWidth]}]
         if {$edge in {west east}} {
           lappend blocked [expr {[$wire yMin] - $clearance}] [expr {[$wire yMax] + $clearance}]
         } else {

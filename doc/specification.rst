@@ -518,8 +518,10 @@ the supplies are the M5 straps. The tile has no parameter that the engine overri
 
 Every feed field passes exactly one register in each tile, the feed register by the west edge. A per-row
 vector (mask, qsel, dsel) is stored as received, the tile uses bit 0 of the stored vector, and it drives
-feed_out with the stored vector shifted right by one place. The other feed_out fields are the stored values.
-The tiles thus stay identical and need no tile number.
+feed_out with the stored vector rotated right by one place. The other feed_out fields are the stored values.
+The tiles thus stay identical and need no tile number. The vector rotates rather than shifts, so that no tile
+output is a constant and every tile input is timed. The bit that comes round into bit 7 would reach bit 0
+only after seven more tiles, past the last one, so it is never used.
 
 The flags kfirst, klast and mask are constant over the key chunks of one key, and vfirst and vlast over its
 value chunks. The tile resets synchronously from the stored rst field. Its valid bits (kvalid, vvalid, qsel,

@@ -11,7 +11,7 @@ CHECK_MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeram7_
 # Simulator command of the check runs. Timing checks are off in the cell
 # models, and the RTL's own assertions are left to the bench, because they
 # fire on the unknown state before the first reset.
-SIM_CHECK_RUN ?= $(SIM) sim --threads $(CHECK_THREADS) -nospecify --no-assert
+SIM_CHECK_RUN ?= $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --no-assert
 
 # Each level is checked on its routed database where that exists, and on
 # its placed one before.
@@ -137,6 +137,9 @@ endif
 	$(call timing_session,model,SS,$(TIMING_DIR)/model_SS.tsv,$(call model_inputs,SS))
 	$(call timing_session,flat,FF,$(TIMING_DIR)/flat_FF.tsv,$(call flat_inputs,FF))
 	$(call timing_session,model,FF,$(TIMING_DIR)/model_FF.tsv,$(call model_inputs,FF))
+	@for model in $(TIMING_TILE_LIB_SS) $(TIMING_TILE_LIB_FF); do \
+	    [ $$model -nt $(TIMING_NETLIST_tile) ] || echo "INFO  $$model is older than $(TIMING_NETLIST_tile)"; \
+	done
 	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \
 	    --note "$(TIMING_STAGE) with $(TIMING_CLOCKS) clocks"
 
@@ -232,11 +235,13 @@ fault-xprop-reset:
 	$(call expect_failure,$@,check-xprop-engine-rtl \
 	    XPROP_FILES_engine_rtl="$(addprefix $(FAULT_DIR)/$@/,$(RTL_engine))",^FAIL  engine rtl m_axis_tvalid)
 
+timing_fault_line := ^FAIL  SS setup u_tile_1/feed_in_kvalid
+
 fault-timing-model:
 	@mkdir -p $(FAULT_DIR)/$@
 	@$(CHECK_PYTHON) tests/faults/tile_model_delay.py $(TIMING_TILE_LIB_SS) $(FAULT_DIR)/$@/swa_tile_SS.lib \
 	    feed_out_kvalid
-	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib,model differs by)
+	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib,$(timing_fault_line))
 
 fault-targets-pin:
 	@mkdir -p $(FAULT_DIR)/$@

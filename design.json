@@ -41,7 +41,7 @@
   "model": "model/swa_model.py",
   "macros": ["fakeram_256x128", "fakeram7_128x64", "swa_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/engine.func.sdc", "constraints/engine.shift.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/engine.func.sdc"]},
   "goal": {"figure": "block_cycles_ratio", "claimed": null},
   "lineage": {"kind": "own", "documents": ["A Fast and Low-Complexity Operator for the Computation of the Arctangent of a Complex Number"]}
 }

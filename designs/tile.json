@@ -45,7 +45,7 @@
   "model": "model/swa_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/tile.func.sdc", "constraints/tile.shift.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/tile.func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -4,13 +4,22 @@
     "rtl/swa_pkg.sv",
     "rtl/swa_tables_pkg.sv",
     "rtl/lib/swa_clock_gate.sv",
+    "rtl/lib/swa_check_enable.sv",
     "rtl/tile/*.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
   ],
-  "reset": {"port": "feed_in_rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "feed_in_rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "swa_engine_tb",
     "files": [
@@ -24,7 +33,9 @@
     ],
     "instance": "dut.u_tile_0",
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -45,7 +56,18 @@
   "model": "model/swa_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/tile.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -138,4 +138,28 @@ sim-four-state: $(SIM_DIR)/fakeram_256x128.v
 	     +period_ns=$(CORE_PERIOD_NS) $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) \
 	     $(SIM_MODELS) $(SIM_SOURCES)
 
-.PHONY: sim-verilate sim-four-state
+# Reset runs from a random start state of the engine, for each seed. The
+# RTL's assertions are left out, because they assume a reset has been seen.
+SIM_RANDOM_SEEDS ?= 1 2 3
+SIM_RESET_RUNS   := +test=reset_core +test=reset_apb +test=reset_both
+
+sim-random: $(SIM_DIR)/fakeram_256x128.v
+	@failed=0; \
+	 for seed in $(SIM_RANDOM_SEEDS); do \
+	     echo "random start, seed $$seed"; \
+	     printf '%s\n' $(SIM_RESET_RUNS) | scripts/bench_runs.sh $(SIM_DIR)/random_$$seed \
+	         +period_ns=$(CORE_PERIOD_NS) $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) \
+	         --two-state=random:$$seed --two-state-module $(TOP_engine) --two-state-no-assert \
+	         $(SIM_MODELS) $(SIM_SOURCES) || failed=1; \
+	 done; \
+	 [ $$failed -eq 0 ]
+
+.PHONY: sim-verilate sim-four-state sim-random
+
+# ---- Own checks ------------------------------------------------------------
+
+# Simulator command of the project's own check runs, with the cell models'
+# timing off. $(1) top module, $(2) file list
+CHECK_THREADS ?= 3
+sim_check_run  = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
+                 --top $(1) -f $(2)

@@ -37,6 +37,8 @@ CORE_PERIOD_NS := 0.8889
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/backend.mk
+include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
 

@@ -280,8 +280,9 @@ drive scan_out with 0.
 =====================
 
 Both resets are asynchronous and active low, and their minimum low times are given in the Engine
-Specification, section 10.2. The behaviour of each port around a reset is listed below. A reset of both
-domains together has both effects.
+Specification, section 10.2, together with the power-on order (rst_n rises only after presetn has been low
+for its minimum length). The behaviour of each port around a reset is listed below. A reset of both domains
+together has both effects.
 
 +---------------+--------------------------------+--------------------------------+------------------------------------+
 | Event         | Ingress                        | Output                         | APB                                |

@@ -626,6 +626,11 @@ A transfer can therefore still complete on the first two edges after the pin fal
 until the register is cleared. When the pin falls within the setup window of an edge, the first register
 can resolve one edge later, and the rule then holds from that edge.
 
+At power-on both resets are low. rst_n must stay low until presetn has been low for its own minimum length,
+so that the APB side of the configuration transfer holds known values before the core first samples it. A core
+that left reset earlier could take an unknown request and hold value as its configuration. After power-on
+either reset can be applied alone at any time.
+
 The minimum low times let the reset register be set even when the pin falls within an edge's setup window,
 and keep it set for at least two further edges. That is enough for all registers of the domain. The tiles
 need no longer reset, because the core reset travels to them as a feed field (section 10.3). The

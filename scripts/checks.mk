@@ -8,10 +8,6 @@ CHECK_THREADS      ?= 3
 CHECK_PYTHON       := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 CHECK_MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeram7_128x64.sv
 
-# Simulator command of the check runs. Timing checks are off in the cell
-# models, and the RTL's own assertions are left to the bench, because they
-# fire on the unknown state before the first reset.
-SIM_CHECK_RUN ?= $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --no-assert
 
 # Each level is checked on its routed database where that exists, and on
 # its placed one before.
@@ -26,7 +22,7 @@ define scan_check
 	@$(CHECK_PYTHON) scripts/checks/scan_shift.py prepare --level $(1) --netlist $(2) \
 	    $(if $(3),--tile-netlist $(3)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
 	    --platform $(PLATFORM_DIR) --work $(4)
-	@$(SIM_CHECK_RUN) --top scan_shift_tb -f $(4)/files.f > $(4)/sim.log 2>&1; \
+	@$(call sim_check_run,scan_shift_tb,$(4)/files.f) > $(4)/sim.log 2>&1; \
 	    echo "SIM EXIT $$?" >> $(4)/sim.log
 	@$(CHECK_PYTHON) scripts/checks/scan_shift.py judge --work $(4)
 endef
@@ -56,7 +52,7 @@ define xprop_check
 	@$(CHECK_PYTHON) scripts/checks/xprop.py prepare --level $(1) --view $(2) --work $(3) \
 	    --period $(CORE_PERIOD_NS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
 	    --platform $(PLATFORM_DIR) $(XPROP_FILES_$(1)_$(2))
-	@$(SIM_CHECK_RUN) --top xprop_tb -f $(3)/files.f > $(3)/sim.log 2>&1; \
+	@$(call sim_check_run,xprop_tb,$(3)/files.f) > $(3)/sim.log 2>&1; \
 	    echo "SIM EXIT $$?" >> $(3)/sim.log
 	@$(CHECK_PYTHON) scripts/checks/xprop.py judge --level $(1) --view $(2) --work $(3)
 endef

@@ -87,7 +87,7 @@ def watch_list(level):
     return watched
 
 
-def clock_loop(clock, period, offset, release, count, sample_lines, finish):
+def clock_loop(clock, period, offset, release, count, sample_lines, finish, release_when=None):
     lines = ["  initial begin", f"    {clock} = 1'b0;"]
     if offset:
         lines.append(f"    #{offset};")
@@ -98,7 +98,7 @@ def clock_loop(clock, period, offset, release, count, sample_lines, finish):
     lines += [f"      {clock} = 1'b1;",
               f"      #{period / 2:.4f};",
               f"      {clock} = 1'b0;",
-              f"      if ({count} == RESET_CYCLES) {release};"]
+              f"      if ({release_when or count + ' == RESET_CYCLES'}) {release};"]
     if finish:
         lines += ["      if (clk_edges == RESET_CYCLES + RUN_CYCLES) begin",
                   "        report();",
@@ -161,7 +161,11 @@ def write_bench(path, level, period):
         count = "clk_edges" if clock == "clk" else "pclk_edges"
         clock_samples[clock].append(f"note({index}, $isunknown({signal}), {count}, {start});")
     if level == "engine":
-        lines += clock_loop("clk", period, 0, "rst_n = 1'b1", "clk_edges", clock_samples["clk"], True)
+        # At power-on the core reset is held until the APB reset has acted, as the
+        # specification requires, so that the core never samples the crossing
+        # from an APB side that is still unknown.
+        lines += clock_loop("clk", period, 0, "rst_n = 1'b1", "clk_edges", clock_samples["clk"], True,
+                            "!rst_n && clk_edges >= RESET_CYCLES && pclk_edges >= RESET_CYCLES")
         lines += clock_loop("pclk", APB_PERIOD_NS, APB_OFFSET_NS, "presetn = 1'b1", "pclk_edges",
                             clock_samples["pclk"], False)
     else:

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : engine clock trees and timing repair
+# ----------------------------------------------------------------------------
+
+set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $::flow_dir/lib/common.tcl
+source $::flow_dir/lib/corners.tcl
+source $::flow_dir/lib/reports.tcl
+source $::flow_dir/lib/scan.tcl
+source $::flow_dir/engine/settings.tcl
+
+set ::sdc_file $::env(SDC_FILE)
+read_engine_macro_views {SS FF}
+open_stage $::results_dir/3_place.odb {SS FF}
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own, so its outside sees
+# one drive and one load whatever logic lies behind it.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them well before the registers that they talk to. Their clock pins are
+# taken off the tree here and hung on the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::sram_masters} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The trunk runs east over the tiles on M6, whose resistance is a quarter
+# of the platform's estimate for clock wires.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+# The tiles' timing models carry their own tree delay, which the builder
+# balances against the top's registers. The skew bound keeps the tile
+# clock pins within the 20 ps that the tiles' port budgets allow.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set max_skew      20
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew $max_skew
+report_cts -out_file $::results_dir/4_cts.cts.rpt
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM hangs on the tree one level above the leaf buffer nearest its
+# clock pin that clocks the top's own core registers. Its own buffer in
+# the pin channel drives the 25 fF of the pin, and with the wire up from
+# the logic zone it brings the SRAM's clock close to its registers'.
+set core_registers {}
+foreach cell [all_registers -clock [get_clocks clk] -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isBlock]} {
+    dict set core_registers [$inst getName] 1
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[dict exists $core_registers [[$load getInst] getName]]} {
+      lappend leaves $inst $net
+      break
+    }
+  }
+}
+
+set dbu [$block getDefUnits]
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  foreach {buffer net} $leaves {
+    lassign [inst_center $buffer] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  $iterm connect $parent
+
+  # The buffer stands in the pin channel, 1 um off the macro's pin edge.
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $dbu : -$dbu}]
+  set location [list [expr {double($x + $offset) / $dbu}] [expr {double($y) / $dbu}]]
+  set macro [[$iterm getInst] getName]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
+    -location $location -buffer_name clkbuf_sram -net_name clknet_sram
+  puts [format "clock: %s/clk on %s, %.1f um from the leaf buffer %s" $macro [$parent getName] \
+    [expr {double($nearest_distance) / $dbu}] [$nearest getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair on the trees
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_constraints_on_tree
+release_scan_enable
+
+# The SRAM inputs need 50 ps of hold at every corner, which the buffers in
+# the pin channels between the facing banks provide.
+set setup_margin 5
+set hold_margin  8
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# The functional constraints take rst_n and presetn out of hold timing,
+# but the shift mode times them as data from the mean clock arrival with
+# no exception, so the removal checks at their synchronizers need delay.
+# Hold is repaired once more with the shift mode's minimum input delays.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}[at_mean_arrival clk]  -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_constraints_on_tree
+global_connect
+check_supply_pins
+check_macros
+report_stage_size 4_cts
+report_stage_corners 4_cts
+report_stage_clocks 4_cts
+report_tile_clocks 4_cts
+save_stage 4_cts

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# final.tcl : tile final database, netlist, parasitics and reports
+# ----------------------------------------------------------------------------
+
+set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $::flow_dir/lib/common.tcl
+source $::flow_dir/lib/corners.tcl
+source $::flow_dir/lib/reports.tcl
+source $::flow_dir/tile/settings.tcl
+
+set ::sdc_file $::env(SDC_FILE)
+open_stage $::results_dir/5_route.odb {SS FF}
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+save_stage 6_final
+write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_*} $::results_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+report_final_checks 6_final
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so the one SPEF serves every
+# corner. Timing reads it back, as the views and sign-off do.
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::results_dir/6_final.spef
+read_spef $::results_dir/6_final.spef
+read_constraints_on_tree
+write_sdc $::results_dir/6_final.sdc
+
+report_stage_size 6_final
+report_stage_corners 6_final
+report_stage_clocks 6_final

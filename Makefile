@@ -69,7 +69,7 @@ tables-check:
 # in turn, goes on past a failed one and prints the count at the end.
 SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_CHECKS   ?= lock,design,bench,mutants
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 CI_STEPS    ?= tables-check model-test ci-engine ci-tile layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine
 
@@ -92,7 +92,17 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 	    -D tile_lef=$(BUILD)/tile/swa_tile.lef -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib \
 	    -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
 
+# ---- Sign-off ----------------------------------------------------------------
+
+# Every level from its sources to GDS, then the sign-off command on each and
+# the project's own checks. The tile runs first, since the engine's levels
+# check reads the tile's report.
+signoff: final-tile views-tile final-engine
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/engine
+	$(MAKE) --no-print-directory check-own
+
 FORCE:
 
 .PHONY: all synth-tile synth-engine equiv-tile equiv-engine equiv-place-tile equiv-place-engine
-.PHONY: sim model-test tables-check ci ci-engine ci-tile ci-early-tile ci-early-engine FORCE
+.PHONY: signoff sim model-test tables-check ci ci-engine ci-tile ci-early-tile ci-early-engine FORCE

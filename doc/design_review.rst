@@ -56,7 +56,7 @@ until its check has passed.
 |     | value, and the next sequence runs on the       |          |                                                |                                |
 |     | default.                                       |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R8  | Tile 7's clock pin is about 640 um from the    | serious  | Budgets of 270 ps from root to tile pin,       | Planned: the clock latency and |
+| R8  | Tile 7's clock pin is about 640 um from the    | serious  | Budgets of 270 ps from root to tile pin,       | Passing: the clock latency and |
 |     | root, about 285 ps of M6 trunk at SS. With     |          | 300 ps from tile pin to flip-flop and 60 ps of | skew script on the flat routed |
 |     | 350 ps inside the tile, root to flip-flop is   |          | tile skew at SS, tile pins within 20 ps at SS  | design at SS and FF.           |
 |     | 635 ps against 600. A pin spread of 20 ps and  |          | and FF, and western branches padded with wire  |                                |
@@ -64,7 +64,7 @@ until its check has passed.
 |     | cell padding speeds up at FF while wire does   |          |                                                |                                |
 |     | not.                                           |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| R9  | As an estimate, the SRAM power budgets alone   | minor    | Bumps at a pitch of at most 40 um, each        | Planned: the engine's IR-drop  |
+| R9  | As an estimate, the SRAM power budgets alone   | minor    | Bumps at a pitch of at most 40 um, each        | Passing: the engine's IR-drop  |
 |     | are 36 mW over about 26,600 um2 (1.35 W/mm2).  |          | modelled as source points along the M9 straps  | sign-off.                      |
 |     | Scaled from a drop of 2.7% at 1.6 W/mm2 with   |          | under its pad, with the pitch stated in the    |                                |
 |     | one source point per bump, the engine drops    |          | run record.                                    |                                |

@@ -696,7 +696,29 @@ which needs 202 um, so the west region is 202 um wide and the core about 670 x 1
 measured over the west region and is then about 51%. Tile utilization is measured over the tile. The
 channels of 6 um stay below the limit of 10 um.
 
-11.2 Placement
+11.2 Outline from the First Synthesis
+-------------------------------------
+
+The first synthesis gave 17,812 cells for the tile and 14,264 for the top's own logic, far fewer tile cells
+than planned, because synthesis maps the datapath into larger cells. The outline was redone from the
+synthesized cell areas with flip-flops counted at their scan size, as listed below.
+
+==================  ============================================================  ===================
+Item                Basis                                                         Result
+==================  ============================================================  ===================
+Strip height        5:1 outline solved for the synthesized areas                  131.76 um (H)
+Tile cell area      synthesized tile, scan flip-flops                             3,715 um2
+Tile width          3,715 / 0.58 / H, on the site grid                            48.816 um
+Top cell area       synthesized top logic, scan flip-flops                        2,399 um2
+West region width   (11,958 + 2,399) / 0.52 / H, on the site grid                 209.952 um
+Engine outline      209.952 + 8 x 48.816 + 7 x 6.048 + 6.048 um                   648.864 x 131.76 um
+==================  ============================================================  ===================
+
+The outline is 4.92:1. The west region holds the ring SRAM row (182 um) and a logic zone of 28 um. Clock
+trees, hold buffers and repair add cells after the floorplan, so the routed tile fills 64.9% of its core and
+the routed west region about 55%, against 58% and 52% at the floorplan.
+
+11.3 Placement
 --------------
 
 The eight ring SRAMs stand upright in one row along the north side of the west region, as four facing pairs

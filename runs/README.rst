@@ -4,16 +4,19 @@ Runs
 
 Every run that decided something is listed below, with a record of its own beside this file. Figures are at
 the SS corner with 5% derates and the specification's uncertainty. Slack after placement is with ideal
-clocks and estimated wires.
+clocks and estimated wires; sign-off figures are extracted, with the worst slack in brackets. The sign-off
+figures that the record check compares stand in signoff.csv, written by signoff run --record.
 
-===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
-Run  Record               Level   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
-1    first_synthesis.rst  tile    synthesis  n/a       n/a       n/a        n/a       n/a      3,218.6
-1    first_synthesis.rst  engine  synthesis  n/a       n/a       n/a        n/a       n/a      2,148 own
-2    first_placement.rst  tile    placement  0.0       0.0       not run    not run   not run  3,899.1
-2    first_placement.rst  engine  placement  -39.1     -137.3    not run    not run   not run  2,988.2 own
-===  ===================  ======  =========  ========  ========  =========  ========  =======  ===========
+===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
+Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
+1    first_synthesis.rst  tile    synthesis  n/a          n/a       n/a        n/a       n/a      3,218.6
+1    first_synthesis.rst  engine  synthesis  n/a          n/a       n/a        n/a       n/a      2,148 own
+2    first_placement.rst  tile    placement  0.0          0.0       not run    not run   not run  3,899.1
+2    first_placement.rst  engine  placement  -39.1        -137.3    not run    not run   not run  2,988.2 own
+3    first_full_pass.rst  tile    sign-off   0.0 (+32.1)  0.0       +6.0 (FF)  0         0        4,137.5
+3    first_full_pass.rst  engine  sign-off   0.0 (+25.6)  0.0       +9.6 (FF)  0         0        3,189.9 own
+===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
 
 Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's
 own cells, without the tiles and the ten SRAMs (11,958 um2).

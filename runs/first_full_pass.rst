@@ -1,0 +1,80 @@
+=====================================
+Run 3: First Full Pass of Both Levels
+=====================================
+
+1 Purpose
+=========
+
+The first full pass takes both levels from placement through the clock tree, routing and GDS, and runs the
+sign-off command on each. Its failures decide the last changes before RTL freeze.
+
+2 Tile
+======
+
+The tile's tree starts at its north-edge clk pin. Repair covers setup at SS and hold at SS and FF, shift
+paths included. The first sign-off run failed six checks, and the run after the fixes below passed all of
+them (make synth-tile through views-tile, then signoff run signoff/tile.toml --record).
+
+===============  =================================================  ==========================================
+Check            First run                                          Fix
+===============  =================================================  ==========================================
+structure        constant outputs feed_out_dsel[7], feed_out_mask   the per-row vectors rotate instead of
+                 [7], feed_out_qsel[7]                              shifting (commit 8470ec1)
+bench, coverage  pready high while the APB domain is in reset       the bench follows the two-stage reset
+                                                                    register of the specification
+gatesim          a_value_lag failed from random starts              assertions wait for a sustained reset
+                                                                    (commit e7c8351)
+sdc              scan ports, drivers and loads without a budget     tile port budgets for both modes
+record           no row in runs/signoff.csv                         the run with --record
+===============  =================================================  ==========================================
+
+The passing run gave the figures below::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.032132 hold_slack_ns=0.006005 power_mw=10.279 ir_drop_pct=0.2459
+    utilisation_pct=64.88 placed_cells=22512 drc_violations=0 lines_percent=100 mutants_percent=100
+
+3 Engine
+========
+
+The engine's tree runs east from the west-edge clk root over the tiles. The tile clock pins lie within
+12.1 ps of each other at SS and 9.8 ps at FF. The SRAM clock pins are disconnected before the tree and hung
+one level above the register leaves afterwards. The first engine sign-off run failed the checks below.
+
+==============  ===================================================  ========================================
+Check           First run                                            Fix
+==============  ===================================================  ========================================
+structure       paddr[0], paddr[1] unread                            listed as allowed: the registers are
+                                                                     word-aligned
+crossings       13 crossings without an entry (configuration         synchronizer and qualified entries
+                transfer and status bits)
+electrical      94 ports meet logic without a buffer                 port buffers in the flow
+slack           removal in the shift mode at the reset               hold repair with the shift mode's input
+                synchronizers, -123 ps at SS                         delays on rst_n and presetn
+ir              VDD 2.88%, VSS 2.43% (limit 1.8%)                    see below
+levels          the tile's report said FAIL                          the tile's passing run
+==============  ===================================================  ========================================
+
+The IR drop was worked down in three steps, each judged by signoff run --only power,ir. The grid's worst
+points moved from the sink SRAMs to the tiles once the bumps covered the south band, and the last step
+gave the M7 straps' current a shorter way to the M8 rows.
+
+=====================================================  ===========  ===========
+Grid and bump model                                    VDD drop     VSS drop
+=====================================================  ===========  ===========
+first bump rows, M8 every 21.6 um                      2.88%        2.43%
+bumps on a 40 um square pitch, M8 every 21.6 um        2.05%        2.12%
+bumps 40 um along, 30 um across, M8 every 21.6 um      under 1.8%   1.89%
+bumps 40 um along, 30 um across, M8 every 10.8 um      1.59% worst  1.59% worst
+=====================================================  ===========  ===========
+
+The 1.8% share assumes bumps at a pitch of 40 um along the strip and 30 um across it for each rail, with
+VDD and VSS alternating, each bump feeding the M9 strap under a 16 um pad. The feed points are written by
+scripts/bump_sources.py. The tile adds 0.25%, so the two levels take 1.84% of the 3% per rail.
+
+4 Not Checked
+=============
+
+The SRAM timing and power views are typical only, so every figure that depends on them is an estimate. The
+flat timing across the hierarchy and the clock latency figures are in the records of the project's own
+checks, not in this run.

@@ -7,49 +7,55 @@ each) sit west to east in a 5:1 strip. The top (`swa_engine`) holds the 128-bit 
 K and V ring buffers (eight 256x128 SRAMs), the sink memories (two 128x64 SRAMs), the sequencer, a
 table-based normalizer, the 64-bit AXI4-Stream output and APB registers in their own clock domain.
 
-![Engine after placement](doc/images/engine_placed.png)
+![Routed engine](doc/images/engine_routed.png)
 
-The picture shows the engine after placement: the ring SRAMs in four facing pairs along the north side of
-the west region, the sink pair in the south band, top logic, and the eight tiles (placed as abstracts).
+The picture shows the routed engine (648.9 x 131.8 um): the ring SRAMs in four facing pairs along the north
+side of the west region, the sink pair in the south band, the top logic, and the eight tiles as abstracts.
+It is drawn from build/engine/6_final.def by flow/lib/final_picture.tcl at 0.5 um a pixel.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement exist for
-both levels. Clock trees, routing, GDS and the full sign-off run are open. The figures below come from the
-runs of commit 4647a2d (RTL of 8f3182a); runs/ holds the records.
+The design is **not signed off**. The tile passes sign-off (SIGNOFF PASS). The engine's sign-off and the
+project's own checks leave the items of `signoff/pending` open. The RTL is frozen at commit e7c8351; later
+RTL changes need a reason from a report, a review or a failing test. The figures below come from the runs
+of commit 730fb16 (tile layout of commit 95b2896); runs/ holds the records.
 
 The table below sets the targets of the specification against the measured figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS after placement | within 5% of 888.9 ps (-44 ps) | tile WNS 0 ps (worst +36.7 ps), engine -39.1 ps, ideal clocks | placement runs |
+| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +32.1 ps, engine +25.6 ps | sign-off slack |
+| Hold at SS and FF, every mode | no violation | tile +6.0 ps, engine +9.6 ps (FF) | sign-off slack |
 | Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
-| Tile size | 26,000 cells estimated | 17,812 synthesized, 20,036 placed | synthesis, placement |
-| Engine's own logic | 15,000 cells estimated | 14,264 synthesized, 20,745 placed | synthesis, placement |
-| Tile utilization | 58% | 61.2% at placement | floorplan check |
-| Top utilization over the west region | 52% | 54.5% at placement | floorplan check |
-| Channels between tiles | at most 10 um | 6.05 um | floorplan |
-| SLVT cells per level | at most 35% | tile 8.6%, engine 3.2% | placement |
-| Clock latency and skew | 350/600 ps, 80/100 ps | not measured (no clock tree yet) | open |
-| Hold at FF, neighbour paths | no violation | not measured | open |
-| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | not measured | open |
-| Tile models against flat timing | within 10 ps | not measured | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS per level | lock, design and bench pass; the rest not run | sign-off runs |
+| Tile size | 26,000 cells estimated | 17,883 synthesized, 22,512 placed | sign-off size, placement |
+| Engine's own logic | 15,000 cells estimated | 14,187 synthesized, 22,601 placed | sign-off size, placement |
+| Tile utilization | 58% | 57.8% at the floorplan, 64.9% routed | check-targets (open) |
+| Top utilization over the west region | 52% | 51.9% at the floorplan, 55.2% routed | check-targets |
+| Channels between tiles | at most 10 um | 6.05 um | check-targets |
+| SLVT cells per level | at most 35% | tile 2.8%, engine 4.1% | check-targets |
+| Tile pin to any tile flop | at most 350 ps | 231 ps (SS), 135 ps (FF) | check-targets |
+| Engine root to any flop | at most 600 ps | 534 ps (SS), 334 ps (FF) | check-targets |
+| Skew within a tile / across the engine | 80 / 100 ps | 24 / 38 ps (SS) | check-targets |
+| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | tile 0.25%, engine 1.59% (bumps 40 x 30 um) | sign-off ir |
+| Tile models against flat timing | within 10 ps | feed and drain within 0.8 ps; scan ports up to 37.6 ps | check-flat-timing (open) |
+| Sign-off (`signoff run`) | SIGNOFF PASS per level | tile PASS; engine see signoff/pending | sign-off runs |
 
-Open items stand in `signoff/pending` once the full sign-off has run.
+Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) are estimates.
 
 ## Using the repository
 
-The project needs the installed synthesis, layout, simulation and equivalence tools (versions and the step
-that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, Python 3, and the
-sign-off command `signoff`, which is the project's sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools (their versions and the
+step that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, KLayout's Python
+module for the GDS merge, Python 3, and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, table check, sign-off lock, design, bench and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
+| `make ci` | the test command of continuous integration: model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and the project's own checks (`make check-own`) |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
-| `make sim` | every bench run in two and four states |
+| `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, GDS, and the tile's LEF and Liberty views |
+| `make sim`, `make sim-random` | every bench run in two and four states; the reset runs from random start states |
 | `make model-test` | unit tests of the reference model |
 
 build/ is where every result goes. Make a link from build/ to a folder under /var/cache to keep results

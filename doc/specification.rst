@@ -828,3 +828,14 @@ LANES is set after the first synthesis to 8 or 4, whichever gives a tile nearer 
 value in that range divides 64. At four lanes the key period is 16 cycles and a steady-state block takes
 2,416 cycles. If the tile is still off its estimate with LANES set, the planned size is corrected in this
 specification, and the design is neither padded nor cut.
+
+The first synthesis gave 17,883 tile cells at eight lanes and 14,878 at four, so LANES is 8. The tile comes
+in 31% under the plan's 26,000 cells and the top's own logic at 14,187 cells, and these counts replace the
+planned sizes. The size limits of both levels are not changed by this.
+
+16 RTL Freeze
+=============
+
+The RTL is frozen at commit e7c8351, after the first full pass of both levels through sign-off. A later RTL
+change needs a reason from a report, a review or a failing test, and a change asked for as an ECO is a patch
+on the frozen design.

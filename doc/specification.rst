@@ -829,9 +829,9 @@ value in that range divides 64. At four lanes the key period is 16 cycles and a 
 2,416 cycles. If the tile is still off its estimate with LANES set, the planned size is corrected in this
 specification, and the design is neither padded nor cut.
 
-The first synthesis gave 17,883 tile cells at eight lanes and 14,878 at four, so LANES is 8. The tile comes
-in 31% under the plan's 26,000 cells and the top's own logic at 14,187 cells, and these counts replace the
-planned sizes. The size limits of both levels are not changed by this.
+The first synthesis gave 17,812 tile cells at eight lanes and 14,878 at four, so LANES is 8. The frozen RTL
+gives 17,883 tile cells, 31% under the plan's 26,000, and 14,187 cells of the top's own logic, and these
+counts replace the planned sizes. The size limits of both levels are not changed by this.
 
 16 RTL Freeze
 =============

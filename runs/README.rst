@@ -15,7 +15,7 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  O
 2    first_placement.rst  tile    placement  0.0          0.0       not run    not run   not run  3,899.1
 2    first_placement.rst  engine  placement  -39.1        -137.3    not run    not run   not run  2,988.2 own
 3    first_full_pass.rst  tile    sign-off   0.0 (+32.1)  0.0       +6.0 (FF)  0         0        4,137.5
-3    first_full_pass.rst  engine  sign-off   0.0 (+25.6)  0.0       +9.6 (FF)  0         0        3,189.9 own
+3    first_full_pass.rst  engine  sign-off   0.0 (+24.3)  0.0       +9.6 (FF)  0         0        3,187.2 own
 ===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
 
 Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's

@@ -72,7 +72,30 @@ The 1.8% share assumes bumps at a pitch of 40 um along the strip and 30 um acros
 VDD and VSS alternating, each bump feeding the M9 strap under a 16 um pad. The feed points are written by
 scripts/bump_sources.py. The tile adds 0.25%, so the two levels take 1.84% of the 3% per rail.
 
-4 Not Checked
+4 Flat Checks
+=============
+
+The project's own checks ran on the routed databases of both levels (make check-own). The scan shift passed
+every chain (16 half-chains of 425 and 426 flops in the tile; chains 0 to 7 of 6,808 to 6,816 flops through
+all tiles, chain 8 of 3,397 and chain 9 of 60 at the engine). The four-state reset check passed on the RTL
+and both netlists once the power-on order was fixed (rst_n rises only after presetn has been low for its
+minimum length). Flat timing of the whole engine gave the figures below::
+
+    INFO  worst neighbour hold at FF: 65.6 ps at u_tile_4/scan_in_e[3]
+    INFO  worst flat setup at SS: 115.3 ps at u_tile_0/scan_out_w[6]
+    INFO  worst flat hold at FF: 63.7 ps at u_tile_0/drain_out_data[52]
+
+The tile models agree with flat timing within 0.8 ps on the feed and drain paths, but differ by up to
+37.6 ps on scan port paths, and the routed tile fills 64.9% of its core. Both stay open in signoff/pending.
+
+5 Engine Sign-off After the Fixes
+=================================
+
+The engine's full run after the grid change passed 27 checks (setup +24.3 ps at SS, hold +9.6 ps at FF, DRC
+and LVS clean). It failed structure and crossings only because their entries had been lost from the
+configuration when the bump sources were rewritten. With the entries back, both checks pass.
+
+6 Not Checked
 =============
 
 The SRAM timing and power views are typical only, so every figure that depends on them is an estimate. The

@@ -24,7 +24,7 @@ The table below sets the targets of the specification against the measured figur
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +32.1 ps, engine +25.6 ps | sign-off slack |
+| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +32.1 ps, engine +24.3 ps | sign-off slack |
 | Hold at SS and FF, every mode | no violation | tile +6.0 ps, engine +9.6 ps (FF) | sign-off slack |
 | Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
 | Tile size | 26,000 cells estimated | 17,883 synthesized, 22,512 placed | sign-off size, placement |

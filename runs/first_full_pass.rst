@@ -95,7 +95,85 @@ The engine's full run after the grid change passed 27 checks (setup +24.3 ps at 
 and LVS clean). It failed structure and crossings only because their entries had been lost from the
 configuration when the bump sources were rewritten. With the entries back, both checks pass.
 
-6 Not Checked
+6 Sign-off Verdicts
+===================
+
+The last full runs of both levels give SIGNOFF PASS. The tile's run is the one with --record; the engine's
+run compares its figures with runs/signoff.csv. The check lines of the two reports are below::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  lvs          7 of 7 items passed, 158 s
+    PASS  equiv        5 of 5 items passed, 228 s
+    PASS  crossings    2 of 2 items passed, 230 s
+    PASS  parasitics   3 of 3 items passed, 362 s
+    PASS  electrical   13 of 13 items passed, 363 s
+    PASS  slack        30 of 30 items passed, 364 s
+    PASS  corners      11 of 11 items passed, 364 s
+    PASS  routing      6 of 6 items passed, 417 s
+    PASS  grid         7 of 7 items passed, 432 s
+    PASS  rtl          5 of 5 items passed, 935 s
+    PASS  exceptions   3 of 3 items passed, 1006 s
+    PASS  constrained  19 of 19 items passed, 1007 s
+    PASS  clocks       10 of 10 items passed, 1007 s
+    PASS  sdc          20 of 20 items passed, 1008 s
+    PASS  bench        15 of 15 items passed, 1323 s
+    PASS  power        3 of 3 items passed, 1695 s
+    PASS  coverage     3 of 3 items passed, 1777 s
+    PASS  ir           2 of 2 items passed, 2033 s
+    PASS  gatesim      24 of 24 items passed, 2502 s
+    PASS  drc          3 of 3 items passed, 2520 s
+    PASS  mutants      2 of 2 items passed, 2647 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 41 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  placement    4 of 4 items passed, 143 s
+    PASS  parasitics   3 of 3 items passed, 149 s
+    PASS  electrical   13 of 13 items passed, 150 s
+    PASS  slack        45 of 45 items passed, 151 s
+    PASS  corners      11 of 11 items passed, 154 s
+    PASS  grid         7 of 7 items passed, 203 s
+    PASS  crossings    5 of 5 items passed, 282 s
+    PASS  coverage     3 of 3 items passed, 287 s
+    PASS  bench        16 of 16 items passed, 401 s
+    PASS  constrained  19 of 19 items passed, 408 s
+    PASS  clocks       16 of 16 items passed, 408 s
+    PASS  exceptions   3 of 3 items passed, 408 s
+    PASS  sdc          23 of 23 items passed, 410 s
+    PASS  routing      6 of 6 items passed, 431 s
+    PASS  macros       15 of 15 items passed, 455 s
+    PASS  lvs          7 of 7 items passed, 470 s
+    PASS  rtl          7 of 7 items passed, 495 s
+    PASS  power        4 of 4 items passed, 520 s
+    PASS  gatesim      24 of 24 items passed, 560 s
+    PASS  ir           2 of 2 items passed, 794 s
+    PASS  mutants      2 of 2 items passed, 1248 s
+    PASS  drc          3 of 3 items passed, 1619 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+7 Not Checked
 =============
 
 The SRAM timing and power views are typical only, so every figure that depends on them is an estimate. The

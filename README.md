@@ -15,17 +15,20 @@ It is drawn from build/engine/6_final.def by flow/lib/final_picture.tcl at 0.5 u
 
 ## Status
 
-The design is **not signed off**. The tile passes sign-off (SIGNOFF PASS). The engine's sign-off and the
-project's own checks leave the items of `signoff/pending` open. The RTL is frozen at commit e7c8351; later
-RTL changes need a reason from a report, a review or a failing test. The figures below come from the runs
-of commit 730fb16 (tile layout of commit 95b2896); runs/ holds the records.
+The design is **not signed off**. Both levels give SIGNOFF PASS from the sign-off command (tile 26 checks,
+engine 30 checks), but two of the project's own checks still fail and stand in `signoff/pending`: the routed
+tile fills 64.9% of its core against 58%, and the tile models differ from flat timing by up to 37.6 ps on
+scan port paths (feed and drain paths agree within 0.8 ps). The RTL is frozen at commit e7c8351; later RTL
+changes need a reason from a report, a review or a failing test. The figures below come from the runs of
+commit e754b46 (tile layout of commit 95b2896); runs/ holds the records and runs/signoff.csv the recorded
+sign-off figures.
 
 The table below sets the targets of the specification against the measured figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +32.1 ps, engine +24.3 ps | sign-off slack |
-| Hold at SS and FF, every mode | no violation | tile +6.0 ps, engine +9.6 ps (FF) | sign-off slack |
+| Hold at SS and FF, every mode | no violation | tile +6.0 ps, engine +9.6 ps (FF); flat neighbour hold +65.6 ps (FF) | sign-off slack, check-flat-timing |
 | Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
 | Tile size | 26,000 cells estimated | 17,883 synthesized, 22,512 placed | sign-off size, placement |
 | Engine's own logic | 15,000 cells estimated | 14,187 synthesized, 22,601 placed | sign-off size, placement |
@@ -36,9 +39,9 @@ The table below sets the targets of the specification against the measured figur
 | Tile pin to any tile flop | at most 350 ps | 231 ps (SS), 135 ps (FF) | check-targets |
 | Engine root to any flop | at most 600 ps | 534 ps (SS), 334 ps (FF) | check-targets |
 | Skew within a tile / across the engine | 80 / 100 ps | 24 / 38 ps (SS) | check-targets |
-| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | tile 0.25%, engine 1.59% (bumps 40 x 30 um) | sign-off ir |
+| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | VDD 0.25% + 1.45%, VSS 0.21% + 1.59% (bumps 40 x 30 um) | sign-off ir, check-targets |
 | Tile models against flat timing | within 10 ps | feed and drain within 0.8 ps; scan ports up to 37.6 ps | check-flat-timing (open) |
-| Sign-off (`signoff run`) | SIGNOFF PASS per level | tile PASS; engine see signoff/pending | sign-off runs |
+| Sign-off (`signoff run`) | SIGNOFF PASS per level | tile PASS, engine PASS | sign-off runs |
 
 Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) are estimates.
 

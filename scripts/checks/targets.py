@@ -11,7 +11,7 @@ import sys
 # ---- Targets ---------------------------------------------------------------
 
 UTILIZATION = {"tile": 58.0, "engine": 52.0}
-UTILIZATION_TOLERANCE = 5.0
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 35.0
 IR_TOTAL_MAX_PCT = 3.0
@@ -162,10 +162,13 @@ def main():
             report.item(False, f"{level} {stages[level]}: {reason}")
             continue
         where = "the tile" if level == "tile" else "the west region"
+        # Utilization counts every cell but fillers and decaps, and is judged
+        # on the routed database only.
         value = number(figures, "utilization_pct")
-        report.item(abs(value - UTILIZATION[level]) <= UTILIZATION_TOLERANCE,
-                    f"{level} utilization over {where}: {value:.1f}% of {number(figures, 'region_area_um2'):.0f} um2 "
-                    f"(target {UTILIZATION[level]:.0f}% +- {UTILIZATION_TOLERANCE:.0f}, {stages[level]})")
+        routed = stages[level] == "6_final"
+        report.item(routed and abs(value - UTILIZATION[level]) <= UTILIZATION_TOLERANCE,
+                    f"{level} utilization over {where}: {value:.2f}% of {number(figures, 'region_area_um2'):.0f} um2 "
+                    f"(target {UTILIZATION[level]:.0f}% +- {UTILIZATION_TOLERANCE:.0f} when routed, {stages[level]})")
         value = number(figures, "slvt_pct")
         report.item(value <= SLVT_MAX_PCT,
                     f"{level} SLVT share: {value:.1f}% of {figures['cells']} cells (limit {SLVT_MAX_PCT:.0f}%)")

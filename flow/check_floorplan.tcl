@@ -112,7 +112,7 @@ report_check utilization $faults [format "%.1f%% of %.1f um2, target %.0f%% +- %
 # Tile: the feed and drain register groups lie inside their edge regions.
 # Engine: no cell within the halo of a macro, and only buffers, inverters,
 # taps and tie cells (tile 7's drain inputs) in the channels between tiles
-# and in the east margin.
+# and in the east margin, where the chains' turn registers stand too.
 set faults {}
 set checked 0
 if {$level eq "tile"} {
@@ -166,6 +166,12 @@ if {$level eq "tile"} {
       }
     }
     if {[regexp {^(BUF|INV|HB|TAPCELL|TIE)} [$master getName]]} {
+      continue
+    }
+    if {[string match {scan_turn*} [$inst getName]]} {
+      if {[$box xMin] < [lindex $channels end-1]} {
+        lappend faults "[$inst getName] lies outside the east margin"
+      }
       continue
     }
     foreach {x0 x1} $channels {
@@ -322,9 +328,10 @@ report_check macros $faults "[llength $tiles] tiles, [llength $srams] SRAMs"
 
 # A chain is followed from its input port through buffers and inverters to
 # the next SI pin, through a tile from its scan input to the matching scan
-# output, and ends at its output port. Every scan flop must lie on exactly
-# one chain, and no flop may be left without scan but the synchronizer
-# first stages.
+# output and through a turn register, and ends at its output port. Every
+# scan flop must lie on exactly one chain, every turn register on one of
+# chains 0 to 7, and no flop may be left without scan but the synchronizer
+# first stages and the turn registers.
 proc next_on_chain {net scan_out} {
   set found {}
   set nets [list $net]
@@ -350,6 +357,8 @@ proc next_on_chain {net scan_out} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^SDFH} $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[string match {scan_turn*} [$inst getName]] && $pin eq "D"} {
+        lappend found [list turn $inst]
       } elseif {$master eq "swa_tile" && [regexp {^scan_in_([ew])(\[\d+\])$} $pin -> side bit]} {
         lappend found [list tile [$inst findITerm "scan_out_$side$bit"]]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -386,6 +395,10 @@ proc trace_chain {scan_in scan_out} {
       }
       tile {
         set net [$object getNet]
+      }
+      turn {
+        lappend ::turn_registers $object
+        set net [[$object findITerm QN] getNet]
       }
     }
   }
@@ -434,11 +447,18 @@ if {$level eq "tile"} {
 set faults {}
 set on_chain {}
 set chain_sizes {}
+set turn_chains 0
 foreach {scan_in scan_out} $chains {
+  set ::turn_registers {}
   lassign [trace_chain $scan_in $scan_out] flops fault
   if {$fault ne ""} {
     lappend faults $fault
   }
+  set tile_chain [expr {$level eq "engine" && [regexp {\[([0-7])\]$} $scan_in]}]
+  if {[llength $::turn_registers] != $tile_chain} {
+    lappend faults "$scan_in -> $scan_out passes [llength $::turn_registers] turn registers"
+  }
+  incr turn_chains [llength $::turn_registers]
   set roots {}
   foreach flop $flops {
     if {[dict exists $on_chain [$flop getName]]} {
@@ -461,11 +481,11 @@ foreach inst [$block getInsts] {
   if {[scan_twin $master] ne "" && ![scan_excluded [$inst getName] $::scan_exclude]} {
     lappend faults "[$inst getName] ($master) has no scan"
   }
-  if {[scan_twin $master] ne ""} {
+  if {[scan_twin $master] ne "" && ![string match {scan_turn*} [$inst getName]]} {
     incr plain
   }
 }
-report_check scan $faults "[dict size $on_chain] flops on chains of $chain_sizes, $plain synchronizer first stages without scan"
+report_check scan $faults "[dict size $on_chain] flops on chains of $chain_sizes, $turn_chains turn registers, $plain synchronizer first stages without scan"
 
 # ----------------------------------------------------------------------------
 # Routing layers

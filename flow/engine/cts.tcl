@@ -41,6 +41,18 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# The chains' turn registers stand alone at the east end, where the builder
+# would pad a branch of their own and delay every tile pin. They are taken
+# off as well and clocked from tile 7's pin through a delay chain.
+set turn_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match {scan_turn*} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend turn_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -115,6 +127,28 @@ foreach iterm $sram_clocks {
   puts [format "clock: %s/clk on %s, %.1f um from the leaf buffer %s" $macro [$parent getName] \
     [expr {double($nearest_distance) / $dbu}] [$nearest getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Turn registers on tile 7's clock
+# ----------------------------------------------------------------------------
+
+# The chain of clock buffers brings the turn registers close to the mean
+# arrival at tile 7's registers, which sit behind the tile's own tree, so
+# that neither the shift path out of the tile nor the one back in needs a
+# long hold repair.
+set east_clock [[[$block findInst u_tile_7] findITerm clk] getNet]
+set turn_pins {}
+foreach iterm $turn_clocks {
+  $iterm connect $east_clock
+  lappend turn_pins [get_pins [[$iterm getInst] getName]/CLK]
+}
+set turn_box [[[lindex $turn_clocks 0] getInst] getBBox]
+set turn_location [list [expr {double([$turn_box xMin]) / $dbu}] [expr {double([$turn_box yMax]) / $dbu + 0.27}]]
+for {set stage 0} {$stage < $::turn_clock_stages} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $turn_pins -location $turn_location \
+    -buffer_name clkbuf_turn -net_name clknet_turn
+}
+puts "clock: [llength $turn_clocks] turn registers on [$east_clock getName] behind $::turn_clock_stages buffers"
 
 # ----------------------------------------------------------------------------
 # Timing repair on the trees

@@ -81,7 +81,7 @@ foreach inst [concat $ring_banks $sink_banks] {
   set master [$inst getMaster]
   set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set west_area    [expr {($cell_area + $sram_area) / $::core_utilization}]
+set west_area    [expr {($cell_area * (1.0 + $::routed_growth) + $sram_area) / $::core_utilization}]
 set logic_zone   [expr {round($::logic_zone * $dbu)}]
 set west_width   [expr {max($west_area * $dbu * $dbu / $height, $ring_row + $logic_zone)}]
 set west_width   [snap_up $west_width $x_step]
@@ -190,6 +190,47 @@ place_pins_from_file $::flow_dir/pins.cfg engine $spans
 
 scan_swap scan_en $::scan_exclude
 global_connect
+
+# ----------------------------------------------------------------------------
+# Chain turn registers
+# ----------------------------------------------------------------------------
+
+# Each turn register stands in the east margin level with its chain's pins on
+# tile 7, clear of the tile's halo and the row-end taps, and stays there.
+set east_tile [lindex $tiles end]
+set margin_x0 [[$east_tile getBBox] xMax]
+set margin_x1 [[$block getDieArea] xMax]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set turns 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_turn\\?\[(\d+)\\?\]} [$inst getName] -> chain]} {
+    continue
+  }
+  set out_box [[$east_tile findITerm "scan_out_e\[$chain\]"] getBBox]
+  set in_box  [[$east_tile findITerm "scan_in_w\[$chain\]"] getBBox]
+  set pin_y [expr {([$out_box yMin] + [$out_box yMax] + [$in_box yMin] + [$in_box yMax]) / 4}]
+  set y [snap_down $pin_y $row_height]
+  set x [snap_down [expr {($margin_x0 + $margin_x1 - [[$inst getMaster] getWidth]) / 2}] $site_width]
+  set orient ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + [[$inst getMaster] getWidth]} {
+      set orient [$row getOrient]
+    }
+  }
+  if {$orient eq ""} {
+    flow_fail "no row in the east margin for [$inst getName]"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr turns
+}
+if {$turns != 8} {
+  flow_fail "expected 8 chain turn registers, found $turns"
+}
+puts "scan: $turns turn registers placed in the east margin"
 
 # ----------------------------------------------------------------------------
 # Checks and results

@@ -4,9 +4,12 @@
 
 # ---- Floorplan -------------------------------------------------------------
 
-# The west region holds the SRAMs and the top's cells at 52%, and is at least
-# the ring row and a logic zone wide.
+# The west region holds the SRAMs and the top's cells at 52% once routed,
+# and is at least the ring row and a logic zone wide. Taps, repair, port and
+# hold buffers and the clock tree add about 38% to the top's own cells of the
+# scan netlist by routing.
 set ::core_utilization    0.52
+set ::routed_growth       0.38
 set ::utilization_margin  0.03
 set ::logic_zone          20.0
 
@@ -21,12 +24,23 @@ set ::pin_channel         12.0
 set ::macro_halo          1.0
 set ::tap_distance        25.0
 
-# Synchronizer first stages stay plain flops, so no chain ends on one.
-set ::scan_exclude        {*sync*u_stage1}
+# Synchronizer first stages stay plain flops, so no chain ends on one. The
+# chains' turn registers stay plain flops in the east margin.
+set ::scan_exclude        {*sync*u_stage1 scan_turn*}
 
 # ---- Placement -------------------------------------------------------------
 
 set ::place_density       0.60
+
+# A scan link into another clock branch costs this much extra length (um)
+# when chains are ordered.
+set ::scan_branch_penalty 8.0
+
+# ---- Clock tree ------------------------------------------------------------
+
+# Clock buffers between tile 7's clock pin and the chains' turn registers,
+# about the tile's own tree delay at SS
+set ::turn_clock_stages   6
 
 # ---- Routing ---------------------------------------------------------------
 

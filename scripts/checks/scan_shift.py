@@ -15,6 +15,9 @@ import netlist
 TILE_CHAINS = 8
 TILES = 8
 ENGINE_CHAINS = 10
+
+# The chains of the tiles turn through one plain register each in the engine.
+TURN_REGISTER = re.compile(r"^\\?scan_turn\[\d+\]")
 SHIFT_PERIOD_NS = 10
 PATTERN_CYCLES = 96
 
@@ -49,6 +52,10 @@ def scan_sinks(connectivity, start, tile_halves):
                 if netlist.SCAN_FLOP.match(cell):
                     if pin == "SI":
                         sinks.append(("flop", instance, parity))
+                    continue
+                if TURN_REGISTER.match(instance):
+                    if pin == "D":
+                        sinks.append(("turn", instance, parity))
                     continue
                 if cell in tile_halves:
                     if re.fullmatch(r"scan_in_[ew]\[\d+\]", pin):
@@ -92,7 +99,7 @@ def trace_chain(connectivity, scan_in, scan_out, tile_halves):
         if target in visited:
             raise ChainError(f"{scan_in}: chain loops back to {target}", elements)
         visited.add(target)
-        if kind == "flop":
+        if kind in ("flop", "turn"):
             elements.append(target)
             length += 1
             parity ^= 1
@@ -186,10 +193,14 @@ def trace_level(level, modules, ports, tile_halves):
         for chain, result in enumerate(results[:TILE_CHAINS]):
             if result["length"] is None:
                 continue
-            expected = [f"u_tile_{tile}.scan_in_e[{chain}]" for tile in range(TILES)]
-            expected += [f"u_tile_{tile}.scan_in_w[{chain}]" for tile in reversed(range(TILES))]
-            if result["elements"] != expected:
-                failures.append(f"chain {chain} does not run east through every tile and back west")
+            east = [f"u_tile_{tile}.scan_in_e[{chain}]" for tile in range(TILES)]
+            west = [f"u_tile_{tile}.scan_in_w[{chain}]" for tile in reversed(range(TILES))]
+            elements = result["elements"]
+            turn = elements[TILES] if len(elements) == 2 * TILES + 1 else ""
+            if elements[:TILES] != east or elements[TILES + 1:] != west or \
+                    not re.match(rf"\\?scan_turn\[{chain}\]", turn):
+                failures.append(f"chain {chain} does not run east through every tile, "
+                                f"turn through scan_turn[{chain}] and run back west")
         for chain, result in enumerate(results[TILE_CHAINS:], TILE_CHAINS):
             if result["length"] is None:
                 continue

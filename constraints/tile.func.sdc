@@ -45,19 +45,23 @@ set_timing_derate -late  1.05 -net_delay
 #   launch share + channel + (period - uncertainty - input max)
 #     = period - uncertainty - spread.
 #
-# Hold: the launching tile alone must cover a capture clock 20 ps late, so
-# output min is -20 ps. The capturing tile takes no credit for that path
-# and has input min 0, which leaves the joined path 8 ps (one hold
-# uncertainty) to spare.
+# Hold: the launching register's crossing keeps its output steady for at
+# least 54 ps after the mean clock arrival at FF on the first routed tile,
+# which covers a capture clock 20 ps late with 34 ps over. The launching
+# tile must guarantee the spread and a hold share of 25 ps of that (output
+# min -45 ps), and the capturing tile takes the share as input min, so it
+# needs hold buffers only beyond it. The joined path keeps one hold
+# uncertainty (8 ps) to spare.
 set launch_share      400.0
 set channel            10.0
 set spread             20.0
+set hold_share         25.0
 set setup_uncertainty  27.0
 
 set output_max [expr {$period - $setup_uncertainty - $launch_share}]
 set input_max  [expr {$launch_share + $channel + $spread}]
-set output_min [expr {-$spread}]
-set input_min  0.0
+set output_min [expr {-($spread + $hold_share)}]
+set input_min  $hold_share
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

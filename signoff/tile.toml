@@ -37,7 +37,7 @@ reason = "flops are swapped to scan flops and stitched by location after placeme
 # Tile port budgets, derived in the tile constraints from the feed and drain chains
 [[timing.port]]
 name      = ["feed_in_*", "drain_in_*", "scan_in_e", "scan_in_w"]
-input_ns  = [0.0, 0.430]
+input_ns  = [0.025, 0.430]
 
 [[timing.port]]
 name      = ["feed_out_*", "drain_out_*", "scan_out_e", "scan_out_w"]

@@ -61,8 +61,10 @@ foreach flop [scan_flops] {
     lappend core_chain $flop
   }
 }
-scan_stitch scan_in\[8\] scan_out\[8\] [scan_order_nearest $core_chain [port_center scan_in\[8\]]]
-scan_stitch scan_in\[9\] scan_out\[9\] [scan_order_nearest $apb_chain [port_center scan_in\[9\]]]
+scan_stitch scan_in\[8\] scan_out\[8\] \
+  [scan_order_nearest $core_chain [port_center scan_in\[8\]] $::scan_branch_penalty]
+scan_stitch scan_in\[9\] scan_out\[9\] \
+  [scan_order_nearest $apb_chain [port_center scan_in\[9\]] $::scan_branch_penalty]
 puts "scan: chain 8 holds [llength $core_chain] core flops, chain 9 holds [llength $apb_chain] APB flops"
 if {[scan_unstitched] > 0} {
   flow_fail "[scan_unstitched] scan flops are not on a chain"

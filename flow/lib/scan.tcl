@@ -177,27 +177,44 @@ proc scan_stitch {scan_in scan_out flops} {
   $bterm connect $previous
 }
 
-# Orders flops by repeated nearest neighbour from a start point.
-proc scan_order_nearest {flops start} {
+# Orders flops by repeated nearest neighbour from a start point. A step into
+# another clock branch (the net at CLK, a clock gate's output before the tree
+# is built) costs the penalty in um on top of the distance, because the
+# branches' arrivals can differ by tens of picoseconds and each such link
+# then needs hold buffers at FF. With a direction of 1 (east) or -1 (west),
+# a step back costs twice its length, so no flops are left behind.
+proc scan_order_nearest {flops start {penalty 0.0} {direction 0}} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set cost_step [expr {$penalty * $dbu}]
   set points {}
   foreach flop $flops {
-    lappend points [list $flop {*}[inst_center $flop]]
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    lappend points [list $flop $clock {*}[inst_center $flop]]
   }
   lassign $start x y
+  set clock ""
   set order {}
   while {[llength $points] > 0} {
     set best 0
-    set best_distance -1
+    set best_cost -1
     set index 0
     foreach point $points {
-      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
+      lassign $point - point_clock point_x point_y
+      set step [expr {($point_x - $x) * $direction}]
+      set cost [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$step < 0} {
+        set cost [expr {$cost - 2 * $step}]
+      }
+      if {$clock ne "" && $point_clock ne $clock} {
+        set cost [expr {$cost + $cost_step}]
+      }
+      if {$best_cost < 0 || $cost < $best_cost} {
         set best $index
-        set best_distance $distance
+        set best_cost $cost
       }
       incr index
     }
-    lassign [lindex $points $best] flop x y
+    lassign [lindex $points $best] flop clock x y
     lappend order $flop
     set points [lreplace $points $best $best]
   }

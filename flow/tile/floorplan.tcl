@@ -10,26 +10,13 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # ----------------------------------------------------------------------------
 
 set cell_area [scan_cell_area $::scan_exclude]
-set tile_area [expr {$cell_area / $::core_utilization}]
+set tile_area [expr {$cell_area * (1.0 + $::routed_growth) / $::core_utilization}]
 
-# The engine's west region, from the plan: eight 256x128 SRAMs of 1,404.5 um2,
-# two 128x64 SRAMs of 361.2 um2 and 1,900 um2 of top cells, at 52%.
-set sram_area     [expr {8 * 16.72 * 84.0 + 2 * 16.72 * 21.6}]
-set top_area      1900.0
-set west_area     [expr {($sram_area + $top_area) / 0.52}]
-
-# A 5:1 strip of height H has length 5H = (west + 8 tiles) / H + 7 channels
-# + the east margin, which is a quadratic in H.
-set linear [expr {7 * $::engine_channel + $::engine_east_margin}]
-set height [expr {($linear + sqrt($linear * $linear + 20.0 * ($west_area + 8 * $tile_area))) / 10.0}]
-
-# Height in steps of 2.16 um (8 rows, 45 M4 tracks) and width in steps of
-# 0.432 um (8 sites, 9 M5 tracks), so pins and straps stay on their grids when
-# the tile is placed on the same steps in the engine.
-set height_step 2160
-set width_step  432
+# Width in steps of 0.432 um (8 sites, 9 M5 tracks), so pins and straps stay
+# on their grids when the tile is placed on the same steps in the engine.
+set width_step 432
 set dbu [[ord::get_db_block] getDefUnits]
-set height_dbu [expr {int(ceil($height * $dbu / $height_step)) * $height_step}]
+set height_dbu [expr {round($::strip_height * $dbu)}]
 set width_dbu  [expr {int(ceil($tile_area * $dbu * $dbu / $height_dbu / $width_step)) * $width_step}]
 set height [expr {double($height_dbu) / $dbu}]
 set width  [expr {double($width_dbu) / $dbu}]

@@ -20,7 +20,8 @@ global_placement -timing_driven -density $::place_density
 # Chain k runs east from scan_in_e[k] to scan_out_e[k] and back west from
 # scan_in_w[k] to scan_out_w[k]. The flops are cut by height into one band per
 # half chain, bands go to half chains in the order of their pins' heights, and
-# each band is stitched along its direction of travel.
+# each band is stitched along its direction of travel, keeping to one clock
+# branch where it can.
 set chains 8
 set halves {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -45,12 +46,10 @@ foreach half $halves {
   set last [expr {$index * $flop_count / $half_count - 1}]
   set band [lrange $flops $first $last]
   set first [expr {$last + 1}]
-  if {$direction eq "east"} {
-    set band [lsort -integer -increasing -index 1 $band]
-  } else {
-    set band [lsort -integer -decreasing -index 1 $band]
-  }
-  scan_stitch $scan_in $scan_out [lmap item $band {lindex $item 0}]
+  set step [expr {$direction eq "east" ? 1 : -1}]
+  set order [scan_order_nearest [lmap item $band {lindex $item 0}] [port_center $scan_in] \
+    $::scan_branch_penalty $step]
+  scan_stitch $scan_in $scan_out $order
   puts "scan: $scan_in -> $scan_out, [llength $band] flops"
 }
 if {[scan_unstitched] > 0} {

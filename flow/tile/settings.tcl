@@ -4,15 +4,16 @@
 
 # ---- Floorplan -------------------------------------------------------------
 
-# The core is sized for 58% of the cells after the scan swap. Taps, port
-# buffers and repair buffers come on top, about 3 points at placement, which
-# the margin allows for.
+# The core is sized so that the routed tile fills 58%. Taps, port buffers,
+# the clock tree and repair and hold buffers add about 8% to the cells of
+# the scan netlist by routing, so the floorplan starts near 54%.
 set ::core_utilization    0.58
+set ::routed_growth       0.08
 set ::utilization_margin  0.05
 
-# Channel and east margin of the engine, which set the strip height
-set ::engine_channel      6.0
-set ::engine_east_margin  6.0
+# The strip height stays as the first synthesis set it, 61 steps of 2.16 um
+# (8 rows, 45 M4 tracks).
+set ::strip_height        131.76
 
 # Sign-off wants every cell within 30 um of a tap along both wells. At this
 # distance a row has a tap every 50 um, offset by 25 um from its neighbours,
@@ -28,6 +29,10 @@ set ::scan_exclude        {}
 # A little above the utilization, so cells spread evenly and leave room
 # for repair buffers
 set ::place_density       0.65
+
+# A scan link into another clock branch costs this much extra length (um)
+# when chains are ordered.
+set ::scan_branch_penalty 8.0
 
 # ---- Routing ---------------------------------------------------------------
 

@@ -95,19 +95,25 @@ timing_tile_lib         = $(BUILD)/tile/swa_tile_$(call lower,$(1)).lib
 endif
 
 TIMING_SPEF_tile_SS    ?= $(call timing_spef,tile,SS)
+TIMING_SPEF_tile_TT    ?= $(call timing_spef,tile,TT)
 TIMING_SPEF_tile_FF    ?= $(call timing_spef,tile,FF)
 TIMING_SPEF_engine_SS  ?= $(call timing_spef,engine,SS)
+TIMING_SPEF_engine_TT  ?= $(call timing_spef,engine,TT)
 TIMING_SPEF_engine_FF  ?= $(call timing_spef,engine,FF)
 TIMING_TILE_LIB_SS     ?= $(call timing_tile_lib,SS)
+TIMING_TILE_LIB_TT     ?= $(call timing_tile_lib,TT)
 TIMING_TILE_LIB_FF     ?= $(call timing_tile_lib,FF)
 
 timing_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TIMING_DIR) NUM_CORES=$(CHECK_THREADS) \
              TIMING_SDC=$(SDC_engine) TIMING_CLOCKS=$(TIMING_CLOCKS)
 
+# The model view writes the registers that anchor the engine's port
+# budgets, and the flat view of the same corner reads them.
 flat_inputs  = TIMING_TILE_NETLIST=$(TIMING_NETLIST_tile) TIMING_ENGINE_NETLIST=$(TIMING_NETLIST_engine) \
-               TIMING_TILE_SPEF=$(TIMING_SPEF_tile_$(1)) TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1))
+               TIMING_TILE_SPEF=$(TIMING_SPEF_tile_$(1)) TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1)) \
+               TIMING_ANCHORS=$(TIMING_DIR)/anchors_$(1).tsv
 model_inputs = TIMING_TILE_LIB=$(TIMING_TILE_LIB_$(1)) TIMING_ENGINE_NETLIST=$(TIMING_NETLIST_engine) \
-               TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1))
+               TIMING_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1)) TIMING_ANCHORS=$(TIMING_DIR)/anchors_$(1).tsv
 
 # $(1) view, $(2) corner, $(3) output, $(4) more of the environment
 define timing_session
@@ -115,12 +121,13 @@ define timing_session
 	    $(PNR_RUN) scripts/checks/flat_timing.tcl > $(basename $(3)).log 2>&1 \
 	    || { grep -h 'FAIL\|ERROR' $(basename $(3)).log; echo "check-flat-timing: FAIL, cannot run"; exit 1; }
 	@grep -h '^timing: reading' $(basename $(3)).log | sort -u
+	@grep -h '^timing: anchor' $(basename $(3)).log
 endef
 
 check-flat-timing: PNR_THREADS = $(CHECK_THREADS)
 check-flat-timing:
 	@mkdir -p $(TIMING_DIR)
-	@rm -f $(TIMING_DIR)/*.tsv
+	@rm -f $(TIMING_DIR)/*.tsv $(TIMING_DIR)/*.rpt
 	@echo "timing: $(TIMING_STAGE) databases, $(TIMING_CLOCKS) clocks"
 ifeq ($(TIMING_STAGE),3_place)
 	$(call timing_session,estimate,SS,$(TIMING_DIR)/swa_tile.spef, \
@@ -129,11 +136,13 @@ ifeq ($(TIMING_STAGE),3_place)
 	    TIMING_DB=$(BUILD)/engine/3_place.odb TIMING_NETLIST_OUT=$(TIMING_NETLIST_engine) \
 	    TIMING_TILE_LIB=$(TIMING_TILE_LIB_SS))
 endif
-	$(call timing_session,flat,SS,$(TIMING_DIR)/flat_SS.tsv,$(call flat_inputs,SS))
 	$(call timing_session,model,SS,$(TIMING_DIR)/model_SS.tsv,$(call model_inputs,SS))
-	$(call timing_session,flat,FF,$(TIMING_DIR)/flat_FF.tsv,$(call flat_inputs,FF))
+	$(call timing_session,flat,SS,$(TIMING_DIR)/flat_SS.tsv,$(call flat_inputs,SS))
+	$(call timing_session,model,TT,$(TIMING_DIR)/model_TT.tsv,$(call model_inputs,TT))
+	$(call timing_session,flat,TT,$(TIMING_DIR)/flat_TT.tsv,$(call flat_inputs,TT))
 	$(call timing_session,model,FF,$(TIMING_DIR)/model_FF.tsv,$(call model_inputs,FF))
-	@for model in $(TIMING_TILE_LIB_SS) $(TIMING_TILE_LIB_FF); do \
+	$(call timing_session,flat,FF,$(TIMING_DIR)/flat_FF.tsv,$(call flat_inputs,FF))
+	@for model in $(TIMING_TILE_LIB_SS) $(TIMING_TILE_LIB_TT) $(TIMING_TILE_LIB_FF); do \
 	    [ $$model -nt $(TIMING_NETLIST_tile) ] || echo "INFO  $$model is older than $(TIMING_NETLIST_tile)"; \
 	done
 	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \

@@ -10,7 +10,9 @@ import sys
 
 LIMIT_PS = 10.0
 TILES = 8
-CHECKS = {"SS": "setup", "FF": "hold"}
+CORNERS = ("SS", "TT", "FF")
+CHECKS = ("setup", "hold")
+COLUMNS = ["pin"] + [f"{check}_ps" for check in CHECKS]
 
 
 class CheckError(Exception):
@@ -18,25 +20,31 @@ class CheckError(Exception):
 
 
 def read_slacks(path):
+    """Slack of each pin, by check; None where no path is timed."""
     if not os.path.isfile(path):
         raise CheckError(f"missing {path}")
-    slacks = {}
+    slacks = {check: {} for check in CHECKS}
     with open(path) as handle:
         header = handle.readline().split()
-        if header != ["pin", "slack_ps"]:
+        if header != COLUMNS:
             raise CheckError(f"{path} is not a slack table")
-        for line in handle:
-            pin, value = line.split()
-            slacks[pin] = None if value == "none" else float(value)
-    if not slacks:
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if len(fields) != len(COLUMNS):
+                raise CheckError(f"{path} line {number} is not parsed: {line.strip()}")
+            for check, value in zip(CHECKS, fields[1:]):
+                slacks[check][fields[0]] = None if value == "none" else float(value)
+    if not slacks[CHECKS[0]]:
         raise CheckError(f"{path} holds no pins")
     return slacks
 
 
 def source_of(pin):
     """Where the path into or out of a tile pin comes from or goes to."""
-    tile, name = re.fullmatch(r"u_tile_(\d+)/(\w+)(\[\d+\])?", pin).group(1, 2)
-    tile = int(tile)
+    match = re.fullmatch(r"u_tile_(\d+)/(\w+)(\[\d+\])?", pin)
+    if match is None:
+        raise CheckError(f"{pin} is not a tile port pin")
+    tile, name = int(match.group(1)), match.group(2)
     if name.startswith(("drain_out_", "scan_out_w")):
         return tile, name, "to top"
     if name.startswith(("feed_in_", "scan_in_e")):
@@ -48,44 +56,43 @@ def source_of(pin):
     return tile, name, f"from tile {tile + 1}"
 
 
-def compare(corner, flat, model):
-    """Lines per tile and bus, and the failures among them."""
+def compare(corner, check, flat, model):
+    """Failure lines, skipped groups, a line per group, and the figures."""
     groups = {}
     for pin in sorted(set(flat) | set(model)):
-        tile, name, source = source_of(pin)
-        groups.setdefault((tile, name, source), []).append(pin)
+        groups.setdefault(source_of(pin), []).append(pin)
 
-    lines = []
-    failures = 0
-    compared = 0
-    worst_difference = 0.0
+    failures = []
+    skipped = []
+    table = []
+    differences = []
+    label = f"{corner} {check}"
     for (tile, name, source), pins in sorted(groups.items()):
         timed = [pin for pin in pins if flat.get(pin) is not None or model.get(pin) is not None]
         if not timed:
-            lines.append(f"SKIP  {corner} {CHECKS[corner]:5} u_tile_{tile}/{name} ({source}): "
-                         f"{len(pins)} pins without a timed path in either view")
+            skipped.append(f"SKIP  {label} u_tile_{tile}/{name} ({source}): "
+                           f"{len(pins)} pins without a timed path in either view")
             continue
-        missing = [pin for pin in timed if flat.get(pin) is None or model.get(pin) is None]
-        differences = [(abs(flat[pin] - model[pin]), pin) for pin in timed if pin not in missing]
-        worst_pin = min((pin for pin in timed if pin not in missing), key=lambda pin: flat[pin], default=None)
-        largest = max(differences, default=(0.0, None))
-        worst_difference = max(worst_difference, largest[0])
-        compared += len(differences)
-        problems = []
-        if missing:
-            problems.append(f"{len(missing)} pins timed in one view only (first {missing[0]})")
-        if largest[0] > LIMIT_PS:
-            problems.append(f"model differs by {largest[0]:.1f} ps at {largest[1]}")
-        if worst_pin is not None and flat[worst_pin] < 0:
-            problems.append("flat slack negative")
-        verdict = "FAIL" if problems else "PASS"
-        failures += bool(problems)
-        figures = "" if worst_pin is None else \
-            f"flat {flat[worst_pin]:8.1f} ps, model {model[worst_pin]:8.1f} ps, largest difference {largest[0]:5.1f} ps"
-        detail = f" ({'; '.join(problems)})" if problems else ""
-        lines.append(f"{verdict}  {corner} {CHECKS[corner]:5} u_tile_{tile}/{name} ({source}), "
-                     f"{len(timed)} pins: {figures}{detail}")
-    return lines, failures, compared, worst_difference
+        group = []
+        for pin in timed:
+            if flat.get(pin) is None or model.get(pin) is None:
+                view = "flat" if model.get(pin) is None else "model"
+                failures.append(f"FAIL  {label} {pin} ({source}): timed in the {view} view only")
+                continue
+            difference = model[pin] - flat[pin]
+            group.append((difference, pin))
+            if abs(difference) > LIMIT_PS:
+                failures.append(f"FAIL  {label} {pin} ({source}): model {model[pin]:.1f} ps, "
+                                f"flat {flat[pin]:.1f} ps, difference {difference:+.1f} ps")
+            if flat[pin] < 0:
+                failures.append(f"FAIL  {label} {pin} ({source}): flat slack {flat[pin]:.1f} ps")
+        differences += group
+        if group:
+            largest = max(group, key=lambda item: abs(item[0]))
+            worst = min(group, key=lambda item: flat[item[1]])[1]
+            table.append(f"{corner:6} {check:6} u_tile_{tile}/{name:16} {source:12} {len(group):4} "
+                         f"{flat[worst]:8.1f} {model[worst]:8.1f} {largest[0]:+8.1f}  {largest[1]}")
+    return failures, skipped, table, differences
 
 
 def main():
@@ -94,32 +101,51 @@ def main():
     parser.add_argument("--note", default="")
     args = parser.parse_args()
 
-    failures = 0
-    compared = 0
-    worst_difference = 0.0
-    worst_flat = {}
     try:
         tables = {}
-        for corner in CHECKS:
+        for corner in CORNERS:
             tables[corner] = (read_slacks(os.path.join(args.work, f"flat_{corner}.tsv")),
                               read_slacks(os.path.join(args.work, f"model_{corner}.tsv")))
+        results = {(corner, check): compare(corner, check, flat[check], model[check])
+                   for corner, (flat, model) in tables.items() for check in CHECKS}
     except (CheckError, OSError, ValueError) as error:
         print(f"FAIL  check-flat-timing: {error}")
         print("check-flat-timing: FAIL, cannot run")
         return 1
 
-    for corner, (flat, model) in tables.items():
-        lines, corner_failures, corner_compared, corner_difference = compare(corner, flat, model)
-        for line in lines:
+    # Group table
+    report = os.path.join(args.work, "compare.txt")
+    with open(report, "w") as handle:
+        handle.write(f"{'corner':6} {'check':6} {'group':25} {'source':12} {'pins':>4} {'flat_ps':>8} "
+                     f"{'model_ps':>8} {'diff_ps':>8}  largest_at\n")
+        for _, _, table, _ in results.values():
+            handle.write("\n".join(table) + "\n")
+
+    # Pins and summaries
+    failures = 0
+    compared = 0
+    largest = (0.0, None, None)
+    for (corner, check), (lines, skipped, _, differences) in results.items():
+        for line in lines + skipped:
             print(line)
-        failures += corner_failures
-        compared += corner_compared
-        worst_difference = max(worst_difference, corner_difference)
-        timed = [(slack, pin) for pin, slack in flat.items() if slack is not None]
-        worst_flat[corner] = min(timed, default=(None, None))
+        failures += len(lines)
+        compared += len(differences)
+        flat = tables[corner][0][check]
+        label = f"{corner} {check}"
+        if not differences:
+            print(f"FAIL  {label}: no pin was timed in both views")
+            failures += 1
+            continue
+        difference, pin = max(differences, key=lambda item: abs(item[0]))
+        if abs(difference) > abs(largest[0]):
+            largest = (difference, pin, label)
+        worst_flat = min(flat[name] for _, name in differences)
+        verdict = "FAIL" if lines else "PASS"
+        print(f"{verdict}  {label}: {len(differences)} pins, worst difference {difference:+.1f} ps at {pin}, "
+              f"{len(lines)} failing, worst flat slack {worst_flat:.1f} ps")
 
     # Worst hold between neighbours
-    flat_ff = tables["FF"][0]
+    flat_ff = tables["FF"][0]["hold"]
     neighbours = [(slack, pin) for pin, slack in flat_ff.items()
                   if slack is not None and source_of(pin)[2].startswith("from tile")]
     if neighbours:
@@ -129,13 +155,12 @@ def main():
         print("FAIL  worst neighbour hold at FF: no path between neighbouring tiles was timed")
         failures += 1
 
-    for corner, (slack, pin) in worst_flat.items():
-        if slack is not None:
-            print(f"INFO  worst flat {CHECKS[corner]} at {corner}: {slack:.1f} ps at {pin}")
     verdict = "PASS" if failures == 0 and compared else "FAIL"
+    where = f" at {largest[1]} ({largest[2]})" if largest[1] else ""
     note = f", {args.note}" if args.note else ""
-    print(f"check-flat-timing: {verdict}, {failures} groups failing, {compared} pin slacks compared, "
-          f"largest model difference {worst_difference:.1f} ps (limit {LIMIT_PS:.0f}){note}")
+    print(f"check-flat-timing: {verdict}, {failures} failures, {compared} pin slacks compared, "
+          f"largest model difference {largest[0]:+.1f} ps{where} (limit {LIMIT_PS:.0f}, model minus flat), "
+          f"groups in {report}{note}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -73,6 +73,97 @@ if {$view eq "flat"} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port budget anchors
+# ----------------------------------------------------------------------------
+
+# The engine's port budgets count from the register nearest the mean clock
+# arrival. Sign-off takes that mean over the engine's own registers, since
+# it times the tiles by their models. Flat, the tiles' registers would join
+# the mean and move the anchor, so the flat view takes the register that the
+# model view chose at the same corner.
+set anchor_file $::env(TIMING_ANCHORS)
+set model_anchors {}
+if {$view eq "flat"} {
+  need_file $anchor_file
+  set handle [open $anchor_file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength [split $line "\t"]] != 2} {
+      check_fail "$anchor_file holds an unparsed line: $line"
+    }
+    dict set model_anchors {*}[split $line "\t"]
+  }
+  close $handle
+}
+
+# Every call of the mean-arrival helper comes through here. The helper is
+# defined anew each time the constraints source it, so it is taken over
+# after every source.
+set anchors {}
+set own_anchors {}
+set anchor_misses {}
+
+proc take_over_anchor {command code result op} {
+  if {[info procs ::at_mean_arrival] eq ""} {
+    return
+  }
+  if {[info commands ::sdc_mean_arrival] ne ""} {
+    rename ::sdc_mean_arrival {}
+  }
+  rename ::at_mean_arrival ::sdc_mean_arrival
+  interp alias {} ::at_mean_arrival {} ::anchor_at
+}
+
+proc reference_of {words} {
+  set index [lsearch -exact $words -reference_pin]
+  if {$index < 0} {
+    return none
+  }
+  return [get_full_name [lindex $words $index+1]]
+}
+
+proc anchor_at {clock} {
+  set words [sdc_mean_arrival $clock]
+  set name [get_name [get_clocks $clock]]
+  if {$::view eq "flat"} {
+    dict set ::own_anchors $name [reference_of $words]
+    set words [list -clock $clock]
+    set pin none
+    if {[dict exists $::model_anchors $name]} {
+      set pin [dict get $::model_anchors $name]
+    } else {
+      lappend ::anchor_misses "the model view gave no anchor for $name"
+    }
+    if {$pin ne "none"} {
+      set object [get_pins -quiet $pin]
+      if {[llength $object] != 1} {
+        lappend ::anchor_misses "the model view's anchor $pin is not in the flat design"
+      } else {
+        lappend words -reference_pin $object
+      }
+    }
+  }
+  dict set ::anchors $name [reference_of $words]
+  return $words
+}
+
+proc arrival_of {pin} {
+  if {$pin eq "none"} {
+    return "no reference pin"
+  }
+  set object [get_pins $pin]
+  set early [get_property $object arrival_min_rise]
+  set late  [get_property $object arrival_max_rise]
+  return [format "%s, clock arrival %.1f ps early, %.1f ps late" $pin $early $late]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
 # Port budgets follow the built tree, so the constraints must know of it
 # before they are read.
 set propagated [expr {$::env(TIMING_CLOCKS) eq "propagated"}]
@@ -80,9 +171,31 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 need_file $::env(TIMING_SDC)
+trace add execution source leave take_over_anchor
 read_constraints $::env(TIMING_SDC)
+trace remove execution source leave take_over_anchor
 if {$propagated} {
   set_propagated_clock [all_clocks]
+}
+
+foreach miss $anchor_misses {
+  check_fail $miss
+}
+if {$view eq "flat" && [lsort [dict keys $anchors]] ne [lsort [dict keys $model_anchors]]} {
+  check_fail "anchored clocks [dict keys $anchors] differ from the model view's [dict keys $model_anchors]"
+}
+dict for {clock pin} $anchors {
+  puts "timing: anchor of $clock in the $view view at [arrival_of $pin]"
+  if {$view eq "flat"} {
+    puts "timing: anchor of $clock by the flat registers' own mean at [arrival_of [dict get $own_anchors $clock]]"
+  }
+}
+if {$view eq "model"} {
+  set handle [open $anchor_file w]
+  dict for {clock pin} $anchors {
+    puts $handle "$clock\t$pin"
+  }
+  close $handle
 }
 
 # ----------------------------------------------------------------------------
@@ -109,26 +222,31 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 # Slack
 # ----------------------------------------------------------------------------
 
-set check [expr {$corner eq "FF" ? "slack_min" : "slack_max"}]
-set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set handle [open $output w]
-puts $handle "pin\tslack_ps"
-set worst ""
-set worst_slack 1e30
+puts $handle "pin\tsetup_ps\thold_ps"
+set worst [dict create setup {} hold {}]
+set worst_slack [dict create setup 1e30 hold 1e30]
 foreach pin $pins {
-  set slack [get_property $pin $check]
-  if {$slack eq "" || abs($slack) > 1e20} {
-    set slack none
-  } elseif {$slack < $worst_slack} {
-    set worst_slack $slack
-    set worst $pin
+  set row [get_full_name $pin]
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      set slack none
+    } elseif {$slack < [dict get $worst_slack $check]} {
+      dict set worst_slack $check $slack
+      dict set worst $check $pin
+    }
+    append row "\t$slack"
   }
-  puts $handle "[get_full_name $pin]\t$slack"
+  puts $handle $row
 }
 close $handle
 puts "timing: $view $corner, [llength $pins] tile port pins written to $output"
 
-if {$worst ne ""} {
-  report_checks -through $worst -path_delay $delay -format full_clock_expanded -digits 2 \
-    > [file rootname $output].worst.rpt
+foreach {check delay} {setup max hold min} {
+  set pin [dict get $worst $check]
+  if {$pin ne ""} {
+    report_checks -through $pin -path_delay $delay -format full_clock_expanded -digits 2 \
+      > [file rootname $output].$check.rpt
+  }
 }

@@ -575,7 +575,10 @@ block has been issued.
 
 A neighbour's feed or drain path crosses one tile width and one channel before its capture register, because
 the feed register stands by the west edge and the drain register by the east edge. This gives hold margin
-where the eastern tile's clock arrives later.
+where the eastern tile's clock arrives later. The tile's port budgets share it out: the launching tile keeps
+each output steady for 45 ps after its mean clock arrival (20 ps of clock pin spread and a hold share of
+25 ps), and the capturing tile takes the 25 ps share as its minimum input delay. The first routed tile held
+its outputs for at least 54 ps at FF.
 
 9 Throughput
 ============
@@ -718,7 +721,50 @@ The outline is 4.92:1. The west region holds the ring SRAM row (182 um) and a lo
 trees, hold buffers and repair add cells after the floorplan, so the routed tile fills 64.9% of its core and
 the routed west region about 55%, against 58% and 52% at the floorplan.
 
-11.3 Placement
+11.3 Outline at RTL Freeze
+--------------------------
+
+Utilization counts every standard cell except fillers and decaps, with taps, clock buffers and repair and
+hold buffers included. The tile's is taken over the tile core, and the top's over the west region with its
+SRAMs included. Both targets apply to the routed database, within one point.
+
+The cells that the first routed tile added to its scan netlist are listed below (6,432 um2 core).
+
+=====================================  ======  ==========  ====================================
+Cells added by routing                 Cells   Area (um2)  Share of the core
+=====================================  ======  ==========  ====================================
+taps                                   1,221   35.6        0.6 points
+port buffers                           764     56.3        0.9 points
+setup and slew repair                  1,325   102.9       1.6 points
+clock tree                             368     77.9        1.2 points
+hold buffers on scan links             1,500   117.2       1.8 points
+hold buffers on neighbour inputs       645     about 51    0.8 points
+other hold buffers                     92      about 7     0.1 points
+=====================================  ======  ==========  ====================================
+
+Two of these causes can be avoided. The chains were stitched by location alone, so 65% of the scan links
+joined registers on different clock-gate branches, whose arrivals differ by up to 25 ps at FF. Each chain
+now steps to another branch only where no register of its own branch lies within 8 um, which leaves about
+12% of the links across branches. The capturing tile also took no credit for the crossing of the launching
+tile at the neighbour ports (section 8), so it buffered each input for the full hold window. With both
+changes the routed tile adds 8% to the area of its scan netlist, and the top's own cells grow by 38%, most
+of it in repair buffers on the long nets to the ring SRAMs and tile 0 and in the scan_en tree.
+
+The outline is derived from these growth figures as listed below. The strip height stays at 131.76 um.
+
+==================  ============================================================  ===================
+Item                Basis                                                         Result
+==================  ============================================================  ===================
+Tile width          3,718.5 x 1.08 / 0.58 / H, on the 0.432 um grid               52.704 um
+Tile area           52.704 x 131.76 um, goal at most 7,270 um2                    6,944 um2
+West region width   (2,400 x 1.38 + 11,958) / 0.52 / H, on the grid               222.912 um
+Engine outline      222.912 + 8 x 52.704 + 7 x 6.048 + 6.048 um                   692.928 x 131.76 um
+Engine area         goal at most 94,500 um2                                       91,300 um2
+==================  ============================================================  ===================
+
+The outline is 5.26:1. The run record of the closure runs gives the routed utilizations.
+
+11.4 Placement
 --------------
 
 The eight ring SRAMs stand upright in one row along the north side of the west region, as four facing pairs
@@ -727,7 +773,8 @@ K banks 0 and 1, K banks 2 and 3, V banks 0 and 1, and V banks 2 and 3. The two 
 pair (45.4 x 21.6 um) in the band of about 47 um south of the ring row, next to the logic zone. That band
 also carries the ingress and its write-data bus. The logic zone between the ring row and tile 0 holds the
 sequencer and feed driver, the drain collector, the normalizer and the output. The channels between tiles
-hold only the top's clock and scan_en buffers.
+hold only the top's clock and scan_en buffers. The east margin also holds the chains' eight turn registers
+(section 14), each level with its chain's pins on u_tile_7.
 
 The engine's pins are placed as listed below.
 
@@ -750,15 +797,21 @@ with the corner as cell delay does. Each tile builds its own tree from its north
 
 The top's flip-flops and the SRAMs' clock pins are balanced to the mean arrival at the tile flip-flops. The
 SRAMs' clock pins are connected to the register tree after the tree is built, so that they are not clocked
-early. The limits and the budgets that fit them are listed below. A script of the project measures these
-figures on the flat routed design at SS and FF.
+early. The chains' turn registers in the east margin are also left out of the tree builder, which would
+otherwise pad a branch of their own at the far end and delay every tile pin by about 24 ps. They are
+clocked from u_tile_7's clock pin through six clock buffers, about the delay of the tile's own tree at SS.
+
+The first routed engine reached the tile clock pins 307 ps after the root at SS, over the 270 ps first
+budgeted, and the wider outline of section 11.3 adds about 20 ps of trunk. The budgets below are restated
+from the measured tree, and keep 20 ps to the 600 ps limit. A script of the project measures these figures
+on the flat routed design at SS and FF.
 
 ===========================================  ======  ============
 Figure                                       Limit   Budget at SS
 ===========================================  ======  ============
-engine root to any tile clock pin                    270 ps
-tile clock pin to any tile flip-flop         350 ps  300 ps
-engine root to any flip-flop                 600 ps  570 ps
+engine root to any tile clock pin                    340 ps
+tile clock pin to any tile flip-flop         350 ps  240 ps
+engine root to any flip-flop                 600 ps  580 ps
 skew within a tile                           80 ps   60 ps
 spread of the tile clock pins, at SS and FF          20 ps
 skew across the engine                       100 ps  80 ps
@@ -796,14 +849,19 @@ clock domains.
 Chain   Clock  Flip-flops                          Path
 ======  =====  ==================================  ============================================================
 0 to 7  clk    tile flip-flops, shared evenly      scan_in[k], u_tile_0 to u_tile_7 through scan_in_e[k] and
-               over the eight chains in each tile  scan_out_e[k], turn in the east margin, u_tile_7 to u_tile_0
-                                                   through scan_in_w[k] and scan_out_w[k], scan_out[k]
+               over the eight chains in each       scan_out_e[k], turn register scan_turn[k] in the east
+               tile, and one turn register         margin, u_tile_7 to u_tile_0 through scan_in_w[k] and
+                                                   scan_out_w[k], scan_out[k]
 8       clk    the top's core flip-flops           scan_in[8] to scan_out[8]
 9       pclk   the APB flip-flops                  scan_in[9] to scan_out[9]
 ======  =====  ==================================  ============================================================
 
-The RTL ties the tiles' scan outputs and scan_out[8] and scan_out[9] to 0. The chains are stitched by
-location after the first global placement, and the scan shift simulation checks each of them on the netlist.
+The RTL ties the tiles' scan outputs and scan_out[8] and scan_out[9] to 0. The turn registers are plain
+flip-flops in the RTL of the engine, so that no shift path leaves u_tile_7 and enters it again on the same
+edge. Such a path launches and captures behind one tile tree, whose shared part a timing model cannot
+credit, and the models read it up to 38 ps pessimistic. The chains are stitched after the first global
+placement by nearest neighbour, with a step to another clock branch counted as 8 um of extra length, and the
+scan shift simulation checks each of them on the netlist.
 
 Clock gates are ICGx1 cells behind swa_clock_gate, with their test enable on scan_en, so that gated
 registers shift. The SRAMs' chip enables are held off while scan_en is high.
@@ -836,6 +894,7 @@ counts replace the planned sizes. The size limits of both levels are not changed
 16 RTL Freeze
 =============
 
-The RTL is frozen at commit e7c8351, after the first full pass of both levels through sign-off. A later RTL
-change needs a reason from a report, a review or a failing test, and a change asked for as an ECO is a patch
-on the frozen design.
+The RTL was first frozen at commit e7c8351, after the first full pass of both levels through sign-off. The
+turn registers of section 14 changed the engine's RTL, for the reason given there, and the RTL is frozen again
+at commit 13b3aca. The tile's RTL did not change. A later RTL change needs a reason from a report, a review or
+a failing test, and a change asked for as an ECO is a patch on the frozen design.

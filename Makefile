@@ -38,6 +38,7 @@ CORE_PERIOD_NS := 0.8889
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
@@ -97,7 +98,7 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 # Every level from its sources to GDS, then the sign-off command on each and
 # the project's own checks. The tile runs first, since the engine's levels
 # check reads the tile's report.
-signoff: final-tile views-tile final-engine
+signoff: final-tile views-tile final-engine handoff
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/engine
 	$(MAKE) --no-print-directory check-own

@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------------
-# backend.mk : clock tree, routing, final views and GDS of both levels
+# backend.mk : clock tree, routing, repair, final views and GDS
 # ----------------------------------------------------------------------------
 
-BACKEND_LIB  := flow/lib/common.tcl flow/lib/corners.tcl flow/lib/reports.tcl
 KLAYOUT_PY   ?= $(PYTHON_EXE)
 TILE_VIEWS   := $(BUILD)/tile/views/swa_tile.lef \
                 $(foreach corner,SS TT FF,$(BUILD)/tile/views/swa_tile_$(corner).lib)
@@ -10,28 +9,68 @@ TILE_VIEWS   := $(BUILD)/tile/views/swa_tile.lef \
 # $(1) level, $(2) stage; the stage's summary lines follow the layout's own.
 define backend_run
 	$(call layout_run,$(1),flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(basename $(notdir $@)).log,$(3))
-	@grep -h ' clock .* at \| routing: \|GRT-9038' $(BUILD)/$(1)/$(basename $(notdir $@)).log || true
+	@grep -h ' clock .* at \| routing: \|^5_eco violations\|^5_eco repair\|^5_eco:\|GRT-9038' \
+	    $(BUILD)/$(1)/$(basename $(notdir $@)).log || true
 endef
 
-.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.odb
+# ---- Stamps ----------------------------------------------------------------
+
+# Each stage waits on a stamp of the content of its inputs, which is written
+# only when that content changes, so a checkout or a touch redoes nothing.
+# Stamp recipes start with + to run under make -n too, which then lists only
+# the stages whose own inputs changed. A stage after them shows once the new
+# results exist, because its stamp compares their content.
+router_version  = $(shell $(PNR) -version)
+picture_version = $(shell $(OPENROAD) -version)
+gds_version     = $(shell $(KLAYOUT_PY) -c 'import klayout.db; print(klayout.db.__version__)')
+
+# A stage script and the library and settings scripts that it sources
+stage_scripts = $(1) $(shell sed -n 's|^source \$$::flow_dir/|flow/|p' $(1))
+
+# The engine's stages time the tiles with the tile's final views.
+level_views = $(if $(filter engine,$(1)),$(TILE_VIEWS))
+
+.PRECIOUS: $(BUILD)/%/cts.stamp $(BUILD)/%/route.stamp $(BUILD)/%/eco.stamp $(BUILD)/%/final.stamp
+.PRECIOUS: $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/tile/views.stamp
+.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.odb $(BUILD)/%/6_final.odb
 .PRECIOUS: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.sdc
-.PRECIOUS: $(BUILD)/%/6_final.gds $(BUILD)/tile/views/swa_tile_%.lib
+.PRECIOUS: $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.png $(BUILD)/tile/views/swa_tile_%.lib
 
 # ---- Clock tree ------------------------------------------------------------
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/%/cts.tcl flow/%/settings.tcl $(BACKEND_LIB)
-	$(call backend_run,$*,cts)
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
+	    $(call stage_scripts,flow/$*/cts.tcl) $(call level_views,$*)
 
-$(BUILD)/engine/4_cts.odb: $(TILE_VIEWS)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	$(call backend_run,$*,cts)
 
 # ---- Routing ---------------------------------------------------------------
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/%/route.tcl
+$(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
+	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
+	    $(call stage_scripts,flow/$*/route.tcl) $(call level_views,$*)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call backend_run,$*,route)
+
+# ---- Repair after routing --------------------------------------------------
+
+# The stage keeps the routed database as 5_eco when it finds nothing to fix.
+$(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
+	+@scripts/stamp.sh $@ "$(router_version)" $< $(BUILD)/$*/5_route.spef $(SDC_$*) \
+	    $(call stage_scripts,flow/$*/eco.tcl) $(call level_views,$*)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
+	$(call backend_run,$*,eco)
 
 # ---- Final database --------------------------------------------------------
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/%/final.tcl
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_eco.odb FORCE
+	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
+	    $(call stage_scripts,flow/$*/final.tcl) $(call level_views,$*)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/final.stamp
 	$(call backend_run,$*,final)
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.sdc: $(BUILD)/%/6_final.odb
@@ -39,17 +78,25 @@ $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6
 
 # ---- Tile views ------------------------------------------------------------
 
+$(BUILD)/tile/views.stamp: $(BUILD)/tile/6_final.odb $(BUILD)/tile/6_final.spef FORCE
+	+@scripts/stamp.sh $@ "$(router_version)" $(BUILD)/tile/6_final.odb $(BUILD)/tile/6_final.spef \
+	    $(SDC_tile) $(call stage_scripts,flow/tile/views.tcl)
+
 # One session for each corner, so that no view takes another corner's delays
-$(BUILD)/tile/views/swa_tile_%.lib: $(BUILD)/tile/6_final.odb $(BUILD)/tile/6_final.spef flow/tile/views.tcl
+$(BUILD)/tile/views/swa_tile_%.lib: $(BUILD)/tile/views.stamp
 	$(call layout_run,tile,flow/tile/views.tcl,$(BUILD)/tile/views_$*.log,CORNER=$*)
 
 $(BUILD)/tile/views/swa_tile.lef: $(BUILD)/tile/views/swa_tile_SS.lib
+
+$(BUILD)/engine/cts.stamp $(BUILD)/engine/route.stamp: $(TILE_VIEWS)
+$(BUILD)/engine/eco.stamp $(BUILD)/engine/final.stamp: $(TILE_VIEWS)
 
 # ---- GDS -------------------------------------------------------------------
 
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 GDS_LEFS_tile   := $(CELL_LEFS)
 GDS_FILES_tile  := $(CELL_GDS)
@@ -60,11 +107,15 @@ GDS_LEFS_engine  := $(CELL_LEFS) $(MACROS_engine:%=$(PLATFORM_DIR)/lef/%.lef) $(
 GDS_FILES_engine := $(CELL_GDS) $(BUILD)/tile/6_final.gds
 GDS_EMPTY_engine := fakeram.*
 
-$(BUILD)/engine/6_final.gds: $(BUILD)/tile/6_final.gds $(BUILD)/tile/views/swa_tile.lef
+$(BUILD)/%/gds.stamp: $(BUILD)/%/6_final.def FORCE
+	+@scripts/stamp.sh $@ "$(gds_version) $(GDS_EMPTY_$*)" $< flow/gds.py $(GDS_TECH) \
+	    $(GDS_LEFS_$*) $(GDS_FILES_$*)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py
+$(BUILD)/engine/gds.stamp: $(BUILD)/tile/6_final.gds $(BUILD)/tile/views/swa_tile.lef
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
 	@echo "gds of $(TOP_$*)"
-	@$(KLAYOUT_PY) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT_PY) flow/gds.py --def $(@D)/6_final.def --tech $(GDS_TECH) \
 	    $(addprefix --lef ,$(GDS_LEFS_$*)) $(addprefix --gds ,$(GDS_FILES_$*)) \
 	    $(if $(GDS_EMPTY_$*),--allow-empty '$(GDS_EMPTY_$*)') --out $@ > $(@D)/6_final_gds.log 2>&1 \
 	    || { tail -n 5 $(@D)/6_final_gds.log; exit 1; }
@@ -72,7 +123,13 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py
 
 # ---- Pictures --------------------------------------------------------------
 
-$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def flow/lib/final_picture.tcl
+$(BUILD)/%/picture.stamp: $(BUILD)/%/6_final.def FORCE
+	+@scripts/stamp.sh $@ "$(picture_version) $*" $< \
+	    $(call stage_scripts,flow/lib/final_picture.tcl) $(if $(filter engine,$*),$(BUILD)/tile/views/swa_tile.lef)
+
+$(BUILD)/engine/picture.stamp: $(BUILD)/tile/views/swa_tile.lef
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/picture.stamp
 	@$(call layout_env,$*) LEVEL=$* PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/lib/final_picture.tcl > $(BUILD)/$*/6_final_picture.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/6_final_picture.log; exit 1; }
@@ -81,10 +138,13 @@ $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def flow/lib/final_picture.tcl
 
 cts-tile:     $(BUILD)/tile/4_cts.odb
 route-tile:   $(BUILD)/tile/5_route.odb
+eco-tile:     $(BUILD)/tile/5_eco.odb
 final-tile:   $(BUILD)/tile/6_final.gds $(BUILD)/tile/6_final.png
 views-tile:   $(TILE_VIEWS)
 cts-engine:   $(BUILD)/engine/4_cts.odb
 route-engine: $(BUILD)/engine/5_route.odb
+eco-engine:   $(BUILD)/engine/5_eco.odb
 final-engine: $(BUILD)/engine/6_final.gds $(BUILD)/engine/6_final.png
 
-.PHONY: cts-tile route-tile final-tile views-tile cts-engine route-engine final-engine
+.PHONY: cts-tile route-tile eco-tile final-tile views-tile
+.PHONY: cts-engine route-engine eco-engine final-engine

@@ -2,7 +2,8 @@
 # layout.mk : layout stages of the tile and the engine
 # ----------------------------------------------------------------------------
 
-LAYOUT_LIB       := $(wildcard flow/lib/*.tcl)
+# The library scripts that floorplan, placement and the abstract source
+LAYOUT_LIB       := $(addprefix flow/lib/,common.tcl scan.tcl pins.tcl regions.tcl)
 LAYOUT_PINS      := flow/pins.cfg
 TILE_ABSTRACT    := $(BUILD)/tile/swa_tile.lef $(foreach corner,ss tt ff,$(BUILD)/tile/swa_tile_$(corner).lib)
 OPENROAD         ?= openroad
@@ -24,7 +25,7 @@ endef
 .PRECIOUS: $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) $(LAYOUT_PINS) \
+	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) $(LAYOUT_PINS) \
 	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/power.tcl \
 	    $(if $(filter engine,$*),$(TILE_ABSTRACT))
 
@@ -36,7 +37,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 # ---- Placement -------------------------------------------------------------
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) \
+	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) \
 	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/place.tcl
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
@@ -46,7 +47,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 
 # One session for each corner, so that no view takes another corner's delays
 $(BUILD)/tile/abstract.stamp: $(BUILD)/tile/3_place.odb FORCE
-	@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_tile) $(LAYOUT_LIB) \
+	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_tile) $(LAYOUT_LIB) \
 	    flow/tile/settings.tcl flow/tile/setup.tcl flow/tile/abstract.tcl
 
 $(BUILD)/tile/swa_tile_%.lib: $(BUILD)/tile/abstract.stamp

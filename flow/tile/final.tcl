@@ -6,10 +6,11 @@ set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $::flow_dir/lib/common.tcl
 source $::flow_dir/lib/corners.tcl
 source $::flow_dir/lib/reports.tcl
+source $::flow_dir/lib/route.tcl
 source $::flow_dir/tile/settings.tcl
 
 set ::sdc_file $::env(SDC_FILE)
-open_stage $::results_dir/5_route.odb {SS FF}
+open_stage $::results_dir/5_eco.odb {SS FF}
 
 # ----------------------------------------------------------------------------
 # Final database
@@ -28,12 +29,7 @@ report_final_checks 6_final
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so the one SPEF serves every
-# corner. Timing reads it back, as the views and sign-off do.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::results_dir/6_final.spef
-read_spef $::results_dir/6_final.spef
-read_constraints_on_tree
+extract_stage_parasitics 6_final
 write_sdc $::results_dir/6_final.sdc
 
 report_stage_size 6_final

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : tile violation check and repair after routing
+# ----------------------------------------------------------------------------
+
+set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $::flow_dir/lib/common.tcl
+source $::flow_dir/lib/corners.tcl
+source $::flow_dir/lib/reports.tcl
+source $::flow_dir/lib/route.tcl
+source $::flow_dir/lib/eco.tcl
+source $::flow_dir/tile/settings.tcl
+
+# Repair margins in ps, as in the last round of the routing stage
+set ::setup_margin 0
+set ::hold_margin  8
+
+set ::sdc_file $::env(SDC_FILE)
+open_stage $::results_dir/5_route.odb {SS FF}
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_extraction_rules_file $::extraction_rules
+read_spef $::results_dir/5_route.spef
+read_constraints_on_tree
+release_scan_enable
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+file delete $::results_dir/5_eco.violations.rpt
+set found [report_violations 5_eco "on the routed database"]
+
+# A copy keeps the date of its source, which would leave it older than the
+# stage's stamp and redo the stage on every call, so it is dated now.
+if {[violation_count $found] == 0} {
+  puts "5_eco: nothing to fix, the routed database is kept as it is"
+  foreach suffix {odb def spef} {
+    file copy -force $::results_dir/5_route.$suffix $::results_dir/5_eco.$suffix
+    file mtime $::results_dir/5_eco.$suffix [clock seconds]
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_violations 5_eco $found
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+report_final_checks 5_eco
+check_supply_pins
+report_stage_size 5_eco
+save_stage 5_eco
+
+extract_stage_parasitics 5_eco
+release_scan_enable
+report_violations 5_eco "after the fix"
+report_stage_corners 5_eco

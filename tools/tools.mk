@@ -29,7 +29,7 @@ synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(SYNTH_VT) $(SYNTH_EFFOR
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
 $(BUILD)/%/synth.stamp: FORCE
-	@scripts/stamp.sh $@ "$(synth_settings)" $(RTL_$*) $(SDC_$*) tools/synth.tcl
+	+@scripts/stamp.sh $@ "$(synth_settings)" $(RTL_$*) $(SDC_$*) tools/synth.tcl
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis of $(TOP_$*) into $(@D)"
@@ -118,7 +118,7 @@ $(SIM_DIR)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 	@grep -q '<= wd_in;' $@
 
 $(SIM_DIR)/sim.stamp: FORCE
-	@scripts/stamp.sh $@ "$(shell $(SIM) --version)" $(SIM_SOURCES)
+	+@scripts/stamp.sh $@ "$(shell $(SIM) --version)" $(SIM_SOURCES)
 
 # Two-state runs, built as sign-off builds the bench
 $(SIM_DIR)/verilate/V$(BENCH_TOP): $(SIM_DIR)/sim.stamp $(SIM_DIR)/fakeram_256x128.v

@@ -98,9 +98,13 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 # Every level from its sources to GDS, then the sign-off command on each and
 # the project's own checks. The tile runs first, since the engine's levels
 # check reads the tile's report.
+# SIGNOFF_FLAGS passes --record after a change that moves the recorded
+# figures, or --release for a release run.
+SIGNOFF_FLAGS ?=
+
 signoff: final-tile views-tile final-engine handoff
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tile
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/engine
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine
 	$(MAKE) --no-print-directory check-own
 
 FORCE:

@@ -104,7 +104,7 @@ configuration crossing. They and their fixes are listed below.
 |    | gated s_axis_tready, m_axis_tvalid and pready  |          | two clocked stages, the second of which is the | +test=reset_core,              |
 |    | directly. A reset pin that falls just before   |          | reset register that drives both the logic and  | +test=reset_apb and            |
 |    | an edge changes these outputs inside the setup |          | the handshake gates, so the outputs change     | +test=reset_both, and the      |
-|    | window of running neighbours, which can see a  |          | only after clock edges, and never while its    | crossings check (not run).     |
+|    | window of running neighbours, which can see a  |          | only after clock edges, and never while its    | crossings check of sign-off.   |
 |    | transfer as both taken and not taken.          |          | input is settling. The minimum length covers   |                                |
 |    |                                                |          | the delay.                                     |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -38,7 +38,8 @@ The passing run gave the figures below::
 ========
 
 The engine's tree runs east from the west-edge clk root over the tiles. The tile clock pins lie within
-12.1 ps of each other at SS and 9.8 ps at FF. The SRAM clock pins are disconnected before the tree and hung
+12.1 ps of each other at SS and 9.8 ps at FF by the flow's own report, and within 14.3 ps and 11.4 ps
+on the extracted flat design (check-targets). The SRAM clock pins are disconnected before the tree and hung
 one level above the register leaves afterwards. The first engine sign-off run failed the checks below.
 
 ==============  ===================================================  ========================================
@@ -65,12 +66,13 @@ Grid and bump model                                    VDD drop     VSS drop
 first bump rows, M8 every 21.6 um                      2.88%        2.43%
 bumps on a 40 um square pitch, M8 every 21.6 um        2.05%        2.12%
 bumps 40 um along, 30 um across, M8 every 21.6 um      under 1.8%   1.89%
-bumps 40 um along, 30 um across, M8 every 10.8 um      1.59% worst  1.59% worst
+bumps 40 um along, 30 um across, M8 every 10.8 um      1.45%        1.59%
 =====================================================  ===========  ===========
 
 The 1.8% share assumes bumps at a pitch of 40 um along the strip and 30 um across it for each rail, with
 VDD and VSS alternating, each bump feeding the M9 strap under a 16 um pad. The feed points are written by
-scripts/bump_sources.py. The tile adds 0.25%, so the two levels take 1.84% of the 3% per rail.
+scripts/bump_sources.py. The tile adds 0.25% on VDD and 0.21% on VSS, so the two levels take 1.70% and
+1.80% of the 3% per rail.
 
 4 Flat Checks
 =============

@@ -3,7 +3,7 @@ Holyhead-SWA Design Review
 ==========================
 
 The plan was reviewed twice before design work, by reviewers who had no part in it and who were given only
-the requirements and the plan.
+the requirements and the plan. The parts changed for closure were reviewed once more (section 3).
 
 1 First Review
 ==============
@@ -122,3 +122,56 @@ configuration crossing. They and their fixes are listed below.
 |    | the register reads the new one. The outcome    |          |                                                |                                |
 |    | depends on the phase of the two clocks.        |          |                                                |                                |
 +----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+3 Closure Review
+================
+
+The outline at RTL freeze, the turn registers, the chain order and the neighbour hold budget were reviewed
+on paper before the closure layout was signed off, by a reviewer who was given only the requirements and
+the specification. The findings and what followed are listed below. Coverage names the check that shows
+each fix; the closure runs are recorded in runs/closure.rst.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
++=====+================================================+==========+================================================+================================+
+| C1  | Section 14 still made every flip-flop but the  | fault    | Section 14 names the turn registers as plain   | Passing: the floorplan check   |
+|     | synchronizers a scan flip-flop, so the turn    |          | flip-flops outside chain 8. The scan swap      | and check-scan, which follow   |
+|     | registers would be swapped and stitched into   |          | leaves them out, and each tile chain is one    | each tile chain through its    |
+|     | chain 8.                                       |          | bit longer.                                    | turn register.                 |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C2  | The targets apply to the routed database, but  | fault    | Section 11.3 gives the placement bands (tile   | Passing: the floorplan check   |
+|     | CI holds the placed design to them, where the  |          | five points, west region three) and keeps one  | in CI and check-targets.       |
+|     | tile reads about 54%.                          |          | point for the routed database.                 |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C3  | The 8% tile growth read as a projection, and   | risk     | Section 11.3 states the estimate and the       | Passing: check-targets, tile   |
+|     | a band of one point leaves 6.5% to 10.2%.      |          | measured 9.4%, which gave 58.56% routed.       | 58.56% routed.                 |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C4  | The hold budget gave no reference point and    | risk     | Section 8 counts the budgets from the tile's   | Passing: check-flat-timing     |
+|     | no corner, and the 54 ps came from the old     |          | mean register arrival at every corner with the | (hold at SS, TT, FF) and the   |
+|     | tile.                                          |          | derates. The joined paths are measured flat.   | tile's sign-off slack.         |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C5  | The top's feed paths into tile 0 had no budget | risk     | The engine times them through the tile model,  | Passing: the engine's sign-off |
+|     | of their own.                                  |          | which carries the budget, and repairs them;    | slack; growth in section 11.3. |
+|     |                                                |          | the top's 38.5% growth was measured with the   |                                |
+|     |                                                |          | new budget.                                    |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C6  | The turn registers' clock must fit a window    | risk     | None in the design. Sign-off times the paths   | Passing: the engine's sign-off |
+|     | at SS and FF, and six buffers match the tile's |          | into and out of them at SS and FF in both      | slack and check-flat-timing.   |
+|     | tree at SS only.                               |          | modes, and the flat check at three corners.    |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C7  | The pin-to-register budget fell from 300 to    | risk     | Section 12 quotes the measured 232.6 ps and    | Passing: check-targets.        |
+|     | 240 ps with no measured figure.                |          | 328.6 ps at SS.                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C8  | Section 13 gave rails in the west region only, | none     | The text was wrong: the rails follow every row | Passing: the sign-off grid     |
+|     | which would leave the east margin unpowered.   |          | outside the macros, channels and east margin   | check.                         |
+|     |                                                |          | included. Section 13 now says so.              |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C9  | Sections 11.3 and 14 gave two different chain  | editorial| Section 11.3 defines a branch and refers to    | Not a check.                   |
+|     | orders.                                        |          | the one rule in section 14.                    |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C10 | Section 12 placed tile 7's clock pin at 640 um | editorial| Updated to about 660 um, with one chain of six | Not a check.                   |
+|     | and left the buffer count unclear.             |          | buffers shared by the eight registers.         |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| C11 | The die-area goals were not derived, and the   | editorial| Section 11.3 derives the goals and says that   | Not a check.                   |
+|     | top's cells in the channels were not placed.   |          | the channels' cells are not counted.           |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

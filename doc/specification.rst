@@ -575,10 +575,13 @@ block has been issued.
 
 A neighbour's feed or drain path crosses one tile width and one channel before its capture register, because
 the feed register stands by the west edge and the drain register by the east edge. This gives hold margin
-where the eastern tile's clock arrives later. The tile's port budgets share it out: the launching tile keeps
-each output steady for 45 ps after its mean clock arrival (20 ps of clock pin spread and a hold share of
+where the eastern tile's clock arrives later. The tile's port budgets share it out. They count from the
+mean clock arrival at the tile's own registers, at every corner and with the 5% derates. The launching
+tile keeps each output steady for 45 ps after that arrival (20 ps of clock pin spread and a hold share of
 25 ps), and the capturing tile takes the 25 ps share as its minimum input delay. The first routed tile held
-its outputs for at least 54 ps at FF.
+its outputs for at least 54 ps at FF. The top's own paths into tile 0 and the turn registers' paths into
+tile 7 are timed at the engine through the tile's model, which carries these budgets, and are repaired
+there. The flat timing check measures every joined path across the tile ports at SS, TT and FF.
 
 9 Throughput
 ============
@@ -726,7 +729,14 @@ the routed west region about 55%, against 58% and 52% at the floorplan.
 
 Utilization counts every standard cell except fillers and decaps, with taps, clock buffers and repair and
 hold buffers included. The tile's is taken over the tile core, and the top's over the west region with its
-SRAMs included. Both targets apply to the routed database, within one point.
+SRAMs included. Cells of the top in the channels and the east margin are not counted. Both targets apply to
+the routed database, where the project's targets check holds each within one point. At placement, before
+the clock tree and hold repair, the floorplan check in CI holds the tile within five points and the west
+region within three.
+
+The die-area goals of the limits come from the routed cell areas of the first full pass at these targets,
+about 7,200 um2 for a tile and 93,600 um2 for the engine with channels of 6 um, plus 1% for the placement
+grid.
 
 The cells that the first routed tile added to its scan netlist are listed below (6,432 um2 core).
 
@@ -743,12 +753,15 @@ other hold buffers                     92      about 7     0.1 points
 =====================================  ======  ==========  ====================================
 
 Two of these causes can be avoided. The chains were stitched by location alone, so 65% of the scan links
-joined registers on different clock-gate branches, whose arrivals differ by up to 25 ps at FF. Each chain
-now steps to another branch only where no register of its own branch lies within 8 um, which leaves about
-12% of the links across branches. The capturing tile also took no credit for the crossing of the launching
-tile at the neighbour ports (section 8), so it buffered each input for the full hold window. With both
-changes the routed tile adds 8% to the area of its scan netlist, and the top's own cells grow by 38%, most
-of it in repair buffers on the long nets to the ring SRAMs and tile 0 and in the scan_en tree.
+joined registers on different clock-gate branches, whose arrivals differ by up to 25 ps at FF. A branch is
+the net at the registers' clock pins before the tree is built, which is a clock gate's output or the clock
+root. The chains are now ordered as section 14 gives. The capturing tile also took no credit for the
+crossing of the launching tile at the neighbour ports (section 8), so it buffered each input for the full
+hold window.
+
+The outline below was set with an estimated growth of 8% for the tile, the first tile's 12.1% less most of
+the avoidable hold buffers, and of 38% for the top's own cells, taps included in both. The top's growth is
+mostly repair buffers on the long nets to the ring SRAMs and tile 0 and the scan_en tree.
 
 The outline is derived from these growth figures as listed below. The strip height stays at 131.76 um.
 
@@ -762,7 +775,10 @@ Engine outline      222.912 + 8 x 52.704 + 7 x 6.048 + 6.048 um                 
 Engine area         goal at most 94,500 um2                                       91,300 um2
 ==================  ============================================================  ===================
 
-The outline is 5.26:1. The run record of the closure runs gives the routed utilizations.
+The outline is 5.26:1. The closure layout measured a growth of 9.4% for the tile and 38.5% for the top,
+which gave 58.56% and 52.01% routed. The width's grid step absorbs the difference at the tile. In that
+layout 670 of the 5,658 scan links that a trace through the tile's chains followed joined two branches
+(12%). At placement the tile read 56.8% and the west region 51.3%.
 
 11.4 Placement
 --------------
@@ -789,8 +805,8 @@ clk, rst_n, pclk, presetn, APB, scan  west   along the west region
 12 Clock Tree
 =============
 
-The engine's clock root is the clk pin on the west edge, and tile 7's clock pin lies about 640 um from it,
-which is about 285 ps of repeated M6 trunk at SS. The trunk runs east on M6 and M7 over the tiles, with
+The engine's clock root is the clk pin on the west edge, and tile 7's clock pin lies about 660 um from it,
+which is about 295 ps of repeated M6 trunk at SS. The trunk runs east on M6 and M7 over the tiles, with
 buffers in the channels. It is balanced so that the tile clock pins are reached within 20 ps of each other
 at both SS and FF. Western branches are padded with wire as well as cells, because wire delay does not scale
 with the corner as cell delay does. Each tile builds its own tree from its north-edge pin.
@@ -799,11 +815,14 @@ The top's flip-flops and the SRAMs' clock pins are balanced to the mean arrival 
 SRAMs' clock pins are connected to the register tree after the tree is built, so that they are not clocked
 early. The chains' turn registers in the east margin are also left out of the tree builder, which would
 otherwise pad a branch of their own at the far end and delay every tile pin by about 24 ps. They are
-clocked from u_tile_7's clock pin through six clock buffers, about the delay of the tile's own tree at SS.
+clocked from u_tile_7's clock pin through one chain of six clock buffers that all eight share, about the
+delay of the tile's own tree at SS. Sign-off times the paths into and out of them in both modes at SS and
+FF, and the flat timing check times them against flat tile 7 at SS, TT and FF.
 
 The first routed engine reached the tile clock pins 307 ps after the root at SS, over the 270 ps first
 budgeted, and the wider outline of section 11.3 adds about 20 ps of trunk. The budgets below are restated
-from the measured tree, and keep 20 ps to the 600 ps limit. A script of the project measures these figures
+from the tree of the closure layout, which measured 328.6 ps to the latest tile pin and 232.6 ps from a tile
+pin to its latest register at SS, and keep 20 ps to the 600 ps limit. A script of the project measures these figures
 on the flat routed design at SS and FF.
 
 ===========================================  ======  ============
@@ -827,9 +846,10 @@ Level   Signal layers  Grid                                                     
 ======  =============  =======================================================  ===============
 tile    M1 to M5       M1 and M2 rails, M5 straps, which are the tile's supply  1.2%
                        pins
-engine  M1 to M7       M1 and M2 rails in the west region, M6 straps over the   1.8%
-                       tiles onto their M5 pins, M7, M8 and M9 straps, macro
-                       grids over the SRAMs' M4 supply stripes
+engine  M1 to M7       M1 and M2 rails along every row outside the macros,      1.8%
+                       M5 straps, M6 straps over the tiles onto their M5
+                       pins, M7, M8 and M9 straps, macro grids over the
+                       SRAMs' M4 supply stripes
 ======  =============  =======================================================  ===============
 
 Static IR drop is at most 3% per rail. The drops of the two levels add, so the limit is shared out between
@@ -842,7 +862,8 @@ takes 4 mW for each 256x128 SRAM and 2 mW for each 128x64 SRAM. These budgets al
 ========================
 
 Scan is full. Every flip-flop is a scan flip-flop except the first stage of each swa_sync and the two cells
-of each swa_reset_sync, which have no scan twin. The ten chains are listed below. No chain crosses between
+of each swa_reset_sync, which have no scan twin, and the eight turn registers, which are chain elements
+themselves and stay plain flip-flops outside chain 8. The ten chains are listed below. No chain crosses between
 clock domains.
 
 ======  =====  ==================================  ============================================================

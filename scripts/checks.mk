@@ -232,6 +232,11 @@ fault-scan-cut:
 	@$(CHECK_PYTHON) tests/faults/scan_links.py cut $(CHECK_NETLIST_engine) $(FAULT_DIR)/$@/swa_engine.v
 	$(call expect_failure,$@,check-scan-engine CHECK_NETLIST_engine=$(FAULT_DIR)/$@/swa_engine.v,^FAIL  engine scan_in)
 
+fault-scan-turn:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/scan_links.py turn $(CHECK_NETLIST_engine) $(FAULT_DIR)/$@/swa_engine.v
+	$(call expect_failure,$@,check-scan-engine CHECK_NETLIST_engine=$(FAULT_DIR)/$@/swa_engine.v,^FAIL  engine scan_in.0. -> scan_out.0.: not traced)
+
 fault-xprop-reset:
 	@rm -rf $(FAULT_DIR)/$@
 	@mkdir -p $(FAULT_DIR)/$@
@@ -255,7 +260,7 @@ fault-targets-pin:
 	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
 	$(call expect_failure,$@,check-targets TARGET_DB_tile=$(FAULT_DIR)/$@/swa_tile.odb,^FAIL  tile pin partners)
 
-FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-xprop-reset fault-timing-model fault-targets-pin
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-targets-pin
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \

@@ -48,3 +48,12 @@ output_ns = [0.0, 0.4619]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Released views in views/, equal to a fresh make handoff
+[[rebuilt]]
+committed = "views/swa_tile.lef"
+built     = "build/handoff/swa_tile.lef"
+
+[[rebuilt]]
+committed = "views/swa_tile_*.lib"
+built     = "build/handoff/swa_tile_*.lib"

@@ -1,0 +1,555 @@
+=====================================
+Holyhead-SWA Engine Integration Notes
+=====================================
+
+1 Design
+========
+
+swa_engine is one Holyhead-SWA sliding-window attention engine, hardened as an ASAP7 macro for a core clock of
+1.125 GHz. The accelerator places 64 of them. The engine contains eight hardened tiles (swa_tile, instances
+u_tile_0 to u_tile_7), the top logic and ten SRAMs. It takes queries, keys and values from the network
+interface to the south, returns BF16 results to the matrix array to the north, and is configured over APB from
+the west. Its function, ports and registers are defined in the Holyhead-SWA Engine Specification and the
+Holyhead-SWA Interface Specification.
+
+The figures in these notes come from run 4, the closure run of commit 630f925, which was built from a fresh
+clone. Both levels gave SIGNOFF PASS in it (tile 26 checks, engine 28), and the project's checks passed (scan
+shift, four-state reset, flat timing and targets). Where a figure was derived from the databases of run 4 for
+these notes rather than taken from its reports, the text says so. The release run (run 5, commit cd6d8bd)
+rebuilt the final DEF, netlist, SPEF, abstracts and models of both levels byte for byte equal to run 4
+and gave SIGNOFF PASS under the release bars, so every
+figure holds for release 1.0.
+
+The deliverables that integration uses are listed below. A byte comparison shows that the abstracts and models
+in views/ are those that the hand-off of run 4 wrote.
+
+=============================  ================================================================
+Deliverable                    Contents
+=============================  ================================================================
+views/swa_engine.lef           abstract of the engine
+views/swa_engine_SS.lib        timing model at SS (0.63 V, 100 C)
+views/swa_engine_TT.lib        timing model at TT (0.70 V, 25 C)
+views/swa_engine_FF.lib        timing model at FF (0.77 V, 0 C)
+views/swa_tile.lef and models  abstract and models of the tile, for timing the engine netlist
+flow/pins.cfg                  pin order of both levels (section 3.1)
+make handoff                   the views above and the GDS, netlist, SPEF and constraints of
+                               both levels, with notes on how each view is built, in
+                               build/handoff/
+=============================  ================================================================
+
+2 Outline and Orientation
+=========================
+
+2.1 Outline
+-----------
+
+The outline of run 4 is listed below, as read from the final DEF. The abstract gives the same size, and the
+core fills the die.
+
+=================  ======================================  ===
+Item               Value                                   Run
+=================  ======================================  ===
+Width              692.928 um (12,832 sites of 0.054 um)   4
+Height             131.760 um (488 rows of 0.270 um)       4
+Area               91,300.2 um2                            4
+Aspect             5.26:1                                  4
+Origin             (0, 0) at the south-west corner         4
+Orientation built  N                                       4
+=================  ======================================  ===
+
+Only orientation N has been built and checked, and the abstract carries no SYMMETRY statement. The engine is
+placed with its south edge towards the network interface and its north edge towards the matrix array. The
+edges are listed below.
+
+=====  ==========================================  ===============================
+Edge   Faces                                       Signal pins
+=====  ==========================================  ===============================
+south  network interface                           ingress stream, 133 pins on M5
+north  matrix array                                output stream, 67 pins on M5
+west   APB master, clock, reset and scan sources   106 pins on M4
+east   not named in the specifications             none
+=====  ==========================================  ===============================
+
+The M1 and M2 rails put VSS along the south and north edges. The obstructions of the abstract reach 0.023 um
+beyond the south and north edges, and its M9 supply pins 0.009 um, so the spacing to a neighbour must allow
+for them.
+
+2.2 Contents of the Outline
+---------------------------
+
+The engine holds a west region with the SRAMs and the top logic, and the eight tiles west to east at full
+height. Their positions in run 4 are listed below, in um from the origin, as read from the final DEF.
+
+=========================  =======================================  ===================  ===
+Part                       x                                        y                    Run
+=========================  =======================================  ===================  ===
+west region                0 to 222.912                             0 to 131.760         4
+ring SRAMs (eight)         0 to 183.148, four facing pairs          47.520 to 131.520    4
+sink SRAMs (two)           137.700 to 183.148                       0 to 21.600          4
+logic zone                 183.148 to 222.912                       0 to 131.760         4
+u_tile_n (n = 0 to 7)      222.912 + 58.752 n, 52.704 wide          0 to 131.760         4
+channels between tiles     6.048 wide                               0 to 131.760         4
+east margin                686.880 to 692.928                       0 to 131.760         4
+=========================  =======================================  ===================  ===
+
+The channels hold buffers of the top's clock and scan_en trees, and the east margin also holds the eight scan
+turn registers (section 6).
+
+3 Pins
+======
+
+3.1 Pin-Order File
+------------------
+
+The pin order of both levels comes from one pin-order file, flow/pins.cfg, which is part of the hand-off. The
+floorplan script of each level reads the sections of its level, places the pins from them and fixes them, and
+the floorplan check of each level compares the placed pins with the file. The file enters the floorplan stage
+of both levels, so a change reruns both. A change to a tile section also changes the tile abstract that the
+engine is built with.
+
+The file is plain text. A ``#`` starts a comment, and blank lines are ignored. Each section starts with a
+header line, and the lines below it name the pins in order along the edge, as listed below.
+
+=============================  =================================================================
+Line                           Meaning
+=============================  =================================================================
+``[LEVEL EDGE LAYER]``         pins of LEVEL (tile or engine) on EDGE (west, east, north or
+                               south), drawn on LAYER (M4 or M5)
+``[LEVEL west east LAYER]``    partner pins, one name for the west edge and one for the east
+                               edge on each line, placed at the same offset on both edges
+``name``                       one pin, or one name for each edge of a partner section
+``name[msb:lsb]``              a bus, which stands for its bits from lsb to msb
+=============================  =================================================================
+
+Pins are listed from the south end of a west or east edge and from the west end of a north or south edge. The
+two buses on one partner line must have the same width. The script takes the tracks of the layer along the
+edge, within a span that the floorplan sets, and drops those that lie within the wide-metal spacing of a
+supply strap on the same layer. For a partner section it keeps only the tracks that are free on both edges. It
+then spreads the pins of a section evenly over the free tracks. Each pin is a rectangle of the layer's wire
+width on its track, at the die edge, long enough for the layer's minimum area. The floorplan fails if a name
+is not a port, if a line has the wrong number of names, if the pins do not fit, or if a port is left without a
+pin.
+
+The spans that the floorplans set in run 4 are listed below, in um along each edge, as the scripts derive them
+from the outline and the macro positions of section 2.2.
+
+======  =====  ===================  ===================================================
+Level   Edge   Span                 Basis
+======  =====  ===================  ===================================================
+tile    west   1.000 to 130.760     1 um from the corners
+tile    east   1.000 to 130.760     1 um from the corners
+tile    north  25.352 to 27.352     2 um at the middle of the edge
+engine  west   1.000 to 45.520      below the ring SRAM row, 2 um clear of it
+engine  south  1.000 to 135.700     west of the sink SRAMs, 2 um clear of them
+engine  north  184.600 to 221.912   over the logic zone, 1 um clear of the ring row and
+                                    of tile 0
+======  =====  ===================  ===================================================
+
+3.2 Engine Pins
+---------------
+
+The engine's signal pins in run 4 are listed below by interface, as read from its abstract. Offsets are pin
+centres in um, from the south end of the west edge and from the west end of the south and north edges. Buses
+run from bit 0 at the lower offset, and each edge follows the order of the pin-order file.
+
+==========  ===================  =========  =====  =====  ====  ==================
+Interface   Pins                 Direction  Edge   Layer  Bits  Offset (run 4)
+==========  ===================  =========  =====  =====  ====  ==================
+scan        scan_out[9:0]        output     west   M4     10    1.212 to 5.004
+scan        scan_in[9:0]         input      west   M4     10    5.388 to 9.180
+scan        scan_en              input      west   M4     1     9.612
+core clock  rst_n                input      west   M4     1     10.044
+core clock  clk                  input      west   M4     1     10.428
+APB         presetn              input      west   M4     1     10.860
+APB         pclk                 input      west   M4     1     11.292
+APB         psel                 input      west   M4     1     11.724
+APB         penable              input      west   M4     1     12.156
+APB         pwrite               input      west   M4     1     12.540
+APB         paddr[11:0]          input      west   M4     12    12.972 to 17.580
+APB         pwdata[31:0]         input      west   M4     32    18.012 to 31.020
+APB         prdata[31:0]         output     west   M4     32    31.452 to 44.508
+APB         pready               output     west   M4     1     44.892
+APB         pslverr              output     west   M4     1     45.324
+ingress     s_axis_tvalid        input      south  M5     1     1.692
+ingress     s_axis_tready        output     south  M5     1     2.940
+ingress     s_axis_tlast         input      south  M5     1     4.188
+ingress     s_axis_tuser[1:0]    input      south  M5     2     4.956 to 6.684
+ingress     s_axis_tdata[127:0]  input      south  M5     128   7.884 to 135.324
+output      m_axis_tvalid        output     north  M5     1     184.860
+output      m_axis_tready        input      north  M5     1     185.340
+output      m_axis_tlast         output     north  M5     1     185.868
+output      m_axis_tdata[63:0]   output     north  M5     64    186.348 to 221.628
+==========  ===================  =========  =====  =====  ====  ==================
+
+Neighbouring pins lie 0.384 to 0.432 um apart on the west edge, 0.720 to 1.728 um on the south edge and 0.480
+to 1.008 um on the north edge, where supply straps take tracks. Each M4 pin is 0.084 um deep and 0.024 um
+wide, and each M5 pin 0.024 um wide and 0.084 um deep. The supply pins are described in section 9.
+
+3.3 Tile Pins
+-------------
+
+The tile pins lie inside the engine and are not connected by the chip. They matter to a team that times the
+engine's netlist with the tile models. In run 4 each of the 382 west-edge pins of swa_tile has its partner on
+the east edge at the same offset (largest difference 0.000 um by the targets check), all on M4 between 1.164
+and 130.572 um. The clk and scan_en pins lie on the north edge on M5, at 25.836 and 26.844 um from the west
+edge of the tile.
+
+4 Clocks
+========
+
+4.1 Clocks and Modes
+--------------------
+
+The engine has two clocks, asynchronous to each other, and two modes. Their periods are listed below. The
+uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both modes, and the derates are 5%, or 10%
+on the SRAMs.
+
+=====  ====  ===================  ==========  ============================================
+Clock  Port  Mode func            Mode shift  Domain
+=====  ====  ===================  ==========  ============================================
+clk    clk   888.9 ps, 1.125 GHz  10 ns       core logic, SRAMs, tiles, scan chains 0 to 8
+pclk   pclk  5 ns, 200 MHz        10 ns       APB registers, scan chain 9
+=====  ====  ===================  ==========  ============================================
+
+Mode func holds scan_en at 0. Mode shift holds scan_en at 1 and runs both clocks at 100 MHz on the same pins
+and trees. Paths between the two clocks end at synchronizers or at registers loaded under a synchronized
+handshake, and are bounded to one clk period (888.9 ps) without a hold check.
+
+4.2 Insertion Delay
+-------------------
+
+The chip's tree must treat each clock pin of the engine as a sink whose registers lie behind the insertion
+delays below, and balance the neighbours' registers against them at each corner. The port budgets of section 7
+count from the mean arrival at the engine's registers, which the sign-off command of run 4 measured over the
+top's registers, with the tiles timed through their models, and which the last column lists. The ranges were
+derived from the run 4 databases for these notes, by timing the engine flat with the netlists and extracted
+parasitics of both levels, propagated clocks and the functional constraints. Each range runs from the earliest
+arrival with the early derate to the latest arrival with the late derate, in ps from the clock pin.
+
+=====  ======  ===========================  ===============  ===============  ===
+Clock  Corner  Flip-flops, tiles and top    SRAM clock pins  Mean, sign-off   Run
+=====  ======  ===========================  ===============  ===============  ===
+clk    SS      449.6 to 561.9               473.0 to 569.7   502.7            4
+clk    TT      343.6 to 431.4               363.2 to 442.8   386.6            4
+clk    FF      283.7 to 359.0               300.7 to 369.9   320.4            4
+pclk   SS      100.4 to 118.2                                108.4            4
+pclk   TT      73.3 to 86.3                                  79.2             4
+pclk   FF      58.7 to 68.9                                  63.4             4
+=====  ======  ===========================  ===============  ===============  ===
+
+The figures include the BUFx4_ASAP7_75t_R that the constraints place at each input, the clock pins included.
+With an ideal edge at the pin they are lower by up to 10.6 ps on clk and 26.5 ps on pclk at SS, and by up to
+4.7 ps and 9.9 ps at FF. The SS model gives the pclk pin 9.1 fF and the clk pin 2.3 fF. The same mean
+procedure run in the router, which wrote the resolved constraints of the hand-off, puts the clk mean 4.3 to
+4.8 ps earlier than sign-off does (497.9 ps at SS) and the pclk mean within 1 ps. The models also carry the
+clock trees of the engine as minimum and maximum clock tree paths on clk and pclk, written without the driving
+cell.
+
+4.3 Tree Inside the Engine
+--------------------------
+
+The engine's tree runs east from the west-edge clk pin to the tiles' north-edge clock pins, and each tile's
+tree starts there. The figures of the targets check of run 4 are listed below, as late arrivals in ps, against
+the budgets at SS of the Holyhead-SWA Engine Specification, section 12.
+
+=================================  ==============  ==============  ============  ===
+Figure                             SS              FF              Budget at SS  Run
+=================================  ==============  ==============  ============  ===
+clk pin to the tile clock pins     313.9 to 328.6  205.4 to 220.7  340           4
+spread of the tile clock pins      14.8            15.3            20            4
+tile clock pin to tile flip-flops  216.0 to 232.6  124.8 to 137.7  240           4
+clk pin to the top's flip-flops    525.2 to 549.2  331.7 to 355.7                4
+clk pin to any flip-flop           561.9           359.0           580           4
+skew across the engine, clk        36.8            30.8            80            4
+skew within a tile                 16.5            12.9            60            4
+pclk pin to any flip-flop          118.2           68.9            580           4
+skew across the engine, pclk       3.1             2.0             80            4
+=================================  ==============  ==============  ============  ===
+
+5 Resets and Power-On Order
+===========================
+
+Both resets are asynchronous and active low. Each passes a two-stage synchronizer and two registers of its
+clock domain, so that clock must run while the pin is low. The edges at which each domain enters and leaves
+reset are given in the Holyhead-SWA Engine Specification, section 10.2. The minimum low times are listed
+below.
+
+=======  =====  =======================  ========================
+Pin      Clock  Domain                   Minimum low time
+=======  =====  =======================  ========================
+rst_n    clk    core logic and tiles     4 clk periods (3.56 ns)
+presetn  pclk   APB registers            4 pclk periods (20 ns)
+=======  =====  =======================  ========================
+
+At power-on both resets are low. rst_n must stay low until presetn has been low, with pclk running, for its
+minimum length of 4 pclk periods. The APB side of the configuration transfer then holds known values before
+the core first samples it. Afterwards either reset can be applied alone at any time. The four-state reset
+check of run 4 passed with this order on the RTL, the synthesized netlists and the routed netlists of both
+levels. It holds each reset for eight edges of its clock, so it does not exercise the minimum lengths.
+
+After rst_n rises, the tiles leave reset one after another along the feed chain, and s_axis_tready stays low
+until the core has fetched the configuration from the APB domain. The ingress then drops beats until it takes
+a START packet, as the Holyhead-SWA Interface Specification, section 2.6, describes.
+
+6 Scan
+======
+
+Scan is full. All flip-flops are on chains except the first stage of each synchronizer and the reset
+synchronizers. The ten chains of run 4 are listed below. The counts come from the scan shift check of the
+routed netlists, which shifted all ten chains correctly, and include the turn register of each tile chain.
+
+======  =====  =========  ========  =====================================================  ===
+Chain   Clock  Elements   scan_out  Path                                                   Run
+======  =====  =========  ========  =====================================================  ===
+0 to 7  clk    6,809 or   true      scan_in[k] east through tiles 0 to 7, turn register    4
+               6,817                scan_turn[k], west through tiles 7 to 0, scan_out[k]
+8       clk    3,397      inverted  the top's core flip-flops                              4
+9       pclk   60         true      the APB flip-flops                                     4
+======  =====  =========  ========  =====================================================  ===
+
+Chains 3 and 7 hold 852 flip-flops in each tile and the turn register (6,817), and the other tile chains 851
+in each tile and the turn register (6,809). The chains shift in mode shift at 100 MHz, so a full load of the
+longest chain takes 6,817 cycles (68.2 us). While scan_en is high the clock gates are open and the SRAMs' chip
+enables are held off. In mode func scan_en must be held at 0.
+
+The turn registers are plain DFFHQNx1_ASAP7_75t_R flip-flops in the east margin, each level with its chain's
+pins on u_tile_7. They are clocked from u_tile_7's clock pin through one chain of six clock buffers that all
+eight share. Their cell origins in run 4 are listed below, as read from the final DEF.
+
+=====  ============  =======  =======  ===
+Chain  Instance      x (um)   y (um)   Run
+=====  ============  =======  =======  ===
+0      scan_turn[0]  689.364  1.080    4
+1      scan_turn[1]  689.364  17.820   4
+2      scan_turn[2]  689.364  31.320   4
+3      scan_turn[3]  689.364  48.330   4
+4      scan_turn[4]  689.364  63.450   4
+5      scan_turn[5]  689.364  80.460   4
+6      scan_turn[6]  689.364  97.470   4
+7      scan_turn[7]  689.364  113.940  4
+=====  ============  =======  =======  ===
+
+7 Port Budgets
+==============
+
+7.1 Budgets
+-----------
+
+The port budgets of both modes are listed below, as the constraints and the engine's sign-off configuration
+give them. A budget is the part of the period that lies outside the engine, counted from the mean clock
+arrival at its registers (section 4.2). All budgets have a minimum delay of 0. Each input is assumed to be
+driven by a BUFx4_ASAP7_75t_R, and each output to drive 10 fF, so a weaker driver or a larger load must be
+timed again.
+
+=========  =====================================  =====  ==============================  ==========
+Interface  Ports                                  Clock  Mode func                       Mode shift
+=========  =====================================  =====  ==============================  ==========
+ingress    s_axis_tdata, s_axis_tuser,            clk    355 ps                          3.0 ns
+           s_axis_tlast, s_axis_tvalid in,
+           s_axis_tready out
+output     m_axis_tready in, m_axis_tdata,        clk    400 ps                          3.0 ns
+           m_axis_tlast, m_axis_tvalid out
+APB        paddr, psel, penable, pwrite, pwdata   pclk   2.5 ns                          3.0 ns
+           in, prdata, pready, pslverr out
+scan       scan_in[8:0], scan_out[8:0]            clk    177.8 ps, a fifth of period     3.0 ns
+scan       scan_in[9], scan_out[9]                pclk   1.0 ns, a fifth of period       3.0 ns
+scan       scan_en                                clk    held at 0                       held at 1
+reset      rst_n                                  clk    888.9 ps to the synchronizer    3.0 ns
+reset      presetn                                pclk   888.9 ps to the synchronizer    3.0 ns
+=========  =====================================  =====  ==============================  ==========
+
+In mode func the reset pins are asynchronous. Their paths are bounded to one clk period without clock latency
+and have no hold check. In mode shift both clocks run at 10 ns and the reset pins are timed like the other
+inputs of their clock. The scan ports carry no data in mode func, and their budget there only keeps the chain
+ends timed and checked for hold.
+
+7.2 Margins
+-----------
+
+The worst slack that the budgets leave in mode func is listed below by interface. It was derived for these
+notes from the run 4 netlist and parasitics of the engine with the tile models and the functional constraints,
+one corner at a time, as sign-off times the engine. The sign-off report of run 4 names the same worst setup
+path of the engine, from m_axis_tready into the output FIFO, at 25.7 ps.
+
+==============  ==============================  ==============================  ===
+Interface       Worst setup slack at SS         Worst hold slack at FF          Run
+==============  ==============================  ==============================  ===
+ingress         64 ps at s_axis_tdata[74]       17 ps at s_axis_tlast           4
+output          26 ps at m_axis_tready          25 ps at m_axis_tready          4
+APB             1,857 ps at paddr[9]            10 ps at pwdata[6]              4
+scan 0 to 8     105 ps at scan_out[4]           25 ps at scan_in[8]             4
+scan 9          3,783 ps at scan_out[9]         11 ps at scan_in[9]             4
+rst_n           645 ps to the bound             not checked                     4
+presetn         788 ps to the bound             not checked                     4
+==============  ==============================  ==============================  ===
+
+In mode shift all ports keep more than 6.3 ns of setup slack. The hold slacks are those of mode func, and the
+reset pins, which are checked for removal there, keep 33 ps on rst_n and 12 ps on presetn at FF.
+
+8 Power
+=======
+
+8.1 Supply Current
+------------------
+
+The power of run 4 was found by the sign-off command at TT (0.70 V, 25 C) in mode func, on the routed netlist
+with extracted parasitics, from the activity of the testbench's workload run on that netlist (one sequence of
+25 blocks, 18.6 us). The activity comes from a run without cell delays, so glitch power is left out. The parts
+are listed below, with the mean supply current at 0.70 V derived from them.
+
+==========================  ==========  ============  ==================================================  ===
+Part                        Power (mW)  Current (mA)  Basis                                               Run
+==========================  ==========  ============  ==================================================  ===
+eight tiles                 82.4        117.6         10.29 mW each, from the tile's sign-off run on the  4
+                                                      same workload
+ten SRAMs                   67.8        96.8          31.8 mW from their typical views, and the           4
+                                                      specification's budgets of 4 mW per 256x128 and
+                                                      2 mW per 128x64 on top
+top logic and clock tree    10.2        14.5          the engine's top-level cells, of which the clock    4
+                                                      tree takes 2.6 mW
+engine                      160.3       229.0                                                             4
+==========================  ==========  ============  ==================================================  ===
+
+Each tile draws 14.7 mA. The figures are means over the workload. No peak or dynamic current was found, and
+the Liberty models carry no power data. The SRAM share rests on typical views and fixed budgets, so these
+figures are estimates (section 11).
+
+8.2 Bumps and IR Drop
+---------------------
+
+The engine is fed from bumps above its M9 straps. The static IR drop of run 4 assumes the bump pattern below
+for each rail, in um from the origin of the engine, and the bump map of the chip must give each engine at
+least this much.
+
+==============================  ======================================================  ===
+Item                            Value                                                   Run
+==============================  ======================================================  ===
+pitch along the strip           40 um per rail, VDD and VSS alternating                 4
+pitch across the strip          30 um per rail                                          4
+VDD bump columns                x = 6.6 + 40 k, k = 0 to 17 (18 columns)                4
+VSS bump columns                x = 24.0 + 40 k, k = 0 to 16 (17 columns)               4
+bump rows                       y = 10.88 + 30 j, j = 0 to 4                            4
+feed of one bump                points 4 um apart along its M9 strap under a 16 um      4
+                                pad, those beyond the die left out
+feed points                     414 on VDD, 391 on VSS                                  4
+==============================  ======================================================  ===
+
+The top row lies 0.88 um below the north edge, so its pads reach 7.1 um over the matrix array. The feed points
+stand in the engine's sign-off configuration and are written by scripts/bump_sources.py, which takes the two
+pitches as options and holds the first column of each rail and the first row fixed.
+
+The drops of run 4 are listed below, from its targets check and sign-off reports. They are static, at the
+power of section 8.1, with ideal supplies at the feed points for the engine and at the M5 supply pins for the
+tile, and the drops of the two levels add.
+
+====  =====================  ========================================  ===============  ===
+Rail  Tile (share 1.2%)      Engine (share 1.8%)                       Sum (limit 3%)   Run
+====  =====================  ========================================  ===============  ===
+VDD   0.18% (1.28 mV)        1.39% (9.72 mV, in u_tile_2)              1.57%            4
+VSS   0.17% (1.16 mV)        1.58% (11.0 mV, in u_tile_7)              1.74%            4
+====  =====================  ========================================  ===============  ===
+
+9 Layers
+========
+
+Signals use M2 to M5 in the tiles and M2 to M7 at the engine's top level, and M1 holds only the cells' pins
+and the rails. M8 and M9 carry power only, and the sign-off routing check of run 4 found no signal net above
+M5 in the tile or above M7 in the engine. The use of each layer in run 4 is listed below, with the signal wire
+of one tile and of the engine's top level as read from their final DEFs.
+
+=====  =========================  ================================  ==========  ===========  ===
+Layer  Tile                       Engine top level                  Tile wire   Engine wire  Run
+=====  =========================  ================================  ==========  ===========  ===
+M1     cell pins, supply rails    cell pins, supply rails           0           0            4
+M2     signals, supply rails      signals, supply rails             25.9 mm     31.3 mm      4
+M3     signals                    signals                           39.8 mm     54.9 mm      4
+M4     signals, west and east     signals, west pins                42.6 mm     61.7 mm      4
+       pins
+M5     signals, supply straps     signals, supply straps, south     26.1 mm     41.5 mm      4
+       and pins, clk and          and north pins
+       scan_en pins
+M6     not used                   signals, supply straps            0           41.0 mm      4
+M7     not used                   signals, supply straps            0           14.7 mm      4
+M8     not used                   supply straps                     0           0            4
+M9     not used                   supply straps and pins            0           0            4
+=====  =========================  ================================  ==========  ===========  ===
+
+The M9 straps are the supply pins that the chip connects. They are 1.6 um wide and run the full height, 35 on
+each rail at a pitch of 20 um, with VDD at x = 6.6 + 20 k and VSS at x = 4.0 + 20 k (k = 0 to 34). The M8
+straps are 1.6 um wide and run the full width, 12 on each rail at a pitch of 10.8 um, with VDD at y = 6.6 +
+10.8 k and VSS at y = 4.0 + 10.8 k (k = 0 to 11). The abstract also marks the ends of the M1 and M2 rails and
+of the M6 and M8 straps on the west and east edges, and of the M5 straps over the sink SRAMs on the south
+edge, as supply pin shapes. It obstructs M1 to M9 over the whole outline, so no chip wiring can cross the
+engine.
+
+10 Accuracy of the Tile Models
+==============================
+
+The tile is handed off with Liberty models at SS, TT and FF, and slack on each tile port path, timed with the
+models, must lie within 10 ps of flat timing. The flat timing check of the project measures this on the routed
+databases. It times the engine twice at each corner, once flat with the tile netlists and both levels'
+extracted parasitics, and once with the tile models in place of the tiles. For all input pins of the tiles
+except clk and scan_en, and for the outputs of tile 0 that the top reads, it compares the worst slack through
+the pin in the two views. The results of run 4 are listed below, as the slack with the models minus the flat
+slack.
+
+======  =====  =====  ===================  ==============================  =================  ===
+Corner  Check  Pins   Largest difference   At                              Worst flat slack   Run
+======  =====  =====  ===================  ==============================  =================  ===
+SS      setup  3,064  -0.8 ps              u_tile_0/drain_out_data[25]     105.7 ps           4
+SS      hold   3,064  -0.2 ps              u_tile_4/feed_in_qdata[64]      90.5 ps            4
+TT      setup  3,064  -0.6 ps              u_tile_7/feed_in_dsel[7]        285.0 ps           4
+TT      hold   3,064  -0.3 ps              u_tile_4/feed_in_vidx[0]        54.8 ps            4
+FF      setup  3,064  -0.4 ps              u_tile_0/drain_out_data[13]     384.5 ps           4
+FF      hold   3,064  -0.2 ps              u_tile_0/drain_out_data[3]      30.9 ps            4
+======  =====  =====  ===================  ==============================  =================  ===
+
+All 18,384 comparisons pass. The 65 drain inputs of u_tile_7 are tied and have no timed path. By the groups of
+the check, the models read at most 0.1 ps optimistic, on hold into tile 7 from the turn registers at TT and
+FF. The worst hold between neighbouring tiles is 63.0 ps at FF, at u_tile_6/feed_in_qdata[95].
+
+11 Estimates
+============
+
+The SRAM macros come with a typical timing and power view only. Timing derates them by 10% in place of the 5%
+of other cells, and the figures below rest on them and are estimates:
+
+* the slack of paths to or from an SRAM at all corners, and the arcs of the engine models that pass an SRAM at
+  SS and FF,
+* the arrival at the SRAM clock pins (section 4.2), which the tree reaches through the typical pin loads,
+* the SRAM share of the power and the supply current (section 8.1), together with the engine totals,
+* the static IR drop (section 8.2), which is found at that power.
+
+12 Open Items
+=============
+
+The items below stay open after run 4, or were not checked in it.
+
+* The hand-off constraints other than the resolved copy source the procedure file of the sign-off command and
+  call its at_mean_arrival procedure, so a flow that reads them needs that procedure. The resolved copy exists
+  for mode func only, and it names registers inside the engine as references, so it serves timing of the
+  engine netlist and not of its models.
+* The SRAM views are typical only (section 11).
+* The SRAMs have no layout in the kit. Their cells in the GDS of the engine are empty, and DRC and LVS took
+  them as their LEF pins, so their layout must be merged at the next level.
+* Only orientation N has been built and checked.
+* The engine's models have not been compared with timing of the engine netlist. The flat timing check covers
+  the tile models only. The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
+* The model writer leaves out the delay bounds and hold exceptions between clk and pclk. No port except
+  scan_en has arcs to both clocks.
+* No chip-level route to the abstract has been tried, with its obstructions over M1 to M9 and beyond the south
+  and north edges (section 2.1).
+* Both modes hold scan_en constant, so no change of scan_en is timed. Only the shift of each chain is checked,
+  and no test patterns or fault coverage exist.
+* The four-state reset check does not exercise the minimum reset lengths (section 5).
+* The IR drop is static, with ideal supplies at the bump feed points, and leaves out the package and the
+  chip's grid above M9. Power and current are known at TT only.
+* DRC ran on 196 of the 980 windows of the engine and on 36 of the 84 windows of the tile. It does not judge
+  the markers in rules that stock blocks break too, 104,699 in the engine and 13,927 in the tile.
+* The kit has no antenna rules and no LVS deck. LVS traced the metal to the cells' pins without extracting
+  devices, and the LVS of the engine stopped at the tile pins, which the LVS of the tile covers from inside.
+* The crossings check of sign-off covers the structure of the crossings in mode func only.
+* One set of extraction rules serves SS and FF, so one SPEF per level serves all corners.
+* The equivalence checks compare only with scan_en at 0. For the engine, 136 of 14,853 compare points rest
+  on 20,000 random cycles rather than a proof, as the sign-off report notes.
+* The specifications do not name what lies east of the engine.

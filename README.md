@@ -9,41 +9,54 @@ table-based normalizer, the 64-bit AXI4-Stream output and APB registers in their
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The picture shows the routed engine (648.9 x 131.8 um): the ring SRAMs in four facing pairs along the north
+The picture shows the routed engine (692.9 x 131.8 um): the ring SRAMs in four facing pairs along the north
 side of the west region, the sink pair in the south band, the top logic, and the eight tiles as abstracts.
-It is drawn from build/engine/6_final.def by flow/lib/final_picture.tcl at 0.5 um a pixel.
+The routed tile is in [doc/images/tile_routed.png](doc/images/tile_routed.png). Both are drawn from the final
+DEF of run 4 by flow/lib/final_picture.tcl (0.5 um a pixel for the engine, 0.2 um for the tile) and scaled
+down for the documents.
 
 ## Status
 
-The design is **not signed off**. Both levels give SIGNOFF PASS from the sign-off command (tile 26 checks,
-engine 30 checks), but two of the project's own checks still fail and stand in `signoff/pending`: the routed
-tile fills 64.9% of its core against 58%, and the tile models differ from flat timing by up to 37.6 ps on
-scan port paths (feed and drain paths agree within 0.8 ps). The RTL is frozen at commit e7c8351; later RTL
-changes need a reason from a report, a review or a failing test. The figures below come from the runs of
-commit e754b46 (tile layout of commit 95b2896); runs/ holds the records and runs/signoff.csv the recorded
-sign-off figures.
+Release 1.0 is **signed off**. The release run (run 5, commit cd6d8bd) was made from a fresh clone with
+an empty build folder by `make signoff SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS on the tile (29 checks)
+and the engine (31 checks), with the locked limits compared, the released views in views/ equal to a
+fresh build, and the recorded figures matched. The project's own checks passed. signoff/pending is empty.
+The RTL is frozen at commit 13b3aca. runs/ holds the records, and runs/release.rst the release run.
 
-The table below sets the targets of the specification against the measured figures.
+The table below sets the targets of the specification against the measured figures of run 5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +32.1 ps, engine +24.3 ps | sign-off slack |
-| Hold at SS and FF, every mode | no violation | tile +6.0 ps, engine +9.6 ps (FF); flat neighbour hold +65.6 ps (FF) | sign-off slack, check-flat-timing |
+| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +35.7 ps, engine +25.7 ps | sign-off slack |
+| Hold at SS and FF, every mode | no violation | tile +8.1 ps, engine +8.5 ps (FF); neighbour ports +63.0 ps flat (FF) | sign-off slack, check-flat-timing |
 | Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
-| Tile size | 26,000 cells estimated | 17,883 synthesized, 22,512 placed | sign-off size, placement |
-| Engine's own logic | 15,000 cells estimated | 14,187 synthesized, 22,601 placed | sign-off size, placement |
-| Tile utilization | 58% | 57.8% at the floorplan, 64.9% routed | check-targets (open) |
-| Top utilization over the west region | 52% | 51.9% at the floorplan, 55.2% routed | check-targets |
+| Tile die area | at most 7,270 um2 | 6,944 um2 (52.704 x 131.76 um) | sign-off goals |
+| Engine die area | at most 94,500 um2 | 91,300 um2 (692.928 x 131.76 um) | sign-off goals |
+| Tile size | 26,000 cells estimated | 17,883 synthesized, 21,126 placed | sign-off size |
+| Engine's own logic | 15,000 cells estimated | 14,225 synthesized, 22,496 placed | sign-off size |
+| Tile utilization, routed | 58% within one point | 58.56% | check-targets |
+| Top utilization over the west region, routed | 52% within one point | 52.01% | check-targets |
 | Channels between tiles | at most 10 um | 6.05 um | check-targets |
-| SLVT cells per level | at most 35% | tile 2.8%, engine 4.1% | check-targets |
-| Tile pin to any tile flop | at most 350 ps | 231 ps (SS), 135 ps (FF) | check-targets |
-| Engine root to any flop | at most 600 ps | 534 ps (SS), 334 ps (FF) | check-targets |
-| Skew within a tile / across the engine | 80 / 100 ps | 24 / 38 ps (SS) | check-targets |
-| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | VDD 0.25% + 1.45%, VSS 0.21% + 1.59% (bumps 40 x 30 um) | sign-off ir, check-targets |
-| Tile models against flat timing | within 10 ps | feed and drain within 0.8 ps; scan ports up to 37.6 ps | check-flat-timing (open) |
-| Sign-off (`signoff run`) | SIGNOFF PASS per level | tile PASS, engine PASS | sign-off runs |
+| SLVT cells per level | at most 35% | tile 3.9%, engine 2.5% | check-targets |
+| Tile pin to any tile flop | at most 350 ps (budget 240) | 232.6 ps (SS), 137.7 ps (FF) | check-targets |
+| Engine root to any flop | at most 600 ps (budget 580) | 561.9 ps (SS), 359.0 ps (FF) | check-targets |
+| Skew within a tile / across the engine | 80 / 100 ps | 16.5 / 36.8 ps (SS) | check-targets |
+| Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | VDD 0.18% + 1.39%, VSS 0.17% + 1.58% (bumps 40 x 30 um) | sign-off ir, check-targets |
+| Tile models against flat timing | within 10 ps | 0.8 ps at most, 3,064 pins, SS, TT and FF, setup and hold | check-flat-timing |
+| Power at TT, workload, func | none | tile 10.29 mW, engine 160.29 mW | sign-off power |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS per level | tile PASS, engine PASS | release run |
 
 Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) are estimates.
+
+The items below stay open. Each is described in the integration notes, section 12.
+
+- The hand-off constraints other than the resolved functional copy call a procedure of the sign-off command.
+- The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
+- Only orientation N has been built, and the engine's own models have not been compared with its netlist.
+- Both modes hold scan_en constant, and there are no test patterns or fault coverage.
+- The ECO stage has found nothing to fix on the sign-off layouts, so its repair path has run only on copies
+  with planted misses.
+- The mutation check leaves survivors that it reports as notes (one in the tile, three in the engine).
 
 ## Using the repository
 
@@ -54,10 +67,13 @@ module for the GDS merge, Python 3, and the sign-off command `signoff`, which is
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration: model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
-| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and the project's own checks (`make check-own`) |
+| `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
+| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing, targets) on the routed databases, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
-| `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, GDS, and the tile's LEF and Liberty views |
+| `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
+| `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
+| `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
 | `make sim`, `make sim-random` | every bench run in two and four states; the reset runs from random start states |
 | `make model-test` | unit tests of the reference model |
 
@@ -69,5 +85,7 @@ between checkouts.
 - [doc/specification.rst](doc/specification.rst): the design, its arithmetic, schedule, resets, floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, streams and registers
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip (outline, pins, clocks, resets, scan, budgets, power, open items)
+- [views/README.rst](views/README.rst): the released abstracts and timing models
 - [model/README.rst](model/README.rst) and [tb/README.rst](tb/README.rst): reference model and testbench
-- [runs/](runs/): run table and records
+- [runs/](runs/): run table and records, with the release run in [runs/release.rst](runs/release.rst)

@@ -129,7 +129,7 @@ configuration crossing. They and their fixes are listed below.
 The outline at RTL freeze, the turn registers, the chain order and the neighbour hold budget were reviewed
 on paper before the closure layout was signed off, by a reviewer who was given only the requirements and
 the specification. The findings and what followed are listed below. Coverage names the check that shows
-each fix; the closure runs are recorded in runs/closure.rst.
+each fix. The closure runs are recorded in Run 4: Closure of Both Levels at RTL Freeze.
 
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
@@ -151,8 +151,8 @@ each fix; the closure runs are recorded in runs/closure.rst.
 |     | tile.                                          |          | derates. The joined paths are measured flat.   | tile's sign-off slack.         |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | C5  | The top's feed paths into tile 0 had no budget | risk     | The engine times them through the tile model,  | Passing: the engine's sign-off |
-|     | of their own.                                  |          | which carries the budget, and repairs them;    | slack; growth in section 11.3. |
-|     |                                                |          | the top's 38.5% growth was measured with the   |                                |
+|     | of their own.                                  |          | which carries the budget, and repairs them.    | slack, and the growth in       |
+|     |                                                |          | The top's 38.5% growth was measured with the   | section 11.3.                  |
 |     |                                                |          | new budget.                                    |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | C6  | The turn registers' clock must fit a window    | risk     | None in the design. Sign-off times the paths   | Passing: the engine's sign-off |
@@ -162,9 +162,9 @@ each fix; the closure runs are recorded in runs/closure.rst.
 | C7  | The pin-to-register budget fell from 300 to    | risk     | Section 12 quotes the measured 232.6 ps and    | Passing: check-targets.        |
 |     | 240 ps with no measured figure.                |          | 328.6 ps at SS.                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| C8  | Section 13 gave rails in the west region only, | none     | The text was wrong: the rails follow every row | Passing: the sign-off grid     |
+| C8  | Section 13 gave rails in the west region only, | none     | The text was wrong. The rails follow every row | Passing: the sign-off grid     |
 |     | which would leave the east margin unpowered.   |          | outside the macros, channels and east margin   | check.                         |
-|     |                                                |          | included. Section 13 now says so.              |                                |
+|     |                                                |          | included, and section 13 now says so.          |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | C9  | Sections 11.3 and 14 gave two different chain  | editorial| Section 11.3 defines a branch and refers to    | Not a check.                   |
 |     | orders.                                        |          | the one rule in section 14.                    |                                |

@@ -323,11 +323,11 @@ The engine has the ten SRAM macros listed below, each behind its wrapper.
 ===================  ===============  ==================  ===========================================
 Instance             Macro            Holds               Organization
 ===================  ===============  ==================  ===========================================
-u_kring_bank_0 to 3  fakeram_256x128  K ring, 256 slots   bank c, address s: elements 16c to 16c + 15
-                                                          of the key in slot s
+u_kring_bank_0 to 3  fakeram_256x128  K ring, 256 slots   address s of bank c holds elements 16c to
+                                                          16c + 15 of the key in slot s
 u_vring_bank_0 to 3  fakeram_256x128  V ring, 256 slots   as the K ring
-u_ksink              fakeram7_128x64  K of sinks 0 to 15  address 8k + i: elements 8i to 8i + 7 of
-                                                          sink key k
+u_ksink              fakeram7_128x64  K of sinks 0 to 15  address 8k + i holds elements 8i to 8i + 7
+                                                          of sink key k
 u_vsink              fakeram7_128x64  V of sinks 0 to 15  as u_ksink
 ===================  ===============  ==================  ===========================================
 
@@ -610,7 +610,7 @@ as soon as the pin falls and releases on the second clock edge after the pin ris
 it takes the asynchronous fall and may go metastable, so the reset register samples only a settled value.
 
 The reset register is the only reset of its domain. It resets the logic synchronously, because no ASAP7 scan
-flip-flop has an asynchronous reset. It also gates the handshake outputs of the domain's ports:
+flip-flop has an asynchronous reset. It also gates the handshake outputs of the domain's ports.
 s_axis_tready and m_axis_tvalid are ANDed with the inverse of core_rst, and pready with the inverse of
 apb_rst. The gates and the logic use the same register, so no port accepts or offers a transfer while the
 logic behind it is in reset, and the handshake outputs change only after clock edges.
@@ -632,10 +632,10 @@ A transfer can therefore still complete on the first two edges after the pin fal
 until the register is cleared. When the pin falls within the setup window of an edge, the first register
 can resolve one edge later, and the rule then holds from that edge.
 
-At power-on both resets are low. rst_n must stay low until presetn has been low for its own minimum length,
-so that the APB side of the configuration transfer holds known values before the core first samples it. A core
-that left reset earlier could take an unknown request and hold value as its configuration. After power-on
-either reset can be applied alone at any time.
+At power-on both resets are low. rst_n must stay low until presetn has been low for its own minimum
+length, so that the APB side of the configuration transfer holds known values before the core first
+samples it. A core that left reset earlier could take an unknown request and hold value as its
+configuration. After power-on either reset can be applied alone at any time.
 
 The minimum low times let the reset register be set even when the pin falls within an edge's setup window,
 and keep it set for at least two further edges. That is enough for all registers of the domain. The tiles
@@ -822,8 +822,8 @@ FF, and the flat timing check times them against flat tile 7 at SS, TT and FF.
 The first routed engine reached the tile clock pins 307 ps after the root at SS, over the 270 ps first
 budgeted, and the wider outline of section 11.3 adds about 20 ps of trunk. The budgets below are restated
 from the tree of the closure layout, which measured 328.6 ps to the latest tile pin and 232.6 ps from a tile
-pin to its latest register at SS, and keep 20 ps to the 600 ps limit. A script of the project measures these figures
-on the flat routed design at SS and FF.
+pin to its latest register at SS, and keep 20 ps to the 600 ps limit. A script of the project measures these
+figures on the flat routed design at SS and FF.
 
 ===========================================  ======  ============
 Figure                                       Limit   Budget at SS
@@ -863,8 +863,8 @@ takes 4 mW for each 256x128 SRAM and 2 mW for each 128x64 SRAM. These budgets al
 
 Scan is full. Every flip-flop is a scan flip-flop except the first stage of each swa_sync and the two cells
 of each swa_reset_sync, which have no scan twin, and the eight turn registers, which are chain elements
-themselves and stay plain flip-flops outside chain 8. The ten chains are listed below. No chain crosses between
-clock domains.
+themselves and stay plain flip-flops outside chain 8. The ten chains are listed below. No chain crosses
+between clock domains.
 
 ======  =====  ==================================  ============================================================
 Chain   Clock  Flip-flops                          Path
@@ -916,6 +916,6 @@ counts replace the planned sizes. The size limits of both levels are not changed
 =============
 
 The RTL was first frozen at commit e7c8351, after the first full pass of both levels through sign-off. The
-turn registers of section 14 changed the engine's RTL, for the reason given there, and the RTL is frozen again
-at commit 13b3aca. The tile's RTL did not change. A later RTL change needs a reason from a report, a review or
-a failing test, and a change asked for as an ECO is a patch on the frozen design.
+turn registers of section 14 changed the engine's RTL, for the reason given there, and the RTL is frozen
+again at commit 13b3aca. The tile's RTL did not change. A later RTL change needs a reason from a report, a
+review or a failing test, and a change asked for as an ECO is a patch on the frozen design.

@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something is listed below, with a record of its own beside this file. Figures are at
 the SS corner with 5% derates and the specification's uncertainty. Slack after placement is with ideal
-clocks and estimated wires; sign-off figures are extracted, with the worst slack in brackets. The sign-off
+clocks and estimated wires. Sign-off figures are extracted, with the worst slack in brackets. The sign-off
 figures that the record check compares stand in signoff.csv, written by signoff run --record.
 
 ===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========

@@ -45,8 +45,8 @@ one level above the register leaves afterwards. The first engine sign-off run fa
 ==============  ===================================================  ========================================
 Check           First run                                            Fix
 ==============  ===================================================  ========================================
-structure       paddr[0], paddr[1] unread                            listed as allowed: the registers are
-                                                                     word-aligned
+structure       paddr[0], paddr[1] unread                            listed as allowed, because the
+                                                                     registers are word-aligned
 crossings       13 crossings without an entry (configuration         synchronizer and qualified entries
                 transfer and status bits)
 electrical      94 ports meet logic without a buffer                 port buffers in the flow
@@ -78,9 +78,9 @@ scripts/bump_sources.py. The tile adds 0.25% on VDD and 0.21% on VSS, so the two
 =============
 
 The project's own checks ran on the routed databases of both levels (make check-own). The scan shift passed
-every chain (16 half-chains of 425 and 426 flops in the tile; chains 0 to 7 of 6,808 to 6,816 flops through
-all tiles, chain 8 of 3,397 and chain 9 of 60 at the engine). The four-state reset check passed on the RTL
-and both netlists once the power-on order was fixed (rst_n rises only after presetn has been low for its
+every chain. The tile had 16 half-chains of 425 and 426 flops, and the engine had chains 0 to 7 of 6,808 to
+6,816 flops through all tiles, chain 8 of 3,397 and chain 9 of 60. The four-state reset check passed on the
+RTL and both netlists once the power-on order was fixed (rst_n rises only after presetn has been low for its
 minimum length). Flat timing of the whole engine gave the figures below::
 
     INFO  worst neighbour hold at FF: 65.6 ps at u_tile_4/scan_in_e[3]
@@ -100,8 +100,8 @@ configuration when the bump sources were rewritten. With the entries back, both 
 6 Sign-off Verdicts
 ===================
 
-The last full runs of both levels give SIGNOFF PASS. The tile's run is the one with --record; the engine's
-run compares its figures with runs/signoff.csv. The check lines of the two reports are below::
+The last full runs of both levels give SIGNOFF PASS. The tile's run is the one with --record, and the
+engine's run compares its figures with runs/signoff.csv. The check lines of the two reports are below::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed

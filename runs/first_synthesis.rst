@@ -34,7 +34,7 @@ The threshold mix of the tile is 83.4% RVT, 12.1% LVT and 4.5% SLVT, and of the 
 ==========
 
 LANES stays at 8, because 17,812 cells lie nearer 26,000 than 14,878. The tile still comes in 31% under
-its estimate. The design is neither padded nor cut for it; the plan's estimate assumed 19,600 logic cells
+its estimate. The design is neither padded nor cut for it. The plan's estimate assumed 19,600 logic cells
 beside 6,400 flops, and synthesis maps the datapath into fewer, larger cells (full adders and AOI/OAI
 gates). The size limits of both levels (cells = 52,000 and 30,000) are far from binding.
 

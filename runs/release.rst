@@ -46,9 +46,9 @@ The checks that did not apply are frozen (nothing is frozen), antenna (the kit h
 (the project's faults run under make check-faults, not as entries of the configuration), and, for the tile,
 macros and levels (the tile holds no macro).
 
-The project's own checks passed with the same lines as in run 4: 16 tile half-chains and 10 engine chains
-shift correctly, every control output is known after reset on the RTL and both netlists, the tile models
-agree with flat timing within 0.8 ps, and 26 of 26 targets are met. Each of the six planted faults of
+The project's own checks passed with the same lines as in run 4. The 16 tile half-chains and 10 engine
+chains shift correctly, every control output is known after reset on the RTL and both netlists, the tile
+models agree with flat timing within 0.8 ps, and 26 of 26 targets are met. Each of the six planted faults of
 make check-faults was caught by the check it targets::
 
     fault fault-scan-swap: caught

@@ -9,26 +9,27 @@ table-based normalizer, the 64-bit AXI4-Stream output and APB registers in their
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The picture shows the routed engine (692.9 x 131.8 um): the ring SRAMs in four facing pairs along the north
-side of the west region, the sink pair in the south band, the top logic, and the eight tiles as abstracts.
+The picture shows the routed engine (692.9 x 131.8 um), with the ring SRAMs in four facing pairs along the
+north side of the west region, the sink pair in the south band, the top logic, and the eight tiles as abstracts.
 The routed tile is in [doc/images/tile_routed.png](doc/images/tile_routed.png). Both are drawn from the final
 DEF of run 4 by flow/lib/final_picture.tcl (0.5 um a pixel for the engine, 0.2 um for the tile) and scaled
 down for the documents.
 
-## Status
+## 1 Status
 
 Release 1.0 is **signed off**. The release run (run 5, commit cd6d8bd) was made from a fresh clone with
 an empty build folder by `make signoff SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS on the tile (29 checks)
 and the engine (31 checks), with the locked limits compared, the released views in views/ equal to a
 fresh build, and the recorded figures matched. The project's own checks passed. signoff/pending is empty.
-The RTL is frozen at commit 13b3aca. runs/ holds the records, and runs/release.rst the release run.
+The RTL is frozen at commit 13b3aca. Each run has a record in runs/, and the release run is described in
+[Run 5: Release 1.0 Run](runs/release.rst).
 
 The table below sets the targets of the specification against the measured figures of run 5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | tile +35.7 ps, engine +25.7 ps | sign-off slack |
-| Hold at SS and FF, every mode | no violation | tile +8.1 ps, engine +8.5 ps (FF); neighbour ports +63.0 ps flat (FF) | sign-off slack, check-flat-timing |
+| Hold at SS and FF, every mode | no violation | tile +8.1 ps, engine +8.5 ps (FF), neighbour ports +63.0 ps flat (FF) | sign-off slack, check-flat-timing |
 | Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
 | Tile die area | at most 7,270 um2 | 6,944 um2 (52.704 x 131.76 um) | sign-off goals |
 | Engine die area | at most 94,500 um2 | 91,300 um2 (692.928 x 131.76 um) | sign-off goals |
@@ -48,7 +49,7 @@ The table below sets the targets of the specification against the measured figur
 
 Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) are estimates.
 
-The items below stay open. Each is described in the integration notes, section 12.
+The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 12.
 
 - The hand-off constraints other than the resolved functional copy call a procedure of the sign-off command.
 - The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
@@ -58,34 +59,39 @@ The items below stay open. Each is described in the integration notes, section 1
   with planted misses.
 - The mutation check leaves survivors that it reports as notes (one in the tile, three in the engine).
 
-## Using the repository
+## 2 Using the Repository
 
 The project needs the installed synthesis, layout, simulation and equivalence tools (their versions and the
 step that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, KLayout's Python
 module for the GDS merge, Python 3, and the sign-off command `signoff`, which is the project's sign-off.
+The make targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
-| `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
+| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
+| `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
 | `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing, targets) on the routed databases, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
 | `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
-| `make sim`, `make sim-random` | every bench run in two and four states; the reset runs from random start states |
+| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states |
 | `make model-test` | unit tests of the reference model |
 
 build/ is where every result goes. Make a link from build/ to a folder under /var/cache to keep results
 between checkouts.
 
-## Documents
+## 3 Documents
 
-- [doc/specification.rst](doc/specification.rst): the design, its arithmetic, schedule, resets, floorplan and clocking
-- [doc/interface.rst](doc/interface.rst): ports, streams and registers
-- [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
-- [doc/integration.rst](doc/integration.rst): integration notes for the chip (outline, pins, clocks, resets, scan, budgets, power, open items)
-- [views/README.rst](views/README.rst): the released abstracts and timing models
-- [model/README.rst](model/README.rst) and [tb/README.rst](tb/README.rst): reference model and testbench
-- [runs/](runs/): run table and records, with the release run in [runs/release.rst](runs/release.rst)
+- The [Holyhead-SWA Engine Specification](doc/specification.rst) gives the design, its arithmetic, schedule,
+  resets, floorplan and clocking.
+- The [Holyhead-SWA Interface Specification](doc/interface.rst) gives the ports, streams and registers.
+- The [Holyhead-SWA Design Review](doc/design_review.rst) lists the review findings and their coverage.
+- The [Holyhead-SWA Engine Integration Notes](doc/integration.rst) cover the outline, pins, clocks, resets,
+  scan, budgets, power and open items for the chip.
+- [Holyhead-SWA Release Views](views/README.rst) describes the released abstracts and timing models.
+- [Reference Model](model/README.rst) and [Engine Testbench](tb/README.rst) describe the reference model and
+  the testbench.
+- [Runs](runs/README.rst) holds the run table. Each run has its own record beside it, and the release run
+  is recorded in [Run 5: Release 1.0 Run](runs/release.rst).

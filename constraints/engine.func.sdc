@@ -75,8 +75,8 @@ set_output_delay {*}$apb -min 0    $apb_out
 # Scan chains 0 to 8 (clk) and 9 (pclk)
 # With scan_en low the chains carry nothing that the function uses. Their
 # ports still get a fifth of their clock's period, so that the chain ends
-# stay timed and keep their hold checks. A fifth, not a half: the last flop
-# of chains 0 to 7 sits in tile 0, about 210 um from the west edge.
+# stay timed and keep their hold checks. The fifth leaves room for the last
+# flop of chains 0 to 7, which sits in tile 0 about 210 um from the west edge.
 set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set scan_apb_in   [get_ports {scan_in[9]}]

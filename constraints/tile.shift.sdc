@@ -31,28 +31,12 @@ set_timing_derate -late  1.05 -net_delay
 
 # ---- Neighbour budgets -----------------------------------------------------
 
-# Every signal port joins a register of the neighbouring tile, with exactly
-# one register per tile on the way. The launching register stands by the
-# far edge (feed register west, drain register east, chain ends by place),
-# so its path crosses this tile, about 55 um, before the pin. The capturing
-# register stands by the near edge, behind a channel of at most 10 um.
-#
-# The launch share is that of the functional mode, since the wires are the
-# same. Setup, with tile clock pins up to 20 ps apart either way:
-#   launch share = clock-to-output and crossing of the launching tile
-#   output max   = period - setup uncertainty - launch share
-#   input max    = launch share + channel + clock spread
-# A tile that meets both alone meets the joined path flat, since
-#   launch share + channel + (period - uncertainty - input max)
-#     = period - uncertainty - spread.
-#
-# Hold: the launching register's crossing keeps its output steady for at
-# least 54 ps after the mean clock arrival at FF on the first routed tile,
-# which covers a capture clock 20 ps late with 34 ps over. The launching
-# tile must guarantee the spread and a hold share of 25 ps of that (output
-# min -45 ps), and the capturing tile takes the share as input min, so it
-# needs hold buffers only beyond it. The joined path keeps one hold
-# uncertainty (8 ps) to spare.
+# Every signal port joins a register of the neighbouring tile, which stands
+# by the far edge, so each tile meets the joined path alone. Tile clock pins
+# may lie 20 ps apart either way. The launching tile holds its outputs 25 ps
+# past its mean clock beyond that spread, and the capturing tile takes the
+# 25 ps as input min, so it buffers hold only beyond it. The launch
+# share is that of the functional mode, since the wires are the same.
 set launch_share      400.0
 set channel            10.0
 set spread             20.0

@@ -6,7 +6,8 @@ KLAYOUT_PY   ?= $(PYTHON_EXE)
 TILE_VIEWS   := $(BUILD)/tile/views/swa_tile.lef \
                 $(foreach corner,SS TT FF,$(BUILD)/tile/views/swa_tile_$(corner).lib)
 
-# $(1) level, $(2) stage; the stage's summary lines follow the layout's own.
+# $(1) level, $(2) stage, $(3) extra environment
+# The stage's summary lines follow the layout's own.
 define backend_run
 	$(call layout_run,$(1),flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(basename $(notdir $@)).log,$(3))
 	@grep -h ' clock .* at \| routing: \|^5_eco violations\|^5_eco repair\|^5_eco:\|GRT-9038' \

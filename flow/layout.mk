@@ -12,7 +12,8 @@ OPENROAD         ?= openroad
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
              TILE_RESULTS_DIR=$(BUILD)/tile NUM_CORES=$(PNR_THREADS)
 
-# $(1) level, $(2) script, $(3) log; a failed stage shows its own failures.
+# $(1) level, $(2) script, $(3) log, $(4) extra environment
+# A failed stage prints its own failures.
 define layout_run
 	@echo "$(notdir $(basename $(3))) of $(TOP_$(1))"
 	@$(call layout_env,$(1)) $(4) $(PNR_RUN) $(2) > $(3) 2>&1 \
@@ -48,7 +49,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 # One session for each corner, so that no view takes another corner's delays
 $(BUILD)/tile/abstract.stamp: $(BUILD)/tile/3_place.odb FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_tile) $(LAYOUT_LIB) \
-	    flow/tile/settings.tcl flow/tile/setup.tcl flow/tile/abstract.tcl
+	    flow/tile/settings.tcl flow/tile/setup.tcl flow/tile/abstract.tcl flow/lib/corners.tcl
 
 $(BUILD)/tile/swa_tile_%.lib: $(BUILD)/tile/abstract.stamp
 	$(call layout_run,tile,flow/tile/abstract.tcl,$(BUILD)/tile/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z))

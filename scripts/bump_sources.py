@@ -2,11 +2,6 @@
 # ----------------------------------------------------------------------------
 # bump_sources.py : supply bump feed points of the engine
 # ----------------------------------------------------------------------------
-"""Writes the [power] sources of signoff/engine.toml from the bump pattern.
-
-Usage: scripts/bump_sources.py [--check] [--along UM] [--across UM]
-"""
-
 import argparse
 import re
 import sys

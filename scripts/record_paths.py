@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# record_paths.py : worst sign-off paths of a level for the run records
+# record_paths.py : worst sign-off paths of a level for run records
 # ----------------------------------------------------------------------------
 
 import argparse

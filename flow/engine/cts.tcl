@@ -19,8 +19,6 @@ set block [ord::get_db_block]
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every port that switches gets a buffer of its own, so its outside sees
-# one drive and one load whatever logic lies behind it.
 buffer_ports -inputs -outputs
 detailed_placement
 

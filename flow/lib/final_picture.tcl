@@ -20,7 +20,8 @@ set options {}
 foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
   lappend options -display_option [list $control false]
 }
-# Microns a pixel; the README picture takes a coarser one
+
+# Microns per pixel
 set resolution [expr {$level eq "engine" ? 0.25 : 0.1}]
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)

@@ -1,28 +1,12 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl : tile LEF and timing model for one corner
+# abstract.tcl : tile abstract and models from the placed tile
 # ----------------------------------------------------------------------------
 
-# The model is written from the constraints without set_driving_cell,
-# because the driving cell on the clock port would be counted into every arc
-# and make hold at the engine look better than flat timing.
+# Models are written from the constraints without set_driving_cell
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib corners.tcl]
 set results_dir $::env(RESULTS_DIR)
 set ::sdc_file $results_dir/swa_tile.abstract.sdc
-set input [open $::env(SDC_FILE)]
-set output [open $::sdc_file w]
-set skipping 0
-while {[gets $input line] >= 0} {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    set skipping 1
-  }
-  if {!$skipping} {
-    puts $output $line
-  }
-  if {$skipping && ![regexp {\\$} $line]} {
-    set skipping 0
-  }
-}
-close $input
-close $output
+write_constraints_without_drivers $::env(SDC_FILE) $::sdc_file
 
 set ::stage_input $results_dir/3_place.odb
 source [file join [file dirname [file normalize [info script]]] setup.tcl]

@@ -201,6 +201,17 @@ endif
 	    --stage-tile $(TARGET_STAGE_tile) --stage-engine $(TARGET_STAGE_engine) \
 	    --ir-tile $(TARGET_IR_tile) --ir-engine $(TARGET_IR_engine)
 
+# ---- Floorplan check on a given database -----------------------------------
+
+# The layout's own floorplan check, run on any placed engine database
+FLOORPLAN_DB_engine ?= $(BUILD)/engine/3_place.odb
+
+check-floorplan-engine:
+	@mkdir -p $(CHECK_DIR)
+	@$(call layout_env,engine) LEVEL=engine CHECK_INPUT=$(FLOORPLAN_DB_engine) $(PNR_RUN) flow/check_floorplan.tcl \
+	    > $(CHECK_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -h '^check\|^  ' $(CHECK_DIR)/check_floorplan.log; exit $$status
+
 # ---- Faults ----------------------------------------------------------------
 
 # Each fault damages a copy of a check's input, and passes only when that
@@ -260,7 +271,22 @@ fault-targets-pin:
 	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
 	$(call expect_failure,$@,check-targets TARGET_DB_tile=$(FAULT_DIR)/$@/swa_tile.odb,^FAIL  tile pin partners)
 
-FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-targets-pin
+fault-targets-utilization:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(TARGET_DB_tile) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_tile.odb \
+	    $(PNR_RUN) tests/faults/tile_cells_upsized.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-targets TARGET_DB_tile=$(FAULT_DIR)/$@/swa_tile.odb,^FAIL  tile utilization)
+
+fault-floorplan-turn:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_engine) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb \
+	    $(PNR_RUN) tests/faults/turn_register_bypass.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-engine FLOORPLAN_DB_engine=$(FAULT_DIR)/$@/swa_engine.odb,passes 0 turn registers)
+
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-targets-pin \
+                 fault-targets-utilization fault-floorplan-turn
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \
@@ -274,4 +300,4 @@ check-own:
 
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
 .PHONY: check-flat-timing check-targets check-own
-.PHONY: check-faults $(FAULT_TARGETS)
+.PHONY: check-faults $(FAULT_TARGETS) check-floorplan-engine

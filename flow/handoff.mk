@@ -26,14 +26,28 @@ $(BUILD)/engine/views/swa_engine_%.lib: $(BUILD)/engine/views.stamp
 $(BUILD)/engine/views/swa_engine.lef: $(BUILD)/engine/views/swa_engine_SS.lib
 	@test -f $@
 
+# ---- Resolved shift constraints --------------------------------------------
+
+.PRECIOUS: $(BUILD)/%/shift_sdc.stamp $(BUILD)/%/6_final.shift.sdc
+
+$(BUILD)/%/shift_sdc.stamp: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef FORCE
+	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) constraints/$*.shift.sdc \
+	    flow/lib/common.tcl flow/lib/corners.tcl flow/lib/resolve_shift.tcl flow/$*/settings.tcl \
+	    $(call level_views,$*) $(if $(filter engine,$*),$(MACROS_engine:%=$(LIB_DIR)/%.lib))
+
+$(BUILD)/%/6_final.shift.sdc: $(BUILD)/%/shift_sdc.stamp
+	$(call layout_run,$*,flow/lib/resolve_shift.tcl,$(BUILD)/$*/6_final_shift.log,LEVEL=$* SHIFT_SDC=constraints/$*.shift.sdc)
+
 # ---- Hand-off --------------------------------------------------------------
 
 # $(1) level
 handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
-                  $(BUILD)/$(1)/6_final.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/views/$(TOP_$(1)).lef \
+                  $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/6_final.shift.sdc constraints/$(1).func.sdc \
+                  constraints/$(1).shift.sdc $(BUILD)/$(1)/views/$(TOP_$(1)).lef \
                   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(TOP_$(1))_$(corner).lib)
 handoff_views   = $(HANDOFF)/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP_$(1))_$(corner).lib)
-handoff_files   = $(addprefix $(HANDOFF)/$(TOP_$(1)),.gds .v .spef .func.sdc .shift.sdc .func.resolved.sdc) \
+handoff_files   = $(addprefix $(HANDOFF)/$(TOP_$(1)),.gds .v .spef .func.sdc .shift.sdc .func.resolved.sdc \
+                      .shift.resolved.sdc) \
                   $(call handoff_views,$(1))
 
 .PRECIOUS: $(BUILD)/%/handoff.stamp
@@ -65,6 +79,7 @@ define handoff_copy
 	@cp constraints/$(1).func.sdc  $(HANDOFF)/$(TOP_$(1)).func.sdc
 	@cp constraints/$(1).shift.sdc $(HANDOFF)/$(TOP_$(1)).shift.sdc
 	@cp $(BUILD)/$(1)/6_final.sdc  $(HANDOFF)/$(TOP_$(1)).func.resolved.sdc
+	@cp $(BUILD)/$(1)/6_final.shift.sdc $(HANDOFF)/$(TOP_$(1)).shift.resolved.sdc
 	@{ $(call lef_banner,$(TOP_$(1)).lef,abstract of the $(2),$(1)); \
 	   $(call view_body,$(BUILD)/$(1)/views/$(TOP_$(1)).lef); } > $(HANDOFF)/$(TOP_$(1)).lef
 	@for corner in $(VIEW_CORNERS); do \
@@ -98,6 +113,8 @@ LEVEL.func.sdc        constraints of the functional mode
 LEVEL.shift.sdc       constraints of the scan shift mode
 LEVEL.func.resolved.sdc  functional constraints as the final stage wrote
                       them, with every port budget resolved to a number
+LEVEL.shift.resolved.sdc shift constraints resolved in the same way, on
+                      the final database at SS
 LEVEL_SS.lib          timing model at SS (0.63 V, 100 C)
 LEVEL_TT.lib          timing model at TT
 LEVEL_FF.lib          timing model at FF
@@ -122,8 +139,9 @@ is described by swa_tile.spef.
 The SDC files are the constraints exactly as sign-off reads them, in ps and
 fF. They source the sign-off command's sdc.tcl for at_mean_arrival, which
 takes each port budget from the mean clock arrival at the registers, so
-that procedure must be present wherever they are read. The resolved copy
-of the functional constraints needs no such procedure.
+that procedure must be present wherever they are read. The resolved copies
+of both modes need no such procedure. They give each budget against the
+register whose clock arrival is the mean, as write_sdc names it.
 
 Each timing model is written in a session of its own with one corner
 loaded, because with several corners loaded the fast model takes the slow

@@ -524,10 +524,11 @@ of other cells, and the figures below rest on them and are estimates:
 
 The items below stay open after run 4, or were not checked in it.
 
-* The hand-off constraints other than the resolved copy source the procedure file of the sign-off command and
-  call its at_mean_arrival procedure, so a flow that reads them needs that procedure. The resolved copy exists
-  for mode func only, and it names registers inside the engine as references, so it serves timing of the
-  engine netlist and not of its models.
+* The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
+  sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
+  The resolved copies of both modes (LEVEL.func.resolved.sdc and LEVEL.shift.resolved.sdc) need none, but
+  they name registers inside the engine as references, so they serve timing of the engine netlist and not of
+  its models. The resolved shift copy was added after run 5.
 * The SRAM views are typical only (section 11).
 * The SRAMs have no layout in the kit. Their cells in the GDS of the engine are empty, and DRC and LVS took
   them as their LEF pins, so their layout must be merged at the next level.

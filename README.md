@@ -51,7 +51,8 @@ Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) 
 
 The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 12.
 
-- The hand-off constraints other than the resolved functional copy call a procedure of the sign-off command.
+- The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
+  modes need none but serve timing of the engine netlist only.
 - The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
 - Only orientation N has been built, and the engine's own models have not been compared with its netlist.
 - Both modes hold scan_en constant, and there are no test patterns or fault coverage.

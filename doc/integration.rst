@@ -15,9 +15,9 @@ Holyhead-SWA Interface Specification.
 The figures in these notes come from run 4, the closure run of commit 630f925, which was built from a fresh
 clone. Both levels gave SIGNOFF PASS in it (tile 26 checks, engine 28), and the project's checks passed (scan
 shift, four-state reset, flat timing and targets). Where a figure was derived from the databases of run 4 for
-these notes rather than taken from its reports, the text says so. The release run (run 5, commit cd6d8bd)
-rebuilt the final DEF, netlist, SPEF, abstracts and models of both levels byte for byte equal to run 4 and
-gave SIGNOFF PASS under the release bars, so every figure holds for release 1.0.
+these notes rather than taken from its reports, the text says so. The release runs (run 5 of commit cd6d8bd
+and run 6 of commit 0fd8d00) rebuilt the final DEF, netlist, SPEF, abstracts and models of both levels byte
+for byte equal to run 4 and gave SIGNOFF PASS under the release bars, so every figure holds for release 1.0.
 
 The deliverables that integration uses are listed below. A byte comparison shows that the abstracts and models
 in views/ are those that the hand-off of run 4 wrote.

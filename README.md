@@ -17,14 +17,15 @@ down for the documents.
 
 ## 1 Status
 
-Release 1.0 is **signed off**. The release run (run 5, commit cd6d8bd) was made from a fresh clone with
-an empty build folder by `make signoff SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS on the tile (29 checks)
-and the engine (31 checks), with the locked limits compared, the released views in views/ equal to a
-fresh build, and the recorded figures matched. The project's own checks passed. signoff/pending is empty.
-The RTL is frozen at commit 13b3aca. Each run has a record in runs/, and the release run is described in
-[Run 5: Release 1.0 Run](runs/release.rst).
+Release 1.0 is **signed off**. Its release run (run 6, commit 0fd8d00) was made from a fresh clone with an
+empty build folder by `make signoff SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS on the tile (29 checks)
+and the engine (31 checks), with the locked limits compared, the released views in views/ equal to a fresh
+build, and the recorded figures matched. The project's own checks passed, and each of the eight planted
+faults of `make check-faults` was caught. signoff/pending is empty. The tag v1.0 differs from commit 0fd8d00
+only in records and documents. The RTL is frozen at commit 13b3aca. Each run has a record in runs/, and the
+release runs are described in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).
 
-The table below sets the targets of the specification against the measured figures of run 5.
+The table below sets the targets of the specification against the measured figures of run 6.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,7 +59,8 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
 - Both modes hold scan_en constant, and there are no test patterns or fault coverage.
 - The ECO stage has found nothing to fix on the sign-off layouts, so its repair path has run only on copies
   with planted misses.
-- The mutation check leaves survivors that it reports as notes (one in the tile, three in the engine).
+- Three mutants survive (one in the tile, two in the engine). None of them changes a port value, for the
+  reasons given in the Engine Testbench, section 4.
 
 ## 2 Using the Repository
 
@@ -95,4 +97,4 @@ between checkouts.
 - [Reference Model](model/README.rst) and [Engine Testbench](tb/README.rst) describe the reference model and
   the testbench.
 - [Runs](runs/README.rst) holds the run table. Each run has its own record beside it, and the release run
-  is recorded in [Run 5: Release 1.0 Run](runs/release.rst).
+  are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).

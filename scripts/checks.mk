@@ -148,6 +148,43 @@ endif
 	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \
 	    --note "$(TIMING_STAGE) with $(TIMING_CLOCKS) clocks"
 
+# ---- Engine models ---------------------------------------------------------
+
+# The engine's timing models against flat timing of the routed engine, at
+# every engine port, at SS, TT and FF. Only routed levels have models.
+MODELS_DIR              = $(CHECK_DIR)/models
+MODELS_ENGINE_LIB_SS   ?= $(BUILD)/engine/views/swa_engine_SS.lib
+MODELS_ENGINE_LIB_TT   ?= $(BUILD)/engine/views/swa_engine_TT.lib
+MODELS_ENGINE_LIB_FF   ?= $(BUILD)/engine/views/swa_engine_FF.lib
+
+models_env    = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(MODELS_DIR) NUM_CORES=$(CHECK_THREADS) \
+                MODELS_SDC=$(SDC_engine)
+models_flat   = MODELS_TILE_NETLIST=$(BUILD)/tile/6_final.v MODELS_ENGINE_NETLIST=$(BUILD)/engine/6_final.v \
+                MODELS_TILE_SPEF=$(call final_spef,tile,$(1)) MODELS_ENGINE_SPEF=$(call final_spef,engine,$(1))
+models_model  = MODELS_ENGINE_LIB=$(MODELS_ENGINE_LIB_$(1)) MODELS_WRAPPER=$(MODELS_DIR)/swa_engine_model_top.v
+
+# $(1) view, $(2) corner
+define models_session
+	@$(models_env) MODELS_VIEW=$(1) MODELS_CORNER=$(2) MODELS_OUTPUT=$(MODELS_DIR)/$(1)_$(2).tsv \
+	    $(call models_$(1),$(2)) $(PNR_RUN) scripts/checks/engine_models.tcl > $(MODELS_DIR)/$(1)_$(2).log 2>&1 \
+	    || { grep -h 'FAIL\|ERROR' $(MODELS_DIR)/$(1)_$(2).log; echo "check-engine-models: FAIL, cannot run"; exit 1; }
+	@grep -h '^models: reading' $(MODELS_DIR)/$(1)_$(2).log | sort -u
+endef
+
+check-engine-models: PNR_THREADS = $(CHECK_THREADS)
+check-engine-models:
+	@mkdir -p $(MODELS_DIR)
+	@rm -f $(MODELS_DIR)/*.tsv $(MODELS_DIR)/*.rpt
+	@$(CHECK_PYTHON) scripts/checks/engine_models.py wrapper --netlist $(BUILD)/engine/6_final.v \
+	    --output $(MODELS_DIR)/swa_engine_model_top.v
+	$(call models_session,model,SS)
+	$(call models_session,flat,SS)
+	$(call models_session,model,TT)
+	$(call models_session,flat,TT)
+	$(call models_session,model,FF)
+	$(call models_session,flat,FF)
+	@$(CHECK_PYTHON) scripts/checks/engine_models.py judge --work $(MODELS_DIR)
+
 # ---- Targets ---------------------------------------------------------------
 
 TARGET_DIR           = $(CHECK_DIR)/targets
@@ -260,7 +297,7 @@ timing_fault_line := ^FAIL  SS setup u_tile_1/feed_in_kvalid
 
 fault-timing-model:
 	@mkdir -p $(FAULT_DIR)/$@
-	@$(CHECK_PYTHON) tests/faults/tile_model_delay.py $(TIMING_TILE_LIB_SS) $(FAULT_DIR)/$@/swa_tile_SS.lib \
+	@$(CHECK_PYTHON) tests/faults/model_delay.py $(TIMING_TILE_LIB_SS) $(FAULT_DIR)/$@/swa_tile_SS.lib \
 	    feed_out_kvalid
 	$(call expect_failure,$@,check-flat-timing TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib,$(timing_fault_line))
 
@@ -285,8 +322,14 @@ fault-floorplan-turn:
 	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
 	$(call expect_failure,$@,check-floorplan-engine FLOORPLAN_DB_engine=$(FAULT_DIR)/$@/swa_engine.odb,passes 0 turn registers)
 
-FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-targets-pin \
-                 fault-targets-utilization fault-floorplan-turn
+fault-engine-model:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/model_delay.py $(MODELS_ENGINE_LIB_SS) $(FAULT_DIR)/$@/swa_engine_SS.lib \
+	    m_axis_tvalid
+	$(call expect_failure,$@,check-engine-models MODELS_ENGINE_LIB_SS=$(FAULT_DIR)/$@/swa_engine_SS.lib,^FAIL  SS setup m_axis_tvalid)
+
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-engine-model \
+                 fault-targets-pin fault-targets-utilization fault-floorplan-turn
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \
@@ -295,9 +338,10 @@ check-faults:
 # ---- All checks ------------------------------------------------------------
 
 check-own:
-	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing check-targets \
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing check-engine-models \
+	    check-targets \
 	    && echo "check-own: PASS" || { echo "check-own: FAIL"; exit 1; }
 
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
-.PHONY: check-flat-timing check-targets check-own
+.PHONY: check-flat-timing check-engine-models check-targets check-own
 .PHONY: check-faults $(FAULT_TARGETS) check-floorplan-engine

@@ -1,6 +1,6 @@
 # deliberate test fault
 # ----------------------------------------------------------------------------
-# tile_model_delay.py : slow one output arc in a tile model copy
+# model_delay.py : slow one output arc in a timing model copy
 # ----------------------------------------------------------------------------
 
 import re
@@ -16,7 +16,7 @@ def main():
         text = handle.read()
     start = text.find(f'pin("{pin}")')
     if start < 0:
-        sys.exit(f"tile_model_delay.py: no pin {pin} in {source}")
+        sys.exit(f"model_delay.py: no pin {pin} in {source}")
     end = text.find("\n    pin(", start + 1)
     end = len(text) if end < 0 else end
 
@@ -29,10 +29,10 @@ def main():
 
     group = TABLE.sub(slower, text[start:end])
     if group == text[start:end]:
-        sys.exit(f"tile_model_delay.py: pin {pin} has no delay table")
+        sys.exit(f"model_delay.py: pin {pin} has no delay table")
     with open(target, "w") as handle:
         handle.write(text[:start] + group + text[end:])
-    print(f"tile_model_delay.py: {pin} is {EXTRA_PS:.0f} ps slower in {target}")
+    print(f"model_delay.py: {pin} is {EXTRA_PS:.0f} ps slower in {target}")
 
 
 if __name__ == "__main__":

@@ -40,6 +40,7 @@ check-scan:
 # ---- Four-state reset ------------------------------------------------------
 
 XPROP_VIEWS               := rtl synth layout
+XPROP_MARGIN              ?= 4
 XPROP_FILES_tile_rtl       = $(RTL_tile)
 XPROP_FILES_tile_synth     = $(BUILD)/tile/1_synth.v
 XPROP_FILES_tile_layout    = $(CHECK_NETLIST_tile)
@@ -47,20 +48,24 @@ XPROP_FILES_engine_rtl     = $(RTL_engine)
 XPROP_FILES_engine_synth   = $(BUILD)/tile/1_synth.v $(BUILD)/engine/1_synth.v
 XPROP_FILES_engine_layout  = $(CHECK_NETLIST_tile) $(CHECK_NETLIST_engine)
 
-# $(1) level, $(2) view, $(3) work folder
+# $(1) level, $(2) view, $(3) work folder, $(4) edges of reset beyond the minimum
 define xprop_check
 	@$(CHECK_PYTHON) scripts/checks/xprop.py prepare --level $(1) --view $(2) --work $(3) \
-	    --period $(CORE_PERIOD_NS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
+	    --period $(CORE_PERIOD_NS) --reset-margin $(4) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
 	    --platform $(PLATFORM_DIR) $(XPROP_FILES_$(1)_$(2))
 	@$(call sim_check_run,xprop_tb,$(3)/files.f) > $(3)/sim.log 2>&1; \
 	    echo "SIM EXIT $$?" >> $(3)/sim.log
-	@$(CHECK_PYTHON) scripts/checks/xprop.py judge --level $(1) --view $(2) --work $(3)
+	@$(CHECK_PYTHON) scripts/checks/xprop.py judge --level $(1) --view $(2) --work $(3) --reset-margin $(4)
 endef
 
-XPROP_TARGETS := $(foreach level,tile engine,$(foreach view,$(XPROP_VIEWS),check-xprop-$(level)-$(view)))
+# Each view is checked with every reset held four edges beyond its minimum
+# length, and the RTL and routed netlists again at the minimum (-min).
+XPROP_TARGETS := $(foreach level,tile engine,$(foreach view,$(XPROP_VIEWS),check-xprop-$(level)-$(view)) \
+                   check-xprop-$(level)-rtl-min check-xprop-$(level)-layout-min)
 
 $(XPROP_TARGETS): check-xprop-%:
-	$(call xprop_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_DIR)/xprop/$*)
+	$(call xprop_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_DIR)/xprop/$*, \
+	    $(if $(filter min,$(word 3,$(subst -, ,$*))),0,$(XPROP_MARGIN)))
 
 check-xprop:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(XPROP_TARGETS) \
@@ -293,6 +298,11 @@ fault-xprop-reset:
 	$(call expect_failure,$@,check-xprop-engine-rtl \
 	    XPROP_FILES_engine_rtl="$(addprefix $(FAULT_DIR)/$@/,$(RTL_engine))",^FAIL  engine rtl m_axis_tvalid)
 
+# A reset of one edge, below the minimum of four, leaves a tile output unknown.
+fault-xprop-short-reset:
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-xprop-tile-rtl XPROP_MARGIN=-3,^FAIL  tile rtl with 1-edge resets drain_out_valid)
+
 timing_fault_line := ^FAIL  SS setup u_tile_1/feed_in_kvalid
 
 fault-timing-model:
@@ -328,7 +338,8 @@ fault-engine-model:
 	    m_axis_tvalid
 	$(call expect_failure,$@,check-engine-models MODELS_ENGINE_LIB_SS=$(FAULT_DIR)/$@/swa_engine_SS.lib,^FAIL  SS setup m_axis_tvalid)
 
-FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-timing-model fault-engine-model \
+FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-xprop-short-reset \
+                 fault-timing-model fault-engine-model \
                  fault-targets-pin fault-targets-utilization fault-floorplan-turn
 
 check-faults:

@@ -108,12 +108,12 @@ def clock_loop(clock, period, offset, release, count, sample_lines, finish, rele
     return lines
 
 
-def write_bench(path, level, period):
+def write_bench(path, level, period, margin):
     watched = watch_list(level)
     inputs, outputs = (ENGINE_INPUTS, ENGINE_OUTPUTS) if level == "engine" else (TILE_INPUTS, TILE_OUTPUTS)
     top = "swa_engine" if level == "engine" else "swa_tile"
     lines = ["// generated: four-state reset bench", "`timescale 1ns/1ps", "", "module xprop_tb;", "",
-             f"  localparam int RESET_CYCLES = {RESET_MINIMUM + RESET_MARGIN};",
+             f"  localparam int RESET_CYCLES = {RESET_MINIMUM + margin};",
              f"  localparam int RUN_CYCLES   = {RUN_CYCLES};",
              f"  localparam int SIGNALS      = {len(watched)};", ""]
     lines += declare(inputs, outputs)
@@ -137,7 +137,7 @@ def write_bench(path, level, period):
     for index, (_, label, clock, start) in enumerate(watched):
         lines.append(f"    $display(\"XPROP {label} {clock} {start} %0d %0d %0t\", "
                      f"samples[{index}], unknown[{index}], first[{index}]);")
-    lines += ["    $display(\"XPROP END\");", "  endfunction", ""]
+    lines += ["    $display(\"XPROP RESET %0d\", RESET_CYCLES);", "    $display(\"XPROP END\");", "  endfunction", ""]
 
     # Idle inputs and reset assertion
     held = ["rst_n", "presetn"] if level == "engine" else []
@@ -209,7 +209,7 @@ def prepare(args):
         files = platform_models + [wrappers] + args.macro_model + args.files
 
     bench = os.path.join(args.work, "xprop_tb.sv")
-    write_bench(bench, args.level, args.period)
+    write_bench(bench, args.level, args.period, args.reset_margin)
     with open(os.path.join(args.work, "files.f"), "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files + [bench]) + "\n")
     if args.view == "rtl":
@@ -233,10 +233,13 @@ def judge(args):
     ended = False
     exit_status = None
     errors = []
+    reset_cycles = None
     with open(log_path) as handle:
         for line in handle:
             if line.startswith("XPROP END"):
                 ended = True
+            elif line.startswith("XPROP RESET "):
+                reset_cycles = int(line.split()[2])
             elif line.startswith("XPROP "):
                 rows.append(line.split()[1:])
             elif line.startswith("SIM EXIT "):
@@ -245,6 +248,10 @@ def judge(args):
                 errors.append(line.strip())
 
     label = f"{args.level} {args.view}"
+    if args.reset_margin == 0:
+        label += " at minimum resets"
+    elif args.reset_margin != RESET_MARGIN:
+        label += f" with {RESET_MINIMUM + args.reset_margin}-edge resets"
     failures = 0
     for name, clock, start, samples, unknown, *first in rows:
         samples, unknown, first = int(samples), int(unknown), " ".join(first)
@@ -259,6 +266,13 @@ def judge(args):
             print(f"PASS  {label} {name}: known at all {samples} {clock} edges from edge {start}")
     for error in errors:
         print(f"FAIL  {label} simulator: {error}")
+    expected = RESET_MINIMUM + args.reset_margin
+    if ended and reset_cycles != expected:
+        print(f"FAIL  {label}: resets held {reset_cycles} edges, not the {expected} asked for")
+        failures += 1
+    elif ended:
+        print(f"PASS  {label}: each reset held for at least {reset_cycles} edges of its clock, "
+              f"minimum {RESET_MINIMUM}")
     if not ended or exit_status != 0:
         print(f"FAIL  {label} simulation: ended={'yes' if ended else 'no'}, exit status {exit_status}")
         failures += 1
@@ -275,6 +289,8 @@ def main():
     parser.add_argument("--view", choices=("rtl", "synth", "layout"), required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--period", type=float, default=0.8889)
+    parser.add_argument("--reset-margin", type=int, default=RESET_MARGIN,
+                        help="edges that each reset is held beyond its minimum length")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("files", nargs="*")

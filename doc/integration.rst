@@ -18,6 +18,9 @@ shift, four-state reset, flat timing and targets). Where a figure was derived fr
 these notes rather than taken from its reports, the text says so. The release runs (run 5 of commit cd6d8bd
 and run 6 of commit 0fd8d00) rebuilt the final DEF, netlist, SPEF, abstracts and models of both levels byte
 for byte equal to run 4 and gave SIGNOFF PASS under the release bars, so every figure holds for release 1.0.
+Run 7 of commit 61950b1 did the same and added two checks: the engine models against flat timing (section
+10.2), whose flat view also gives the scan_en window of section 6, and the four-state reset check at the
+minimum reset lengths (section 5).
 
 The deliverables that integration uses are listed below. A byte comparison shows that the abstracts and models
 in views/ are those that the hand-off of run 4 wrote.
@@ -284,7 +287,10 @@ At power-on both resets are low. rst_n must stay low until presetn has been low,
 minimum length of 4 pclk periods. The APB side of the configuration transfer then holds known values before
 the core first samples it. Afterwards either reset can be applied alone at any time. The four-state reset
 check of run 4 passed with this order on the RTL, the synthesized netlists and the routed netlists of both
-levels. It holds each reset for eight edges of its clock, so it does not exercise the minimum lengths.
+levels, with each reset held for eight edges of its clock. After run 7 it also passed on the RTL and the
+routed netlists with each reset held for its minimum of four edges, rst_n then rising within one clk period
+after presetn has been low for four pclk edges. The testbench's reset runs apply a reset of one domain alone
+for its minimum length.
 
 After rst_n rises, the tiles leave reset one after another along the feed chain, and s_axis_tready stays low
 until the core has fetched the configuration from the APB domain. The ingress then drops beats until it takes
@@ -310,6 +316,24 @@ Chains 3 and 7 hold 852 flip-flops in each tile and the turn register (6,817), a
 in each tile and the turn register (6,809). The chains shift in mode shift at 100 MHz, so a full load of the
 longest chain takes 6,817 cycles (68.2 us). While scan_en is high the clock gates are open and the SRAMs' chip
 enables are held off. In mode func scan_en must be held at 0.
+
+Neither mode times a change of scan_en. The engine-model check of run 7 times scan_en from an edge at the pin
+against each clock (section 10.2). From its flat view, the window for a change of scan_en at the pin is
+listed below, with the constraints' uncertainty and derates: the change must come at least the first figure
+after a clk edge, and at least the second figure before the first clk edge at which every flip-flop and clock
+gate must see it. The models carry the same arcs within 3.3 ps.
+
+======  ===================  ==================================  ===
+Corner  After a clk edge     Before the first edge that sees it  Run
+======  ===================  ==================================  ===
+SS      395.5 ps             1,626.3 ps                          7
+TT      318.3 ps             1,088.7 ps                          7
+FF      277.9 ps             789.2 ps                            7
+======  ===================  ==================================  ===
+
+The latest flip-flops that scan_en reaches are in u_tile_7, about 2.0 ns from the pin at SS. At SS and TT the
+window spans more than one clk period, so scan_en must change while clk is stopped or runs at the shift rate
+of 10 ns.
 
 The turn registers are plain DFFHQNx1_ASAP7_75t_R flip-flops in the east margin, each level with its chain's
 pins on u_tile_7. They are clocked from u_tile_7's clock pin through one chain of six clock buffers that all
@@ -481,8 +505,11 @@ of the M6 and M8 straps on the west and east edges, and of the M5 straps over th
 edge, as supply pin shapes. It obstructs M1 to M9 over the whole outline, so no chip wiring can cross the
 engine.
 
-10 Accuracy of the Tile Models
-==============================
+10 Accuracy of the Models
+=========================
+
+10.1 Tile Models
+----------------
 
 The tile is handed off with Liberty models at SS, TT and FF, and slack on each tile port path, timed with the
 models, must lie within 10 ps of flat timing. The flat timing check of the project measures this on the routed
@@ -507,6 +534,40 @@ All 18,384 comparisons pass. The 65 drain inputs of u_tile_7 are tied and have n
 the check, the models read at most 0.1 ps optimistic, on hold into tile 7 from the turn registers at TT and
 FF. The worst hold between neighbouring tiles is 63.0 ps at FF, at u_tile_6/feed_in_qdata[95].
 
+10.2 Engine Models
+------------------
+
+The engine's models at SS, TT and FF are the views that the chip times the engine by. The engine-model check
+of the project compares them with flat timing of the routed engine. At each corner it times the engine twice:
+once flat, with the netlists and extracted parasitics of both levels, and once as a single instance of the
+engine's model. Both views read the functional constraints with scan_en free, as the models are written, and
+count each port budget from the clock edge at the port, since the model holds no registers to take a mean
+arrival over. The constraints bound the resets by one period without clock latency and give scan_en no budget,
+and a model carries neither, so both views time these three ports against their clocks from an edge at the
+port as well. For every port except clk and pclk, the check compares the worst setup and hold slack of the two
+views and fails where they differ by more than 10 ps. The results of run 7 are listed below, as the slack with
+the models minus the flat slack.
+
+======  =====  =====  ===================  ==============================  ===
+Corner  Check  Ports  Largest difference   At                              Run
+======  =====  =====  ===================  ==============================  ===
+SS      setup  302    -3.3 ps              scan_en                         7
+SS      hold   300    +1.6 ps              s_axis_tdata[22]                7
+TT      setup  302    -2.5 ps              scan_en                         7
+TT      hold   300    +1.6 ps              s_axis_tdata[22]                7
+FF      setup  302    -1.6 ps              pready                          7
+FF      hold   300    -1.4 ps              pwdata[7]                       7
+======  =====  =====  ===================  ==============================  ===
+
+All 1,806 comparisons pass. The models read at most 1.1 ps optimistic on setup (pwdata at each corner) and
+1.6 ps on hold (s_axis_tdata[22] at SS and TT). rst_n and presetn have no hold check in either view, as the
+constraints give them none. The slacks themselves are not the engine's margins, because the budgets count from
+the clock edge at the port and not from the mean arrival at the registers (section 7.2 lists the margins).
+
+Through the models, the chip times rst_n and presetn as inputs of clk and pclk, with the clock latency
+counted, and not by the bound of the constraints. The models leave out the delay bounds and hold exceptions
+between clk and pclk.
+
 11 Estimates
 ============
 
@@ -522,7 +583,7 @@ of other cells, and the figures below rest on them and are estimates:
 12 Open Items
 =============
 
-The items below stay open after run 4, or were not checked in it.
+The items below stay open after run 7, or were not checked in it.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -533,15 +594,14 @@ The items below stay open after run 4, or were not checked in it.
 * The SRAMs have no layout in the kit. Their cells in the GDS of the engine are empty, and DRC and LVS took
   them as their LEF pins, so their layout must be merged at the next level.
 * Only orientation N has been built and checked.
-* The engine's models have not been compared with timing of the engine netlist. The flat timing check covers
-  the tile models only. The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
-* The model writer leaves out the delay bounds and hold exceptions between clk and pclk. No port except
-  scan_en has arcs to both clocks.
+* The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
+* The model writer leaves out the delay bounds and hold exceptions between clk and pclk, and the resets'
+  bound without clock latency (section 10.2). No port except scan_en has arcs to both clocks.
 * No chip-level route to the abstract has been tried, with its obstructions over M1 to M9 and beyond the south
   and north edges (section 2.1).
-* Both modes hold scan_en constant, so no change of scan_en is timed. Only the shift of each chain is checked,
-  and no test patterns or fault coverage exist.
-* The four-state reset check does not exercise the minimum reset lengths (section 5).
+* Both modes hold scan_en constant, so no sign-off check times a change of scan_en. Its window (section 6)
+  comes from the engine-model check's flat timing. Only the shift of each chain is checked, and no test
+  patterns or fault coverage exist.
 * The IR drop is static, with ideal supplies at the bump feed points, and leaves out the package and the
   chip's grid above M9. Power and current are known at TT only.
 * DRC ran on 196 of the 980 windows of the engine and on 36 of the 84 windows of the tile. It does not judge

@@ -160,9 +160,11 @@ which serve every corner with 10% derate each way. Every arc of the engine
 that passes an SRAM is therefore an estimate at SS and FF.
 
 The engine's models time each tile through the tile's model, not flat. The
-accuracy of the tile models against flat timing is what the project's
-flat-timing check measures (make check-flat-timing), and the engine's
-models carry that error.
+project's flat-timing check (make check-flat-timing) measures the tile
+models against flat timing at every tile port pin, and its engine-model
+check (make check-engine-models) the engine's models against flat timing
+of the routed engine at every engine port, at SS, TT and FF. Both hold the
+models to within 10 ps of flat timing.
 
 The setup, hold, pulse width and period checks of the models include the
 constraints' 5% derate (10% on the SRAMs). The clock-to-output and clock
@@ -171,7 +173,10 @@ derate applies to them.
 
 The model writer leaves out exceptions given with -to or -through. In the
 engine these are the delay bounds and hold exceptions between clk and
-pclk. No engine port except scan_en has arcs to both clocks.
+pclk. No engine port except scan_en has arcs to both clocks. The resets'
+bound of one period without clock latency is not carried either: the
+models time rst_n and presetn as inputs of clk and pclk, with the clock
+latency counted.
 
 The SRAMs have no layout in the platform. They stay empty cells in the
 engine's GDS, and their layout must be merged at the next level.

@@ -25,7 +25,13 @@ faults of `make check-faults` was caught. signoff/pending is empty. The tag v1.0
 only in records and documents. The RTL is frozen at commit 13b3aca. Each run has a record in runs/, and the
 release runs are described in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).
 
-The table below sets the targets of the specification against the measured figures of run 6.
+Run 7 (commit 61950b1) repeated the release run after two checks were added: the engine's models against
+flat timing, and the four-state reset check at the minimum reset lengths, which ran at commit 9120ed0 in the
+same build. It gave SIGNOFF PASS on both levels with the same figures, layouts and views as run 6, and every
+project check and planted fault passed. It is recorded in [Run 7: Engine Model and Minimum Reset
+Checks](runs/checks_added.rst).
+
+The table below sets the targets of the specification against the measured figures of run 6. The engine models' row, a bound of the project's own, comes from run 7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,6 +51,7 @@ The table below sets the targets of the specification against the measured figur
 | Skew within a tile / across the engine | 80 / 100 ps | 16.5 / 36.8 ps (SS) | check-targets |
 | Static IR drop per rail | 3% (1.2% tile, 1.8% engine) | VDD 0.18% + 1.39%, VSS 0.17% + 1.58% (bumps 40 x 30 um) | sign-off ir, check-targets |
 | Tile models against flat timing | within 10 ps | 0.8 ps at most, 3,064 pins, SS, TT and FF, setup and hold | check-flat-timing |
+| Engine models against flat timing | within 10 ps | 3.3 ps at most, 302 ports, SS, TT and FF, setup and hold | check-engine-models |
 | Power at TT, workload, func | none | tile 10.29 mW, engine 160.29 mW | sign-off power |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS per level | tile PASS, engine PASS | release run |
 
@@ -55,8 +62,9 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
 - The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
   modes need none but serve timing of the engine netlist only.
 - The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
-- Only orientation N has been built, and the engine's own models have not been compared with its netlist.
-- Both modes hold scan_en constant, and there are no test patterns or fault coverage.
+- Only orientation N has been built.
+- Both modes hold scan_en constant, so sign-off times no change of it; the integration notes give its window
+  from flat timing. There are no test patterns or fault coverage.
 - The ECO stage has found nothing to fix on the sign-off layouts, so its repair path has run only on copies
   with planted misses.
 - Three mutants survive (one in the tile, two in the engine). None of them changes a port value, for the
@@ -73,7 +81,7 @@ The make targets are listed below.
 |---|---|
 | `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
 | `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing, targets) on the routed databases, and the planted faults that each must catch |
+| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, targets) on the routed databases, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
@@ -96,5 +104,5 @@ between checkouts.
 - [Holyhead-SWA Release Views](views/README.rst) describes the released abstracts and timing models.
 - [Reference Model](model/README.rst) and [Engine Testbench](tb/README.rst) describe the reference model and
   the testbench.
-- [Runs](runs/README.rst) holds the run table. Each run has its own record beside it, and the release run
+- [Runs](runs/README.rst) holds the run table. Each run has its own record beside it, and the release runs
   are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).

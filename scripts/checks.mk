@@ -190,6 +190,30 @@ check-engine-models:
 	$(call models_session,flat,FF)
 	@$(CHECK_PYTHON) scripts/checks/engine_models.py judge --work $(MODELS_DIR)
 
+# ---- Routing to the engine's abstract --------------------------------------
+
+# The hand-off abstract of the engine, placed in each orientation inside a
+# block, must route to every signal pin from outside.
+ROUTE_DIR           = $(CHECK_DIR)/abstract_route
+ROUTE_LEF          ?= $(BUILD)/handoff/swa_engine.lef
+ROUTE_ORIENTATIONS := R0 MX MY R180
+
+check-abstract-route: PNR_THREADS = $(CHECK_THREADS)
+check-abstract-route:
+	@mkdir -p $(ROUTE_DIR)
+	@rm -f $(ROUTE_DIR)/*.rpt $(ROUTE_DIR)/*.odb
+	@$(CHECK_PYTHON) scripts/checks/engine_models.py wrapper --netlist $(BUILD)/engine/6_final.v \
+	    --output $(ROUTE_DIR)/swa_engine_model_top.v
+	@failed=0; for orientation in $(ROUTE_ORIENTATIONS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ROUTE_DIR) NUM_CORES=$(CHECK_THREADS) ROUTE_LEF=$(ROUTE_LEF) \
+	    ROUTE_WRAPPER=$(ROUTE_DIR)/swa_engine_model_top.v ROUTE_ORIENTATION=$$orientation \
+	    $(PNR_RUN) scripts/checks/abstract_route.tcl > $(ROUTE_DIR)/route_$$orientation.log 2>&1 || failed=1; \
+	    grep -h '^route: \|^FAIL\|^PASS\|ERROR' $(ROUTE_DIR)/route_$$orientation.log \
+	        || { echo "FAIL  check-abstract-route $$orientation: no verdict"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-abstract-route: PASS, $(words $(ROUTE_ORIENTATIONS)) orientations"; \
+	else echo "check-abstract-route: FAIL"; exit 1; fi
+
 # ---- Targets ---------------------------------------------------------------
 
 TARGET_DIR           = $(CHECK_DIR)/targets
@@ -303,6 +327,13 @@ fault-xprop-short-reset:
 	@mkdir -p $(FAULT_DIR)/$@
 	$(call expect_failure,$@,check-xprop-tile-rtl XPROP_MARGIN=-3,^FAIL  tile rtl with 1-edge resets drain_out_valid)
 
+# The abstract as the writer gives it, closed 0.023 um beyond the south and
+# north edges on every metal layer, shuts the pins there in.
+fault-abstract-overhang:
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/abstract_overhang.py $(ROUTE_LEF) $(FAULT_DIR)/$@/swa_engine.lef
+	$(call expect_failure,$@,check-abstract-route ROUTE_LEF=$(FAULT_DIR)/$@/swa_engine.lef,^FAIL  check-abstract-route R0: 306 nets)
+
 timing_fault_line := ^FAIL  SS setup u_tile_1/feed_in_kvalid
 
 fault-timing-model:
@@ -339,7 +370,7 @@ fault-engine-model:
 	$(call expect_failure,$@,check-engine-models MODELS_ENGINE_LIB_SS=$(FAULT_DIR)/$@/swa_engine_SS.lib,^FAIL  SS setup m_axis_tvalid)
 
 FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-xprop-short-reset \
-                 fault-timing-model fault-engine-model \
+                 fault-timing-model fault-engine-model fault-abstract-overhang \
                  fault-targets-pin fault-targets-utilization fault-floorplan-turn
 
 check-faults:
@@ -350,9 +381,9 @@ check-faults:
 
 check-own:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k check-scan check-xprop check-flat-timing check-engine-models \
-	    check-targets \
+	    check-abstract-route check-targets \
 	    && echo "check-own: PASS" || { echo "check-own: FAIL"; exit 1; }
 
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
-.PHONY: check-flat-timing check-engine-models check-targets check-own
+.PHONY: check-flat-timing check-engine-models check-abstract-route check-targets check-own
 .PHONY: check-faults $(FAULT_TARGETS) check-floorplan-engine

@@ -20,10 +20,14 @@ and run 6 of commit 0fd8d00) rebuilt the final DEF, netlist, SPEF, abstracts and
 for byte equal to run 4 and gave SIGNOFF PASS under the release bars, so every figure holds for release 1.0.
 Run 7 of commit 61950b1 did the same and added two checks: the engine models against flat timing (section
 10.2), whose flat view also gives the scan_en window of section 6, and the four-state reset check at the
-minimum reset lengths (section 5).
+minimum reset lengths (section 5). Run 8 of commit b246b18 rebuilt the same layouts with the hand-off
+abstracts cut to the outline and to the shapes drawn beyond it, and added a check that routes to the engine's
+abstract from outside (section 2.1). These notes describe release 1.1, which is release 1.0 with those
+abstracts.
 
-The deliverables that integration uses are listed below. A byte comparison shows that the abstracts and models
-in views/ are those that the hand-off of run 4 wrote.
+The deliverables that integration uses are listed below. The sign-off command's rebuilt check of run 8 showed
+that the abstracts and models in views/ equal a fresh build. The models are those that the hand-off of run 4
+wrote.
 
 =============================  ================================================================
 Deliverable                    Contents
@@ -72,9 +76,31 @@ west   APB master, clock, reset and scan sources   106 pins on M4
 east   not named in the specifications             none
 =====  ==========================================  ===============================
 
-The M1 and M2 rails put VSS along the south and north edges. The obstructions of the abstract reach 0.023 um
-beyond the south and north edges, and its M9 supply pins 0.009 um, so the spacing to a neighbour must allow
-for them.
+The M1 and M2 rails put VSS along the south and north edges, and the layout draws metal beyond both edges:
+the rails' outer halves on M1 and M2 (0.009 um), the power grid's via pads on M3 to M5 (up to 0.023 um), and
+the ends of the M5 and M9 straps (0.009 um). Nothing is drawn beyond the west and east edges. The abstract
+closes each metal layer over the outline and adds an obstruction for each of these shapes, so the spacing to a
+neighbour must allow for them. The threshold-voltage layers are closed to 0.023 um beyond the south and north
+edges.
+
+The project's abstract routing check places the abstract inside a block 20 um larger on every side, wires
+each of the 306 signal ports to a pin of that block, and routes the nets on M2 to M7. In run 8 it routed
+every net with no violation in the router's own rule check in each of the orientations N, FS, FN and S. No
+DRC deck was run on such a block. The placer moved the engine onto the platform's routing tracks, so that
+each pin lies on a track of its layer: asked for an origin at (20, 20) um, it took the lower-left corners
+listed below. The chip must place the engine at the same offsets from its own M4 and M5 tracks.
+
+===========  ===================  ===
+Orientation  Lower-left corner    Run
+===========  ===================  ===
+N            (20.016, 20.016) um  8
+FS           (20.016, 20.040) um  8
+FN           (20.040, 20.016) um  8
+S            (20.040, 20.040) um  8
+===========  ===================  ===
+
+The abstract as the writer gives it closed every layer to 0.023 um beyond the south and north edges. In the
+same check it left 200 shorts at the M5 pins of those edges, so the hand-off cuts it as described.
 
 2.2 Contents of the Outline
 ---------------------------
@@ -583,7 +609,7 @@ of other cells, and the figures below rest on them and are estimates:
 12 Open Items
 =============
 
-The items below stay open after run 7, or were not checked in it.
+The items below stay open after run 8, or were not checked in it.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -597,8 +623,8 @@ The items below stay open after run 7, or were not checked in it.
 * The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
 * The model writer leaves out the delay bounds and hold exceptions between clk and pclk, and the resets'
   bound without clock latency (section 10.2). No port except scan_en has arcs to both clocks.
-* No chip-level route to the abstract has been tried, with its obstructions over M1 to M9 and beyond the south
-  and north edges (section 2.1).
+* The abstract has been routed to only inside a test block, by the router and its own rule check, and has not
+  met a DRC deck there (section 2.1).
 * Both modes hold scan_en constant, so no sign-off check times a change of scan_en. Its window (section 6)
   comes from the engine-model check's flat timing. Only the shift of each chain is checked, and no test
   patterns or fault coverage exist.

@@ -17,21 +17,24 @@ down for the documents.
 
 ## 1 Status
 
-Release 1.0 is **signed off**. Its release run (run 6, commit 0fd8d00) was made from a fresh clone with an
-empty build folder by `make signoff SIGNOFF_FLAGS=--release`. It gave SIGNOFF PASS on the tile (29 checks)
-and the engine (31 checks), with the locked limits compared, the released views in views/ equal to a fresh
-build, and the recorded figures matched. The project's own checks passed, and each of the eight planted
-faults of `make check-faults` was caught. signoff/pending is empty. The tag v1.0 differs from commit 0fd8d00
-only in records and documents. The RTL is frozen at commit 13b3aca. Each run has a record in runs/, and the
-release runs are described in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).
+Release 1.1 (tag v1.1) is **signed off**. Its release run (run 8, commit b246b18) was made from a fresh
+clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release`, followed by `make check-faults`.
+It gave SIGNOFF PASS on the tile (29 checks) and the engine (31 checks), with the locked limits compared, the
+views in views/ equal to a fresh build, and the recorded figures matched. The project's own checks passed,
+and each of the eleven planted faults was caught. signoff/pending is empty. The tag v1.1 differs from commit
+b246b18 only in records and documents. The RTL is frozen at commit 13b3aca. Each run has a record in runs/.
 
-Run 7 (commit 61950b1) repeated the release run after two checks were added: the engine's models against
-flat timing, and the four-state reset check at the minimum reset lengths, which ran at commit 9120ed0 in the
-same build. It gave SIGNOFF PASS on both levels with the same figures, layouts and views as run 6, and every
-project check and planted fault passed. It is recorded in [Run 7: Engine Model and Minimum Reset
-Checks](runs/checks_added.rst).
+Release 1.1 is release 1.0 (tag v1.0, run 6 of commit 0fd8d00, recorded in [Runs 5 and 6: Release 1.0
+Runs](runs/release.rst)) with its abstracts cut to the outline and to the shapes that the layout draws beyond
+it, since the abstracts of release 1.0 shut in the pins on the south and north edges for a router outside
+the engine. The final layouts, netlists, parasitics and models of runs 4 to 8 are byte for byte equal. Run 7
+(commit 61950b1, [Run 7: Engine Model and Minimum Reset Checks](runs/checks_added.rst)) added the engine's
+models against flat timing and the four-state reset check at the minimum reset lengths. Run 8 ([Run 8:
+Abstract Obstructions and Routing from Outside](runs/abstract_route.rst)) added the check that routes to every
+pin of the engine's abstract from outside, in four orientations.
 
-The table below sets the targets of the specification against the measured figures of run 6. The engine models' row, a bound of the project's own, comes from run 7.
+The table below sets the targets of the specification against the measured figures of run 8, which equal
+those of run 6. The engine models' row is a bound of the project's own.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,7 +65,8 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
 - The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
   modes need none but serve timing of the engine netlist only.
 - The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
-- Only orientation N has been built.
+- Only orientation N has been built and signed off. The engine's abstract has been routed to in
+  orientations N, FS, FN and S inside a test block, by the router and its own rule check only.
 - Both modes hold scan_en constant, so sign-off times no change of it; the integration notes give its window
   from flat timing. There are no test patterns or fault coverage.
 - The ECO stage has found nothing to fix on the sign-off layouts, so its repair path has run only on copies
@@ -81,7 +85,7 @@ The make targets are listed below.
 |---|---|
 | `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
 | `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, targets) on the routed databases, and the planted faults that each must catch |
+| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
@@ -104,5 +108,6 @@ between checkouts.
 - [Holyhead-SWA Release Views](views/README.rst) describes the released abstracts and timing models.
 - [Reference Model](model/README.rst) and [Engine Testbench](tb/README.rst) describe the reference model and
   the testbench.
-- [Runs](runs/README.rst) holds the run table. Each run has its own record beside it, and the release runs
-  are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst).
+- [Runs](runs/README.rst) holds the run table. Each run has its own record beside it. The release runs of
+  release 1.0 are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst), and that of release 1.1 in
+  [Run 8: Abstract Obstructions and Routing from Outside](runs/abstract_route.rst).

@@ -619,7 +619,10 @@ The items below stay open after run 8, or were not checked in it.
 * The SRAM views are typical only (section 11).
 * The SRAMs have no layout in the kit. Their cells in the GDS of the engine are empty, and DRC and LVS took
   them as their LEF pins, so their layout must be merged at the next level.
-* Only orientation N has been built and checked.
+* Only orientation N has been built and signed off. Other orientations rest on the abstract routing check
+  alone (section 2.1).
+* The hand-off abstract of the tile is cut to its outline like the engine's, but the engine is built and
+  signed off with the tile's abstract as the writer gives it.
 * The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
 * The model writer leaves out the delay bounds and hold exceptions between clk and pclk, and the resets'
   bound without clock latency (section 10.2). No port except scan_en has arcs to both clocks.

@@ -151,7 +151,8 @@ section 6.6).
 -----------------
 
 The ingress checks the type and tlast of each beat against the packet order. Its response to each error is
-listed below. protocol_error is the sticky bit 3 of STATUS.
+listed below. protocol_error is the sticky bit 3 of STATUS. A beat of the wrong type that is taken while
+the ingress holds no other beat sets protocol_error at the next clk edge.
 
 +------------------------------------+-------------------------------------------------------------+
 | Condition                          | Action                                                      |
@@ -213,7 +214,8 @@ Access                                         Result
 read of ID, WINDOW, STATUS or LANES            register value, bits above the fields read 0
 write of WINDOW with pwdata from 1 to 128      WINDOW takes pwdata[7:0], and cfg_pending is set
 write of WINDOW with pwdata of 0 or above 128  pslverr, WINDOW and cfg_pending unchanged
-write of ID, STATUS or LANES                   pslverr, no effect
+write of STATUS                                no pslverr, and pwdata[3] = 1 clears protocol_error (4.5)
+write of ID or LANES                           pslverr, no effect
 read of any other offset                       prdata of 0 and pslverr
 write of any other offset                      pslverr, no effect
 =============================================  ================================================
@@ -228,8 +230,8 @@ Offset  Name    Access  Reset        Fields
 ======  ======  ======  ===========  ==================================================================
 0x000   ID      RO      0x5357_4101  [31:0] engine identifier
 0x004   WINDOW  RW      0x0000_0080  [7:0] window length W, 1 to 128
-0x008   STATUS  RO      [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy, [3] protocol_error
-                        see 4.3
+0x008   STATUS  RO,     [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy, [3] protocol_error
+                [3] W1C see 4.3
 0x00C   LANES   RO      0x0000_0008  [31:0] elements per tile and cycle
 ======  ======  ======  ===========  ==================================================================
 
@@ -240,7 +242,7 @@ number of elements that a tile handles per cycle, and a tile takes one key every
 ----------
 
 The fields of STATUS are listed below. Bits 1 to 3 come from the core through synchronizers, so they follow
-the core two to three pclk cycles late, and they have no reset value. cfg_pending is 1 after an APB reset.
+the core by up to three pclk cycles and one clk period, and they have no reset value. cfg_pending is 1 after an APB reset.
 
 ===  ==============  =====================================================================
 Bit  Field           Meaning
@@ -253,8 +255,8 @@ Bit  Field           Meaning
 1    core_ready      The core is out of reset and holds a configuration (core_rst low and
                      cfg_loaded high).
 2    core_busy       A block is being loaded, waits to start, or is issuing its keys.
-3    protocol_error  Sticky. Set by a stream error (section 2.5), cleared by a taken START
-                     and by a core reset.
+3    protocol_error  Sticky. Set by a stream error (section 2.5), cleared by a taken START,
+                     by a core reset and by a STATUS write with pwdata[3] = 1 (section 4.5).
 ===  ==============  =====================================================================
 
 4.4 Configuration Procedure
@@ -267,6 +269,44 @@ a START is taken. A sequence that has started is not affected by a later write.
 After an APB reset alone, WINDOW holds 128 again, and the host rewrites it before the next START if it needs
 another value. After a core reset alone, the engine fetches the current WINDOW value by itself, and
 s_axis_tready stays low until it has.
+
+4.5 Clearing protocol_error
+--------------------------
+
+A STATUS write with pwdata[3] = 1 clears protocol_error in the core. The other bits of pwdata have no effect,
+and a STATUS write with pwdata[3] = 0 does nothing. The clear crosses from pclk to clk by the four-phase
+handshake of the Engine Specification, section 3.3, so it lands in the core some cycles after the write, and
+STATUS shows it only after the status synchronizer. Its timing is listed below, in edges counted from the pclk
+edge P0 at which the write completes. The figures hold when no other clear is in flight and neither domain
+is in reset.
+
+=============================================  ==================================================
+Event                                          When
+=============================================  ==================================================
+clear_req rises                                at P0
+protocol_error is cleared in the core          at the third to fifth clk edge after P0, within
+                                               4.5 ns of P0
+a STATUS read returns bit 3 as cleared, or as  if it completes at P6 or later
+set again by a later error
+a STATUS read returns the value before the     if it completes at P2, the earliest read after the
+clear                                          write
+the next clear can start its own handshake     at P10 at the latest
+a clear that waits behind another is sent      at the later of its own P0 and P10 of the clear
+                                               ahead, lands within 4.5 ns of that edge, and
+                                               shows in STATUS from P16 of the clear ahead
+=============================================  ==================================================
+
+A read that completes at P3, P4 or P5 returns either value. A clear also removes an error that the core
+raised between P0 and the edge at which the clear lands, because the core cannot tell that error from an
+older one. An error raised at that edge or later stays set (section 7). To tell a new error from an old one,
+the host writes clears at least ten pclk cycles apart, so that none waits behind another, and reads STATUS
+with reads that complete at P6 or later. Any 1 that such a read returns is an error raised after the clear
+landed.
+
+A clear written while another is in flight is kept, and it is sent by a handshake of its own once the first
+has ended, so it lands after its own write. Further clears written before that handshake starts are merged
+into it. In the ten pclk cycles after a core reset ends, a clear can wait behind the acknowledge of a
+handshake that the reset interrupted, and then lands at most ten pclk cycles later than the table gives.
 
 5 Scan Ports
 ============
@@ -359,6 +399,36 @@ The outcome wherever two requests meet on one address or resource is listed belo
 | An APB reset meets a configuration   | The core copy keeps the value of the interrupted transfer or the one   |
 | transfer.                            | before it, until the default value arrives with the transfer that      |
 |                                      | follows the reset. The active copy changes only at the next START.     |
++--------------------------------------+------------------------------------------------------------------------+
+| A stream error is raised at the clk  | The error wins and protocol_error stays set, so no error is lost. A    |
+| edge at which a clear lands.         | taken START at that edge sets or clears the flag by its own rule       |
+|                                      | (section 2.5).                                                         |
++--------------------------------------+------------------------------------------------------------------------+
+| A clear is written while another     | The second clear is sent after the first handshake has ended and lands |
+| clear is in flight.                  | after its own write (section 4.5). More clears written before it is    |
+|                                      | sent are merged into it.                                               |
++--------------------------------------+------------------------------------------------------------------------+
+| A core reset meets a clear.          | The core reset clears protocol_error. A clear that has not landed by   |
+|                                      | the edge that clears core_rst lands at the later of the next clk edge  |
+|                                      | and its landing edge of section 4.5. If it lands at that next edge, it |
+|                                      | has no effect, because no beat can be taken in that cycle. If it lands |
+|                                      | later, it clears errors raised before it lands, as in section 4.5. Its |
+|                                      | handshake ends normally. A clear written in the ten pclk cycles after  |
+|                                      | the reset can land up to ten pclk cycles late (section 4.5).           |
++--------------------------------------+------------------------------------------------------------------------+
+| An APB reset meets a clear.          | A clear whose clear_req rose at or before the edge that sets apb_rst   |
+|                                      | lands, because clear_req then stays high for at least one pclk cycle.  |
+|                                      | This includes a write that completes on the first or second pclk edge  |
+|                                      | after presetn falls. A clear that still waits behind another at that   |
+|                                      | edge is lost. An APB reset never sets or clears protocol_error by      |
+|                                      | itself. After the reset, a new clear waits until the core has lowered  |
+|                                      | the acknowledge of an interrupted handshake, so it lands at most ten   |
+|                                      | pclk cycles later than section 4.5 gives.                              |
++--------------------------------------+------------------------------------------------------------------------+
+| Both resets meet a clear.            | Each reset acts as in the two rows above. protocol_error is 0 when     |
+|                                      | core_rst clears, and a clear whose clear_req is still high then lands  |
+|                                      | as in the core reset row. The first clear written after both resets    |
+|                                      | lands at most ten pclk cycles later than section 4.5 gives.            |
 +--------------------------------------+------------------------------------------------------------------------+
 | The output stalls while blocks run.  | The output FIFO fills, drain requests stop, the last key of the next   |
 |                                      | block waits, and the ingress then holds beats. No data is lost.        |

@@ -136,6 +136,37 @@ The core copy can change at any time, but the sequencer works only with the acti
 a START packet is accepted (section 6.5). A change of WINDOW therefore does not alter a sequence that has
 started.
 
+3.3 Error Clear Transfer
+------------------------
+
+protocol_error is held in the ingress, in the clk domain, and a STATUS write with pwdata[3] = 1 clears it
+(Holyhead-SWA Interface Specification, section 4.5). The clear crosses from pclk to clk by a four-phase
+handshake between a request (clear_req, pclk, in the APB registers) and an acknowledge (clear_ack, clk, in the
+ingress), each of which passes a two-stage synchronizer into the other domain:
+
+1. The APB side raises clear_req at the edge that completes a clear write, if clear_req is low and the
+   synchronized clear_ack is low. Otherwise it sets clear_again, which holds one further clear.
+2. The core side sees the synchronized clear_req (clear_sync) high with clear_ack low. At that edge it
+   clears protocol_error, unless a stream error sets it at the same edge, and it raises clear_ack.
+3. The APB side lowers clear_req when it sees clear_ack high.
+4. The core side lowers clear_ack when it sees clear_req low.
+5. With clear_req low and the synchronized clear_ack low again, a set clear_again raises clear_req and is
+   cleared, and the handshake repeats.
+
+The core acts on the level clear_sync high with clear_ack low, which follows each rise of clear_req once,
+so a request that falls, as at an APB reset, clears nothing. A taken START has priority over a clear, and a stream
+error has priority over a clear, so no error raised at the edge where a clear lands is lost. With each crossing
+bounded to one clk period, a handshake takes at most ten pclk cycles from the rise of clear_req to the edge
+at which the next one can rise. Each clear write takes at least two pclk cycles, so at most one clear waits in
+clear_again while a handshake runs, and further writes merge into it.
+
+Resets end a handshake cleanly on both sides. apb_rst clears clear_req and clear_again, and core_rst clears
+clear_ack and protocol_error. A request whose clear_sync is high when core_rst clears acts at the next clk
+edge. No beat can be taken in that cycle, because s_axis_tready leaves a register that core_rst held low, so
+no error can be raised there and the late clear has no effect. A request that reaches clear_sync later acts
+as an ordinary clear. A core reset that clears clear_ack before the APB side has seen it can leave a short
+second acknowledge after the reset, which delays the next clear by at most one handshake.
+
 4 Number Formats and Arithmetic
 ===============================
 
@@ -638,7 +669,10 @@ samples it. A core that left reset earlier could take an unknown request and hol
 configuration. After power-on either reset can be applied alone at any time.
 
 The minimum low times let the reset register be set even when the pin falls within an edge's setup window,
-and keep it set for at least two further edges. That is enough for all registers of the domain. The tiles
+and keep it set for at least two further edges. That is enough for all registers of the domain. The error
+clear handshake (section 3.3) needs no longer reset. Its registers reset in one edge, its synchronizers
+have the depth of the configuration transfer's, and at power-on clear_req is 0 before rst_n may rise, so
+the core's synchronizer holds 0 by the edge that clears core_rst. The tiles
 need no longer reset, because the core reset travels to them as a feed field (section 10.3). The
 configuration transfer recovers by itself from a reset of either side, because the core loads only while req
 is high, when the hold register is stable, and the hold register is not reset.

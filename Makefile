@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
@@ -71,7 +72,7 @@ tables-check:
 SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
-CI_STEPS    ?= tables-check model-test ci-engine ci-tile layout check-tile check-engine \
+CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine
 
 ci:
@@ -79,6 +80,10 @@ ci:
 
 ci-engine:
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_engine
+
+# The ECO engine's configuration on the patched RTL and bench
+ci-eco: $(BUILD)/eco/sources.done
+	$(SIGNOFF) run signoff/engine_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco
 
 ci-tile:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tile
@@ -102,12 +107,14 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 # figures, or --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: final-tile views-tile final-engine handoff
+signoff: final-tile views-tile final-engine handoff final-eco handoff-eco
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine
+	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine_eco
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-own-eco
 
 FORCE:
 
 .PHONY: all synth-tile synth-engine equiv-tile equiv-engine equiv-place-tile equiv-place-engine
-.PHONY: signoff sim model-test tables-check ci ci-engine ci-tile ci-early-tile ci-early-engine FORCE
+.PHONY: signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE

@@ -384,6 +384,25 @@ check-own:
 	    check-abstract-route check-targets \
 	    && echo "check-own: PASS" || { echo "check-own: FAIL"; exit 1; }
 
+# ---- ECO engine ------------------------------------------------------------
+
+# The same checks on the ECO engine, in a view of the build folder whose
+# engine/ is the ECO's folder and whose handoff/ is the ECO's hand-off. The
+# RTL view of the four-state check reads the patched sources.
+ECO_CHECK_VIEW := $(BUILD)/eco/check_view
+
+check-own-eco:
+	@rm -rf $(ECO_CHECK_VIEW)
+	@mkdir -p $(ECO_CHECK_VIEW)
+	@ln -s ../../tile $(ECO_CHECK_VIEW)/tile
+	@ln -s .. $(ECO_CHECK_VIEW)/engine
+	@ln -s ../handoff $(ECO_CHECK_VIEW)/handoff
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own BUILD=$(ECO_CHECK_VIEW) \
+	    CHECK_DIR=$(BUILD)/checks_eco XPROP_FILES_engine_rtl="$(RTL_eco)" \
+	    TARGET_IR_tile=$(BUILD)/signoff/tile/report.json TARGET_IR_engine=$(BUILD)/signoff/engine_eco/report.json \
+	    && echo "check-own-eco: PASS" || { echo "check-own-eco: FAIL"; exit 1; }
+
+.PHONY: check-own-eco
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
 .PHONY: check-flat-timing check-engine-models check-abstract-route check-targets check-own
 .PHONY: check-faults $(FAULT_TARGETS) check-floorplan-engine

@@ -108,13 +108,38 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 SIGNOFF_FLAGS ?=
 
 signoff: final-tile views-tile final-engine handoff final-eco handoff-eco
+	$(MAKE) --no-print-directory power-corners
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine
 	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine_eco
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
 
+# Power and IR drop of both levels at each corner. Each corner has a folder
+# of its own, so that the engine counts each tile with the tile's run of the
+# same corner. A whole tile run directly under build/signoff would be taken
+# before it, so a stale one is removed first, and the tile's own sign-off
+# run follows.
+POWER_CORNERS ?= SS TT FF
+power_run = $(SIGNOFF) run signoff/$(1)_power.toml -D corner=$(2) --only $(3) -j $(SIGNOFF_JOBS) \
+                --out $(BUILD)/signoff/power_$(2)/$(1) > $(BUILD)/signoff/power_$(2)_$(1).log 2>&1
+
+power-corners: final-tile final-engine
+	@rm -rf $(BUILD)/signoff/tile
+	@mkdir -p $(BUILD)/signoff
+	@for corner in $(POWER_CORNERS); do \
+	    { $(call power_run,tile,$${corner},power$(COMMA)ir$(COMMA)lvs) && \
+	      $(call power_run,engine,$${corner},power$(COMMA)ir); \
+	      echo $$? > $(BUILD)/signoff/power_$$corner.status; } & \
+	done; wait
+	@failed=0; for corner in $(POWER_CORNERS); do \
+	    tail -n 1 $(BUILD)/signoff/power_$${corner}_tile.log $(BUILD)/signoff/power_$${corner}_engine.log 2>/dev/null; \
+	    [ "$$(cat $(BUILD)/signoff/power_$$corner.status)" = 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 FORCE:
 
 .PHONY: all synth-tile synth-engine equiv-tile equiv-engine equiv-place-tile equiv-place-engine
-.PHONY: signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE
+COMMA := ,
+
+.PHONY: power-corners signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE

@@ -26,6 +26,8 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  O
 7    checks_added.rst     engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
 8    abstract_route.rst   tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
 8    abstract_route.rst   engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
+9    power_corners.rst    tile    power, IR  not run      not run   not run    not run   not run  4,023.5
+9    power_corners.rst    engine  power, IR  not run      not run   not run    not run   not run  3,200.0 own
 ===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
 
 Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's

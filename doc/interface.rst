@@ -291,9 +291,10 @@ set again by a later error
 a STATUS read returns the value before the     if it completes at P2, the earliest read after the
 clear                                          write
 the next clear can start its own handshake     at P10 at the latest
-a clear that waits behind another is sent      at the later of its own P0 and P10 of the clear
-                                               ahead, lands within 4.5 ns of that edge, and
-                                               shows in STATUS from P16 of the clear ahead
+a clear that waits behind another is sent      when the handshake ahead has ended, at P10 of the
+                                               clear ahead at the latest, lands within 4.5 ns of
+                                               that edge, and shows in STATUS from P16 of the
+                                               clear ahead
 =============================================  ==================================================
 
 A read that completes at P3, P4 or P5 returns either value. A clear also removes an error that the core

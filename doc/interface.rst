@@ -225,15 +225,15 @@ write of any other offset                      pslverr, no effect
 
 The registers are listed below. Bits outside the listed fields read 0.
 
-======  ======  ======  ===========  ==================================================================
-Offset  Name    Access  Reset        Fields
-======  ======  ======  ===========  ==================================================================
-0x000   ID      RO      0x5357_4101  [31:0] engine identifier
-0x004   WINDOW  RW      0x0000_0080  [7:0] window length W, 1 to 128
-0x008   STATUS  RO,     [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy, [3] protocol_error
-                [3] W1C see 4.3
-0x00C   LANES   RO      0x0000_0008  [31:0] elements per tile and cycle
-======  ======  ======  ===========  ==================================================================
+======  ======  ========  ===========  ================================================================
+Offset  Name    Access    Reset        Fields
+======  ======  ========  ===========  ================================================================
+0x000   ID      RO        0x5357_4101  [31:0] engine identifier
+0x004   WINDOW  RW        0x0000_0080  [7:0] window length W, 1 to 128
+0x008   STATUS  RO, bit   [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy,
+                3 W1C     see 4.3      [3] protocol_error
+0x00C   LANES   RO        0x0000_0008  [31:0] elements per tile and cycle
+======  ======  ========  ===========  ================================================================
 
 WINDOW holds the window length of the sequences that start after it has reached the core. LANES is the
 number of elements that a tile handles per cycle, and a tile takes one key every 64/LANES cycles.
@@ -271,7 +271,7 @@ another value. After a core reset alone, the engine fetches the current WINDOW v
 s_axis_tready stays low until it has.
 
 4.5 Clearing protocol_error
---------------------------
+---------------------------
 
 A STATUS write with pwdata[3] = 1 clears protocol_error in the core. The other bits of pwdata have no effect,
 and a STATUS write with pwdata[3] = 0 does nothing. The clear crosses from pclk to clk by the four-phase

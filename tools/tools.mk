@@ -107,6 +107,7 @@ $(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v $(BUILD)/%/1_synth.v tools/equ
 # ---- Simulation ------------------------------------------------------------
 
 SIM_THREADS ?= 2
+SIM_DESIGN  ?= design.json
 SIM_DIR      = $(BUILD)/sim
 SIM_MODELS   = $(SIM_DIR)/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -129,12 +130,12 @@ $(SIM_DIR)/verilate/V$(BENCH_TOP): $(SIM_DIR)/sim.stamp $(SIM_DIR)/fakeram_256x1
 	     || { tail -n 30 $(SIM_DIR)/verilate.log; exit 1; }
 
 sim-verilate: $(SIM_DIR)/verilate/V$(BENCH_TOP)
-	@scripts/design_files.py design.json plusargs | scripts/bench_runs.sh $(SIM_DIR)/two_state \
+	@scripts/design_files.py $(SIM_DESIGN) plusargs | scripts/bench_runs.sh $(SIM_DIR)/two_state \
 	     +period_ns=$(CORE_PERIOD_NS) $(SIM_DIR)/verilate/V$(BENCH_TOP)
 
 # Four-state runs
 sim-four-state: $(SIM_DIR)/fakeram_256x128.v
-	@scripts/design_files.py design.json plusargs | scripts/bench_runs.sh $(SIM_DIR)/four_state \
+	@scripts/design_files.py $(SIM_DESIGN) plusargs | scripts/bench_runs.sh $(SIM_DIR)/four_state \
 	     +period_ns=$(CORE_PERIOD_NS) $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) \
 	     $(SIM_MODELS) $(SIM_SOURCES)
 

@@ -156,6 +156,19 @@ views-commit-eco: $(ECO_HANDOFF)/swa_engine.lef $(foreach corner,$(VIEW_CORNERS)
 	@cp $^ $(ECO_VIEWS_DIR)/
 	@echo "views: $(notdir $^) copied to $(ECO_VIEWS_DIR)"
 
+# ---- Bench runs of the patched design --------------------------------------
+
+# The runs of make sim and make sim-random on the patched RTL and bench, with
+# the ECO's run list
+ECO_SIM = SIM_DIR=$(ECO)/sim SIM_DESIGN=eco/design.json \
+          SIM_SOURCES="$(RTL_eco) $(wildcard models/*.sv) $(ECO_SRC)/tb/swa_tb_model_pkg.sv $(ECO_SRC)/tb/swa_engine_tb.sv"
+
+sim-eco: $(ECO)/sources.done
+	@$(MAKE) --no-print-directory sim $(ECO_SIM)
+
+sim-random-eco: $(ECO)/sources.done
+	@$(MAKE) --no-print-directory sim-random $(ECO_SIM)
+
 # ---- Targets ---------------------------------------------------------------
 
 change-eco: $(ECO)/5_route.odb
@@ -167,5 +180,5 @@ handoff-eco: $(ECO_HANDOFF_FILES)
 eco-sources: $(ECO)/sources.done
 synth-eco:   $(ECO)/1_synth.v
 
-.PHONY: eco-sources synth-eco change-eco repair-eco final-eco views-eco handoff-eco views-commit-eco
+.PHONY: sim-eco sim-random-eco eco-sources synth-eco change-eco repair-eco final-eco views-eco handoff-eco views-commit-eco
 

@@ -155,6 +155,10 @@ def main():
             if net.startswith(("1'b", "1'h")):
                 stops[net] = ("constant", net[-1], "")
             return
+        # A port keeps its name in both netlists, so the cone stops there too.
+        if net in ports:
+            stops[net] = ("port", net, "")
+            return
         if net in drivers:
             name, pin = drivers[net]
             cell = instances[name]
@@ -167,9 +171,6 @@ def main():
             for input_pin, input_net in cell["pins"].items():
                 if not is_output(cell, input_pin):
                     visit(input_net)
-            return
-        if ports.get(net) == "input":
-            stops[net] = ("port", net, "")
             return
         # Outputs of macros and of the tile blackbox have no cell LEF here.
         for name, cell in instances.items():

@@ -89,19 +89,20 @@ foreach register $::eco_registers {
 # Stop points
 # ----------------------------------------------------------------------------
 
-# An input port's net that only feeds its port buffer is taken after that
-# buffer, as the frozen cells do.
+# A port's own net is taken on the logic's side of its port buffer: after
+# the buffer of an input, before the buffer of an output.
 proc port_source_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     flow_fail "port $name has no net"
   }
   set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+      set pin [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "Y"}]
+      return [[$inst findITerm $pin] getNet]
     }
   }
   return $net

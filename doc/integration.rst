@@ -498,6 +498,19 @@ VDD   0.18% (1.28 mV)        1.39% (9.72 mV, in u_tile_2)              1.57%    
 VSS   0.17% (1.16 mV)        1.58% (11.0 mV, in u_tile_7)              1.74%            4
 ====  =====================  ========================================  ===============  ===
 
+Run 9 took power and drop of both levels at SS and FF as well, on the same layouts, each level at one corner
+with the tile counted at that corner. The figures are listed below. No share is exceeded, and the smallest
+margin is the engine's VSS drop at FF, 1.70% against 1.8%. The figures of section 8.1 and the table above
+stay those of TT, which the sign-off configurations use.
+
+======  ============  =====================  =====================  ==============  ===
+Corner  Engine power  VDD (tile + engine)    VSS (tile + engine)    Limit per rail  Run
+======  ============  =====================  =====================  ==============  ===
+SS      142.85 mW     0.18 + 1.57 = 1.75%    0.16 + 1.58 = 1.74%    3%              9
+TT      160.29 mW     0.18 + 1.39 = 1.57%    0.17 + 1.58 = 1.74%    3%              9
+FF      188.23 mW     0.20 + 1.50 = 1.69%    0.18 + 1.70 = 1.88%    3%              9
+======  ============  =====================  =====================  ==============  ===
+
 9 Layers
 ========
 
@@ -606,10 +619,61 @@ of other cells, and the figures below rest on them and are estimates:
 * the SRAM share of the power and the supply current (section 8.1), together with the engine totals,
 * the static IR drop (section 8.2), which is found at that power.
 
-12 Open Items
+12 Release 1.2
+==============
+
+Release 1.2 adds one register function. A STATUS write with pwdata[3] = 1 clears protocol_error, and a STATUS
+write no longer answers pslverr (Holyhead-SWA Interface Specification, sections 4.1 and 4.5). The change was
+made as an ECO on the final database of release 1.1 (Run 10: Error Clear ECO on the Frozen Engine), and the
+engine of release 1.2 is that ECO engine. For the chip, the register behaviour and the timing arcs of the
+models change, and nothing else. The items below compare the two engines.
+
+==========================  =========================================================================  ===
+Item                        Release 1.2 against release 1.1                                            Run
+==========================  =========================================================================  ===
+ports, pins, pin order      unchanged (the sign-off frozen check)                                      10
+outline, abstract           unchanged; the abstract equals release 1.1's below its banner              10
+power grid, bumps           unchanged                                                                  10
+registers                   STATUS bit 3 is write-one-to-clear; a STATUS write answers no pslverr      10
+models                      the same 306 pins and 501 arcs; APB and pclk arcs moved (below)            10
+scan chains                 chain 8 holds 3,399 elements (was 3,397), chain 9 holds 63 (was 60)        10
+top cells                   22,597 (was 22,496): 107 added and 6 removed                               10
+==========================  =========================================================================  ===
+
+The arcs of the SS models that moved by more than 2 ps are listed below, from scripts/lib_arcs.py on the
+committed models (views/swa_engine_SS.lib against views/eco/swa_engine_SS.lib). The APB inputs feed the new
+next state of pslverr and the clear request, and the new pclk flip-flops load the pclk tree.
+
+============================  ===========  ======  ==========  ==========  ========
+Arc                           Clock        Tables  1.1 (ps)    1.2 (ps)    Change
+============================  ===========  ======  ==========  ==========  ========
+paddr[*] hold                 pclk rising  19      -26.6       -90.8       -64.2
+pwrite hold                   pclk rising  2       46.4        14.6        -31.8
+pwdata[*] hold                pclk rising  32      -68.6       -49.8       +18.8
+paddr[*] setup                pclk rising  20      577.3       566.2       -11.1
+pwdata[*] setup               pclk rising  45      493.8       503.8       +10.0
+psel hold                     pclk rising  1       41.3        36.3        -5.0
+pwrite, penable setup         pclk rising  4       332.2       336.1       +3.9
+scan_en setup                 pclk rising  2       415.9       435.7       +19.8
+prdata[*] clock to output     pclk rising  51      396.9       428.6       +31.7
+pready clock to output        pclk rising  2       513.4       534.7       +21.3
+pslverr clock to output       pclk rising  2       581.0       583.6       +2.6
+pclk minimum period           pclk         2       561.0       563.3       +2.3
+m_axis_tvalid, s_axis_tready  clk rising   4       1040.9      1045.2      +4.3
+============================  ===========  ======  ==========  ==========  ========
+
+Each row gives the largest value of the arc's tables in each model, for the table that moved most. The
+budgets of section 7 hold with margin: the latest APB output is pslverr at 583.6 ps against the 2.5 ns output
+budget, and the pclk period is 5 ns.
+
+The release 1.2 views are views/eco/swa_engine.lef and views/eco/swa_engine_SS.lib, _TT.lib and _FF.lib,
+and make handoff-eco writes every hand-off view of the ECO engine to build/eco/handoff/. Sections 1 to 11
+describe release 1.1. Their figures hold for release 1.2 except where this section gives another.
+
+13 Open Items
 =============
 
-The items below stay open after run 8, or were not checked in it.
+The items below stay open after run 8, or were not checked in it. Release 1.2 leaves each of them open.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -632,7 +696,7 @@ The items below stay open after run 8, or were not checked in it.
   comes from the engine-model check's flat timing. Only the shift of each chain is checked, and no test
   patterns or fault coverage exist.
 * The IR drop is static, with ideal supplies at the bump feed points, and leaves out the package and the
-  chip's grid above M9. Power and current are known at TT only.
+  chip's grid above M9. Power and drop were found at SS, TT and FF (run 9), on the layouts of release 1.1.
 * DRC ran on 196 of the 980 windows of the engine and on 36 of the 84 windows of the tile. It does not judge
   the markers in rules that stock blocks break too, 104,699 in the engine and 13,927 in the tile.
 * The kit has no antenna rules and no LVS deck. LVS traced the metal to the cells' pins without extracting

@@ -101,8 +101,9 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 # ---- Sign-off ----------------------------------------------------------------
 
 # Every level from its sources to GDS, then the sign-off command on each and
-# the project's own checks. The tile runs first, since the engine's levels
-# check reads the tile's report.
+# the project's own checks. The tile runs first, since the engines' levels
+# check reads the tile's report. The frozen and the ECO engine then run side
+# by side, each with its own log.
 # SIGNOFF_FLAGS passes --record after a change that moves the recorded
 # figures, or --release for a release run.
 SIGNOFF_FLAGS ?=
@@ -110,8 +111,13 @@ SIGNOFF_FLAGS ?=
 signoff: final-tile views-tile final-engine handoff final-eco handoff-eco
 	$(MAKE) --no-print-directory power-corners
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine
-	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine_eco
+	@$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine \
+	     > $(BUILD)/signoff/engine.log 2>&1 & frozen=$$!; \
+	 $(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine_eco \
+	     > $(BUILD)/signoff/engine_eco.log 2>&1; eco=$$?; \
+	 wait $$frozen; frozen=$$?; \
+	 cat $(BUILD)/signoff/engine.log $(BUILD)/signoff/engine_eco.log; \
+	 [ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
 

@@ -15,6 +15,22 @@ engine,setup_slack_ns,0.025743
 engine,synth_cells,14225
 engine,timed_endpoints,22530
 engine,wire_length_um,244997
+engine_eco,bench_block_cycles,1208
+engine_eco,bench_lanes,8
+engine_eco,block_cycles_ratio,1
+engine_eco,cell_area_um2,3209.93
+engine_eco,core_area_um2,91300.2
+engine_eco,die_area_um2,91300.2
+engine_eco,excepted_endpoints,68
+engine_eco,exceptions,12
+engine_eco,hold_slack_ns,0.008504
+engine_eco,max_delays_ns,0.8889
+engine_eco,period_ns,0.8889
+engine_eco,power_mw,160.304
+engine_eco,setup_slack_ns,0.025566
+engine_eco,synth_cells,14209
+engine_eco,timed_endpoints,22554
+engine_eco,wire_length_um,245927
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5

@@ -28,6 +28,7 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  O
 8    abstract_route.rst   engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
 9    power_corners.rst    tile    power, IR  not run      not run   not run    not run   not run  4,023.5
 9    power_corners.rst    engine  power, IR  not run      not run   not run    not run   not run  3,200.0 own
+10   eco.rst              engine  ECO        0.0 (+25.6)  0.0       +8.5 (FF)  0         0        3,209.9 own
 ===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
 
 Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's

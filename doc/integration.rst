@@ -706,3 +706,11 @@ The items below stay open after run 8, or were not checked in it. Release 1.2 le
 * The equivalence checks compare only with scan_en at 0. For the engine, 136 of 14,853 compare points rest
   on 20,000 random cycles rather than a proof, as the sign-off report notes.
 * The specifications do not name what lies east of the engine.
+* The error clear of release 1.2 meets a stream error at one clk edge, and the ports cannot show which acts
+  first there. RTL assertions judge that tie in the bench runs. Mutants are drawn from the RTL without its
+  assertions, so a mutant that swaps the two would be caught only through the ports, where the outcome is the
+  same as that of an error one edge later.
+* The bench does not reach a clear that still waits behind another when apb_rst is set, which the
+  specification says is lost, nor the wait of a new clear for an interrupted acknowledge at the minimum APB
+  reset length (Engine Testbench, section 5).
+* The ECO engine's stage has run on one base only, and its repair stage found nothing to fix.

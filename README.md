@@ -83,15 +83,18 @@ The make targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
-| `make signoff` | both levels from their sources to GDS, the hand-off views, the sign-off command on each, and the project's own checks, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases, and the planted faults that each must catch |
+| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, both levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both levels |
+| `make signoff` | both levels and the ECO engine from their sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on the tile, the frozen engine and the ECO engine, and the project's own checks on both engines, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
+| `make check-own`, `make check-own-eco`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of the frozen and of the ECO engine, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
 | `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
+| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff (section 2) |
+| `make views-commit-eco` | copies the ECO engine's abstract and models into views/eco |
+| `make power-corners` | power and IR drop of both levels at SS, TT and FF, one folder for each corner |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
-| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states |
+| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench |
 | `make model-test` | unit tests of the reference model |
 
 build/ is where every result goes. Make a link from build/ to a folder under /var/cache to keep results

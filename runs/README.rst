@@ -29,6 +29,9 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  O
 9    power_corners.rst    tile    power, IR  not run      not run   not run    not run   not run  4,023.5
 9    power_corners.rst    engine  power, IR  not run      not run   not run    not run   not run  3,200.0 own
 10   eco.rst              engine  ECO        0.0 (+25.6)  0.0       +8.5 (FF)  0         0        3,209.9 own
+11   release_1_2.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
+11   release_1_2.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
+11   release_1_2.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)  0         0        3,209.9 own
 ===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
 
 Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's

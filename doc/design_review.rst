@@ -191,34 +191,34 @@ and are listed below. Coverage names the bench test or RTL assertion that shows 
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
 +=====+================================================+==========+================================================+================================+
-| E1  | The clear was said to land at the third or     | minor    | Section 4.5 counts from P0: the third to fifth | Passing: test clear_race, which|
-|     | fourth clk edge after clear_req rises. With    |          | clk edge after P0, within 4.5 ns.              | sweeps a stray beat over the   |
-|     | the crossing's delay and a late capture it can |          |                                                | edges around the landing.      |
+| E1  | The clear was said to land at the third or     | minor    | Section 4.5 counts from P0: the third to fifth | Passing: part clear_race of    |
+|     | fourth clk edge after clear_req rises. With    |          | clk edge after P0, within 4.5 ns.              | run config_race, which sweeps a|
+|     | the crossing's delay and a late capture it can |          |                                                | stray beat over the landing.   |
 |     | land at the fifth clk edge after P0.           |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| E2  | The host rule (a 1 read at P6 or later is a    | minor    | Section 4.5 gives the bounds of a clear that   | Passing: test clear_queued.    |
-|     | new error) fails when the clear waited behind  |          | waits (sent by P10 of the clear ahead, shown   |                                |
+| E2  | The host rule (a 1 read at P6 or later is a    | minor    | Section 4.5 gives the bounds of a clear that   | Passing: part clear_queued of  |
+|     | new error) fails when the clear waited behind  |          | waits (sent by P10 of the clear ahead, shown   || run config_race.               |
 |     | another, and no figure was given for a waiting |          | from P16) and states the rule for clears       |                                |
 |     | clear.                                         |          | written ten pclk cycles apart.                 |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| E3  | A clear written in the last cycles of a core   | minor    | Section 7 and Engine 3.3 give the rule: the    | Passing: test reset_clear_core |
+| E3  | A clear written in the last cycles of a core   | minor    | Section 7 and Engine 3.3 give the rule: the    | Passing: part reset_clear_core |
 |     | reset lands after the first cycle that follows |          | clear lands at the later of the edge after the | (a clear at each pclk edge     |
 |     | it, so it can remove an error raised right     |          | reset and its own landing edge, and clears any | from 10 before the reset to 4  |
 |     | after the reset, against the text. The core    |          | error raised before it lands. The core acts on | after it).                     |
 |     | acts on a level, not on an edge.               |          | the level clear_sync high with clear_ack low.  |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| E4  | After a core reset, a stale acknowledge can    | minor    | Section 4.5 allows ten pclk cycles of extra    | Passing: test reset_clear_core.|
+| E4  | After a core reset, a stale acknowledge can    | minor    | Section 4.5 allows ten pclk cycles of extra    | Passing: part reset_clear_core.|
 |     | delay the next clear by one handshake.         |          | latency for a clear written in the ten pclk    |                                |
 |     |                                                |          | cycles after a core reset.                     |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| E5  | The APB reset row left open whether a clear    | minor    | Section 7 states it: a clear whose clear_req   | Passing: test reset_clear_apb  |
+| E5  | The APB reset row left open whether a clear    | minor    | Section 7 states it: a clear whose clear_req   | Passing: parts reset_clear_apb |
 |     | written before the reset lands.                |          | rose at or before the edge that sets apb_rst   | and reset_clear_both. A clear  |
 |     |                                                |          | lands, and one still waiting is lost.          | still waiting at that edge is  |
 |     |                                                |          |                                                | not reached by the bench.      |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | E6  | The meeting of a stream error and a landing    | minor    | Section 2.5 gives the error's latency from a   | Passing: assertions            |
 |     | clear cannot be placed from the ports, because |          | taken beat. The RTL asserts the outcome of the | a_error_wins and a_clear_done, |
-|     | the error's latency from a taken beat was not  |          | tie, and the bench sweeps the stray beat so    | in the runs of clear_race.     |
+|     | the error's latency from a taken beat was not  |          | tie, and the bench sweeps the stray beat so    | in the part clear_race.        |
 |     | given.                                         |          | that the tie occurs.                           |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | E7  | STATUS bits were said to follow the core two   | editorial| Section 4.3 gives up to three pclk cycles and  | Not a check.                   |

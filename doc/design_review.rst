@@ -197,7 +197,7 @@ and are listed below. Coverage names the bench test or RTL assertion that shows 
 |     | land at the fifth clk edge after P0.           |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | E2  | The host rule (a 1 read at P6 or later is a    | minor    | Section 4.5 gives the bounds of a clear that   | Passing: part clear_queued of  |
-|     | new error) fails when the clear waited behind  |          | waits (sent by P10 of the clear ahead, shown   || run config_race.               |
+|     | new error) fails when the clear waited behind  |          | waits (sent by P10 of the clear ahead, shown   | run config_race.               |
 |     | another, and no figure was given for a waiting |          | from P16) and states the rule for clears       |                                |
 |     | clear.                                         |          | written ten pclk cycles apart.                 |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

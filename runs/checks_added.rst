@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 7: Engine Model and Minimum Reset Checks
-===========================================
+============================================
 
 1 Purpose
 =========

@@ -83,7 +83,12 @@ if {[llength $gates]} {
 
 # ---- Synthesis -------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/synth_stages
+# A level that must fit an outline fixed before it is built for area.
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize {*}$goal -effort $::env(SYNTH_EFFORT) -stages $out_dir/synth_stages
 
 # ---- Results ---------------------------------------------------------------
 

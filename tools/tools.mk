@@ -22,10 +22,12 @@ ss_libs = $(foreach vt,$(1),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $
 
 SYNTH_THREADS ?= 3
 SYNTH_EFFORT  ?= high
+SYNTH_GOAL_tile   ?=
+SYNTH_GOAL_engine ?=
 SYNTH_VT      ?= RVT LVT SLVT
 
 # The thread count leaves the netlist as it is, so it stays out of the stamp.
-synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(SYNTH_VT) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*)
+synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(SYNTH_VT) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*) $(SYNTH_GOAL_$*)
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
 $(BUILD)/%/synth.stamp: FORCE
@@ -42,6 +44,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	 SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
 	 SYNTH_VT="$(SYNTH_VT)" \
 	 SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	 SYNTH_GOAL=$(SYNTH_GOAL_$*) \
 	 SYNTH_THREADS=$(SYNTH_THREADS) \
 	 SYNTH_OUT=$(@D) \
 	 SIGNOFF_DIR=$(SIGNOFF_DIR) \

@@ -11,27 +11,36 @@ design_list = $(shell $(PYTHON) scripts/design_files.py $(1) $(2))
 
 # ---- Levels ----------------------------------------------------------------
 
-TOP_tile      := swa_tile
-RTL_tile      := $(call design_list,designs/tile.json,files)
-SDC_tile      := constraints/tile.func.sdc
-CLOCKS_tile   := clk
-MACROS_tile   :=
-BLACKBOX_tile :=
-SCAN_OUT_tile := scan_out_e scan_out_w
+TOP_tile       := swa_tile
+RTL_tile       := $(call design_list,designs/tile.json,files)
+SDC_tile       := constraints/tile.func.sdc
+SHIFT_SDC_tile := constraints/tile.shift.sdc
+CLOCKS_tile    := clk
+MACROS_tile    :=
+BLACKBOX_tile  :=
+SCAN_OUT_tile  := scan_out_e scan_out_w
 
-TOP_engine      := swa_engine
-RTL_engine      := $(call design_list,design.json,files)
-SDC_engine      := constraints/engine.func.sdc
-CLOCKS_engine   := clk pclk
-MACROS_engine   := fakeram_256x128 fakeram7_128x64
-BLACKBOX_engine := swa_tile
-SCAN_OUT_engine := scan_out
+TOP_engine       := swa_engine
+ENGINE_DESIGN    ?= design.json
+RTL_engine       := $(call design_list,$(ENGINE_DESIGN),files)
+SDC_engine       := constraints/engine.func.sdc
+SHIFT_SDC_engine := constraints/engine.shift.sdc
+CLOCKS_engine    := clk pclk
+MACROS_engine    := fakeram_256x128 fakeram7_128x64
+BLACKBOX_engine  := swa_tile
+SCAN_OUT_engine  := scan_out
 
 # ---- Bench -----------------------------------------------------------------
 
 BENCH_TOP      := $(call design_list,design.json,bench_top)
 SIM_SOURCES     = $(RTL_engine) $(wildcard models/*.sv) $(call design_list,design.json,bench_files)
 CORE_PERIOD_NS := 0.8889
+
+# ---- Speed grade -----------------------------------------------------------
+
+# Empty for the release grade. A grade's layout reads flow/LEVEL/settings_GRADE.tcl.
+GRADE          ?=
+GRADE_SETTINGS := $(if $(GRADE),flow/tile/settings_$(GRADE).tcl flow/engine/settings_$(GRADE).tcl)
 
 # ---- Tools and layout ------------------------------------------------------
 
@@ -72,8 +81,9 @@ tables-check:
 SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
-CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile layout check-tile check-engine \
-               equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine
+CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
+               equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
+               ci-early-engine-fast
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
@@ -88,6 +98,12 @@ ci-eco: $(BUILD)/eco/sources.done
 ci-tile:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tile
 
+# The 1.25 GHz grade's configurations. Its engine runs the ECO engine's
+# bench on the same RTL, which ci-eco has run.
+ci-fast: $(BUILD)/eco/sources.done
+	$(SIGNOFF) run signoff/tile_fast.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tile_fast
+	$(SIGNOFF) run signoff/engine_fast.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_engine_fast
+
 # The engine's early run reads the placed tile's abstract in place of the
 # final views.
 ci-early-tile: $(BUILD)/tile/3_place.odb
@@ -98,28 +114,45 @@ ci-early-engine: $(BUILD)/engine/3_place.odb $(TILE_ABSTRACT)
 	    -D tile_lef=$(BUILD)/tile/swa_tile.lef -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib \
 	    -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
 
+ci-early-tile-fast: fast-place-tile
+	$(SIGNOFF) run signoff/tile_fast.toml --early $(FAST_BUILD)/tile/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_tile_fast
+
+ci-early-engine-fast: fast-place-engine fast-abstract-tile
+	$(SIGNOFF) run signoff/engine_fast.toml --early $(FAST_BUILD)/engine/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_engine_fast -D tile_lef=$(FAST_BUILD)/tile/swa_tile.lef \
+	    -D tile_ss=$(FAST_BUILD)/tile/swa_tile_ss.lib -D tile_tt=$(FAST_BUILD)/tile/swa_tile_tt.lib \
+	    -D tile_ff=$(FAST_BUILD)/tile/swa_tile_ff.lib
+
 # ---- Sign-off ----------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command on each and
-# the project's own checks. The tile runs first, since the engines' levels
-# check reads the tile's report. The frozen and the ECO engine then run side
-# by side, each with its own log.
+# Every level of both grades from its sources to GDS, power and IR drop at
+# each corner, then the sign-off command on each level and the project's own
+# checks on each engine. The tiles run first, since the engines' levels
+# check reads the tiles' reports. Each group runs side by side, each run
+# with its own log.
 # SIGNOFF_FLAGS passes --record after a change that moves the recorded
 # figures, or --release for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: final-tile views-tile final-engine handoff final-eco handoff-eco
+# $(1) configurations
+define signoff_together
+	@mkdir -p $(BUILD)/signoff
+	@pids=""; for name in $(1); do \
+	    $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
+	        > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	 done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	 for name in $(1); do cat $(BUILD)/signoff/$$name.log; done; [ $$failed -eq 0 ]
+endef
+
+signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast
 	$(MAKE) --no-print-directory power-corners
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tile
-	@$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine \
-	     > $(BUILD)/signoff/engine.log 2>&1 & frozen=$$!; \
-	 $(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/engine_eco \
-	     > $(BUILD)/signoff/engine_eco.log 2>&1; eco=$$?; \
-	 wait $$frozen; frozen=$$?; \
-	 cat $(BUILD)/signoff/engine.log $(BUILD)/signoff/engine_eco.log; \
-	 [ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory power-corners-fast
+	$(call signoff_together,tile tile_fast)
+	$(call signoff_together,engine engine_eco engine_fast)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
+	$(MAKE) --no-print-directory check-own-fast
 
 # Power and IR drop of both levels at each corner. Each corner has a folder
 # of its own, so that the engine counts each tile with the tile's run of the
@@ -130,18 +163,48 @@ POWER_CORNERS ?= SS TT FF
 power_run = $(SIGNOFF) run signoff/$(1)_power.toml -D corner=$(2) --only $(3) -j $(SIGNOFF_JOBS) \
                 --out $(BUILD)/signoff/power_$(2)/$(1) > $(BUILD)/signoff/power_$(2)_$(1).log 2>&1
 
-power-corners: final-tile final-engine
-	@rm -rf $(BUILD)/signoff/tile
+# $(1) tile configuration, $(2) engine configuration
+define power_corners
+	@rm -rf $(BUILD)/signoff/$(1)
 	@mkdir -p $(BUILD)/signoff
 	@for corner in $(POWER_CORNERS); do \
-	    { $(call power_run,tile,$${corner},power$(COMMA)ir$(COMMA)lvs) && \
-	      $(call power_run,engine,$${corner},power$(COMMA)ir); \
-	      echo $$? > $(BUILD)/signoff/power_$$corner.status; } & \
+	    { $(call power_run,$(1),$${corner},power$(COMMA)ir$(COMMA)lvs) && \
+	      $(call power_run,$(2),$${corner},power$(COMMA)ir); \
+	      echo $$? > $(BUILD)/signoff/power_$${corner}_$(2).status; } & \
 	done; wait
 	@failed=0; for corner in $(POWER_CORNERS); do \
-	    tail -n 1 $(BUILD)/signoff/power_$${corner}_tile.log $(BUILD)/signoff/power_$${corner}_engine.log 2>/dev/null; \
-	    [ "$$(cat $(BUILD)/signoff/power_$$corner.status)" = 0 ] || failed=1; \
+	    tail -n 1 $(BUILD)/signoff/power_$${corner}_$(1).log $(BUILD)/signoff/power_$${corner}_$(2).log 2>/dev/null; \
+	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(2).status)" = 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
+endef
+
+power-corners: final-tile final-engine
+	$(call power_corners,tile,engine)
+
+# ---- 1.25 GHz grade ---------------------------------------------------------
+
+# The grade builds both levels in a folder of its own, from the tile's RTL
+# and the ECO's patched sources, with its own constraints and settings. Any
+# target of the release levels runs for the grade as fast-TARGET.
+FAST_BUILD := $(BUILD)/fast
+FAST_MAKE   = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast CORE_PERIOD_NS=0.800 \
+                  SDC_tile=constraints/tile_fast.func.sdc SDC_engine=constraints/engine_fast.func.sdc \
+                  SHIFT_SDC_engine=constraints/engine_fast.shift.sdc ENGINE_DESIGN=designs/engine_fast.json \
+                  SYNTH_GOAL_tile=area VIEWS_DIR=views/fast HANDOFF_GRADE=", 1.25 GHz grade"
+
+fast-%: $(BUILD)/eco/sources.done
+	+$(FAST_MAKE) $*
+
+final-fast: fast-final-tile fast-views-tile fast-final-engine fast-handoff
+
+power-corners-fast: final-fast
+	$(call power_corners,tile_fast,engine_fast)
+
+# The project's own checks on both levels of the grade, with the IR drop
+# figures of the grade's sign-off runs
+check-own-fast: $(BUILD)/eco/sources.done
+	+$(FAST_MAKE) check-own TARGET_IR_tile=$(BUILD)/signoff/tile_fast/report.json \
+	    TARGET_IR_engine=$(BUILD)/signoff/engine_fast/report.json
 
 FORCE:
 
@@ -149,3 +212,4 @@ FORCE:
 COMMA := ,
 
 .PHONY: power-corners signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE
+.PHONY: final-fast check-own-fast power-corners-fast ci-fast ci-early-tile-fast ci-early-engine-fast

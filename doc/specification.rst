@@ -953,3 +953,87 @@ The RTL was first frozen at commit e7c8351, after the first full pass of both le
 turn registers of section 14 changed the engine's RTL, for the reason given there, and the RTL is frozen
 again at commit 13b3aca. The tile's RTL did not change. A later RTL change needs a reason from a report, a
 review or a failing test, and a change asked for as an ECO is a patch on the frozen design.
+
+17 Speed Grade of 1.25 GHz
+==========================
+
+17.1 Grade
+----------
+
+The 1.25 GHz grade runs clk at 800 ps and is a drop-in for the 1.125 GHz engine. It has the function of
+release 1.2, the same SRAMs, and at both levels the same outline, pin positions and pin order. Its levels
+are named tile_fast and engine_fast, and engine_fast hardens eight copies of tile_fast. The limits that
+change with the grade are listed below. Every other figure of this specification holds for both grades.
+
+==========================  ==================  ===================  ==========================
+Item                        1.125 GHz           1.25 GHz             Rule
+==========================  ==================  ===================  ==========================
+clk period (func)           888.9 ps            800.0 ps
+crossing and reset bound    888.9 ps            800.0 ps             one clk period
+ingress port budget         355 ps              320 ps               40% of the period
+output stream port budget   400 ps              360 ps               45% of the period
+tile launch share           400 ps              360 ps               45% of the period
+tile input budget (max)     430 ps              390 ps               launch share + 30 ps
+tile output budget (max)    461.9 ps            413 ps               period - 27 ps - share
+==========================  ==================  ===================  ==========================
+
+The tile budgets follow the rule of the tile constraints, in which the launching tile's share of a joined
+path between neighbours is 45% of the period, the channel 10 ps and the spread of tile clock pins 20 ps.
+APB, scan shift, uncertainty, clock latency and skew bounds, the SLVT share, the IR drop shares and the
+utilization targets are unchanged. Threshold flavours share a footprint in ASAP7, so the outline is held
+while paths are sped up by flavour, and an upsized level is listed with its utilization rather than grown.
+
+17.2 Release 1.2 at 800 ps
+--------------------------
+
+The final layouts of release 1.2 were timed at SS with the grade's constraints (run 12: the tile's final
+database, and the ECO engine's with the tile's release views). The path classes are listed below, with the
+worst slack, the failing endpoints and the cells on failing paths. Classes that pass are listed with their
+worst slack when the plan names them.
+
+======  =======================================================  ==========  ========  =====  ======
+Level   Class (start to end)                                     Worst (ps)  Failing   Cells  Stages
+======  =======================================================  ==========  ========  =====  ======
+tile    weight times value (feed register to product)            -58.5       166       867    27
+tile    dot product (terms, partial sums, key score)             -58.5       47        385    23
+tile    softmax (score to running max, shift, row sum)           -51.5       9         81     20
+tile    drain buffer (group values, drain word)                  -15.1       22        91     18
+tile    accumulators (group values, shift)                       -7.5        19        98     18
+tile    ports (feed and drain chains, scan)                      +45.2       0         0      0
+engine  normalizer (reciprocal, products, rounding)              -61.8       83        698    28
+engine  output ready (m_axis_tready to output entries)           -23.1       89        304    14
+engine  sequencer (cursor)                                       -22.9       1         20     20
+engine  ingress to sequencer (head type to query feed)           -20.2       11        37     17
+engine  ring address (sequencer to SRAM)                         +38.4       0         0      0
+engine  ring read (SRAM through the bank multiplexer)            +185.5      0         0      0
+engine  K and V feed (west region to tile 0)                     +260.4      0         0      0
+======  =======================================================  ==========  ========  =====  ======
+
+The value gap of section 7.2 is a count of cycles between the tile's stages, and no path in it is a
+multicycle path. Its stages are timed in the dot-product and softmax classes, and the gap stays ten cycles.
+
+17.3 Timing Plan
+----------------
+
+Each class must reach a setup slack of 0 ps or more at SS after routing and in sign-off, with hold met at
+SS and FF. The fix of each class is listed below, in the order in which the fixes are tried. An RTL change
+is the last step, as a patch of its own with the report that calls for it.
+
+=====================  ===================================================================================
+Class                  Fix
+=====================  ===================================================================================
+tile arithmetic        Synthesis at 800 ps with RVT, LVT and SLVT, so that the adder and multiplier
+                       structures are chosen for the period, then the flow's repair at the tree and after
+                       routing, which sizes cells and swaps flavours. Next, a placement region for the
+                       product and dot-product cones.
+tile ports             None. The budgets scale with the period and keep the release margin.
+normalizer             As the tile arithmetic. Next, a region for the normalizer beside the drain input.
+output ready           Synthesis at 800 ps and the port buffer. Next, the output entries placed towards the
+                       north pins, so that m_axis_tready reaches them in 440 ps less the clock latency.
+sequencer, ingress     As the tile arithmetic.
+ring, K and V feed     None. Each keeps at least 38 ps at 800 ps.
+clock tree             Unchanged. The tile and engine trees already meet the latency and skew bounds.
+=====================  ===================================================================================
+
+The SLVT share must stay at or below 35% of each level's cells, and the utilization near 58% in the tile
+and 52% in the west region.

@@ -5,6 +5,9 @@
 HANDOFF      := $(BUILD)/handoff
 VIEWS_DIR    ?= views
 VIEW_CORNERS := SS TT FF
+
+# A grade other than the release one names itself in the views' banners.
+HANDOFF_GRADE ?=
 ENGINE_VIEWS := $(BUILD)/engine/views/swa_engine.lef \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/engine/views/swa_engine_$(corner).lib)
 
@@ -17,7 +20,7 @@ ENGINE_VIEWS := $(BUILD)/engine/views/swa_engine.lef \
 $(BUILD)/engine/views.stamp: $(BUILD)/engine/6_final.odb $(BUILD)/engine/6_final.spef $(TILE_VIEWS) FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) $(SDC_engine) \
 	    $(MACROS_engine:%=$(LIB_DIR)/%.lib) flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/engine/settings.tcl flow/engine/views.tcl
+	    flow/engine/settings.tcl flow/engine/views.tcl $(GRADE_SETTINGS)
 
 # One session for each corner, so that no view takes another corner's delays
 $(BUILD)/engine/views/swa_engine_%.lib: $(BUILD)/engine/views.stamp
@@ -31,19 +34,19 @@ $(BUILD)/engine/views/swa_engine.lef: $(BUILD)/engine/views/swa_engine_SS.lib
 .PRECIOUS: $(BUILD)/%/shift_sdc.stamp $(BUILD)/%/6_final.shift.sdc
 
 $(BUILD)/%/shift_sdc.stamp: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef FORCE
-	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) constraints/$*.shift.sdc \
-	    flow/lib/common.tcl flow/lib/corners.tcl flow/lib/resolve_shift.tcl flow/$*/settings.tcl \
+	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) $(SHIFT_SDC_$*) \
+	    flow/lib/common.tcl flow/lib/corners.tcl flow/lib/resolve_shift.tcl flow/$*/settings.tcl $(GRADE_SETTINGS) \
 	    $(call level_views,$*) $(if $(filter engine,$*),$(MACROS_engine:%=$(LIB_DIR)/%.lib))
 
 $(BUILD)/%/6_final.shift.sdc: $(BUILD)/%/shift_sdc.stamp
-	$(call layout_run,$*,flow/lib/resolve_shift.tcl,$(BUILD)/$*/6_final_shift.log,LEVEL=$* SHIFT_SDC=constraints/$*.shift.sdc)
+	$(call layout_run,$*,flow/lib/resolve_shift.tcl,$(BUILD)/$*/6_final_shift.log,LEVEL=$* SHIFT_SDC=$(SHIFT_SDC_$*))
 
 # ---- Hand-off --------------------------------------------------------------
 
 # $(1) level
 handoff_sources = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
-                  $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/6_final.shift.sdc constraints/$(1).func.sdc \
-                  constraints/$(1).shift.sdc $(BUILD)/$(1)/views/$(TOP_$(1)).lef flow/abstract_edges.py \
+                  $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/6_final.shift.sdc $(SDC_$(1)) \
+                  $(SHIFT_SDC_$(1)) $(BUILD)/$(1)/views/$(TOP_$(1)).lef flow/abstract_edges.py \
                   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(TOP_$(1))_$(corner).lib)
 handoff_views   = $(HANDOFF)/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP_$(1))_$(corner).lib)
 handoff_files   = $(addprefix $(HANDOFF)/$(TOP_$(1)),.gds .v .spef .func.sdc .shift.sdc .func.resolved.sdc \
@@ -77,17 +80,17 @@ define handoff_copy
 	@cp $(BUILD)/$(1)/6_final.gds  $(HANDOFF)/$(TOP_$(1)).gds
 	@cp $(BUILD)/$(1)/6_final.v    $(HANDOFF)/$(TOP_$(1)).v
 	@cp $(BUILD)/$(1)/6_final.spef $(HANDOFF)/$(TOP_$(1)).spef
-	@cp constraints/$(1).func.sdc  $(HANDOFF)/$(TOP_$(1)).func.sdc
-	@cp constraints/$(1).shift.sdc $(HANDOFF)/$(TOP_$(1)).shift.sdc
+	@cp $(SDC_$(1))  $(HANDOFF)/$(TOP_$(1)).func.sdc
+	@cp $(SHIFT_SDC_$(1)) $(HANDOFF)/$(TOP_$(1)).shift.sdc
 	@cp $(BUILD)/$(1)/6_final.sdc  $(HANDOFF)/$(TOP_$(1)).func.resolved.sdc
 	@cp $(BUILD)/$(1)/6_final.shift.sdc $(HANDOFF)/$(TOP_$(1)).shift.resolved.sdc
 	@$(KLAYOUT_PY) flow/abstract_edges.py --lef $(BUILD)/$(1)/views/$(TOP_$(1)).lef \
 	    --gds $(BUILD)/$(1)/6_final.gds --tech $(GDS_TECH) > $(BUILD)/$(1)/views/$(TOP_$(1)).edges.lef \
 	    2> $(BUILD)/$(1)/abstract_edges.log || { cat $(BUILD)/$(1)/abstract_edges.log; exit 1; }
-	@{ $(call lef_banner,$(TOP_$(1)).lef,abstract of the $(2),$(1)); \
+	@{ $(call lef_banner,$(TOP_$(1)).lef,abstract of the $(2)$(HANDOFF_GRADE),$(1)); \
 	   $(call view_body,$(BUILD)/$(1)/views/$(TOP_$(1)).edges.lef); } > $(HANDOFF)/$(TOP_$(1)).lef
 	@for corner in $(VIEW_CORNERS); do \
-	    { $(call lib_banner,$(TOP_$(1))_$$corner.lib,timing model of the $(2) at $$corner,$(1)); \
+	    { $(call lib_banner,$(TOP_$(1))_$$corner.lib,timing model of the $(2) at $$corner$(HANDOFF_GRADE),$(1)); \
 	      $(call view_body,$(BUILD)/$(1)/views/$(TOP_$(1))_$$corner.lib); } > $(HANDOFF)/$(TOP_$(1))_$$corner.lib; \
 	done
 endef

@@ -85,6 +85,9 @@ set west_area    [expr {($cell_area * (1.0 + $::routed_growth) + $sram_area) / $
 set logic_zone   [expr {round($::logic_zone * $dbu)}]
 set west_width   [expr {max($west_area * $dbu * $dbu / $height, $ring_row + $logic_zone)}]
 set west_width   [snap_up $west_width $x_step]
+if {$::fixed_west_width ne ""} {
+  set west_width [expr {round($::fixed_west_width * $dbu)}]
+}
 
 set channel     [snap_up [expr {$::channel * $dbu}] $x_step]
 set east_margin [snap_up [expr {$::east_margin * $dbu}] $x_step]

@@ -13,6 +13,10 @@ set ::routed_growth       0.38
 set ::utilization_margin  0.03
 set ::logic_zone          20.0
 
+# The west region follows the cells unless a grade keeps an earlier
+# outline (um).
+set ::fixed_west_width    ""
+
 # Tiles stand in a row with channels of at most 10 um, and the tile chains
 # turn in the east margin.
 set ::channel             6.0
@@ -49,3 +53,11 @@ set ::signal_layers       M2-M7
 set ::clock_layers        M4-M7
 set ::top_signal_layer    M7
 set ::top_supply_layer    M9
+
+# ---- Speed grade -----------------------------------------------------------
+
+# A grade other than the release one changes the settings above in a file
+# of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $::flow_dir/engine/settings_$::env(GRADE).tcl
+}

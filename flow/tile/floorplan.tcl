@@ -18,6 +18,9 @@ set width_step 432
 set dbu [[ord::get_db_block] getDefUnits]
 set height_dbu [expr {round($::strip_height * $dbu)}]
 set width_dbu  [expr {int(ceil($tile_area * $dbu * $dbu / $height_dbu / $width_step)) * $width_step}]
+if {$::fixed_width ne ""} {
+  set width_dbu [expr {round($::fixed_width * $dbu)}]
+}
 set height [expr {double($height_dbu) / $dbu}]
 set width  [expr {double($width_dbu) / $dbu}]
 puts [format "tile outline: cell area %.1f um2, core %.3f x %.3f um" $cell_area $width $height]

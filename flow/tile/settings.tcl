@@ -15,6 +15,9 @@ set ::utilization_margin  0.05
 # (8 rows, 45 M4 tracks).
 set ::strip_height        131.76
 
+# The width follows the cells unless a grade keeps an earlier outline (um).
+set ::fixed_width         ""
+
 # Sign-off wants every cell within 30 um of a tap along both wells. At this
 # distance a row has a tap every 50 um, offset by 25 um from its neighbours,
 # and the row-end caps are taps too, so no cell is more than 25 um from a tap
@@ -41,3 +44,11 @@ set ::signal_layers       M2-M5
 set ::clock_layers        M4-M5
 set ::top_signal_layer    M5
 set ::top_supply_layer    M5
+
+# ---- Speed grade -----------------------------------------------------------
+
+# A grade other than the release one changes the settings above in a file
+# of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $::flow_dir/tile/settings_$::env(GRADE).tcl
+}

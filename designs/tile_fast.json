@@ -1,0 +1,73 @@
+{
+  "top": "swa_tile",
+  "files": [
+    "rtl/swa_pkg.sv",
+    "rtl/swa_tables_pkg.sv",
+    "rtl/lib/swa_clock_gate.sv",
+    "rtl/lib/swa_check_enable.sv",
+    "rtl/tile/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "feed_in_rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "swa_engine_tb",
+    "files": [
+      "build/eco/src/rtl/lib/swa_sync.sv",
+      "build/eco/src/rtl/lib/swa_reset_sync.sv",
+      "build/eco/src/rtl/lib/swa_sram_256x128.sv",
+      "build/eco/src/rtl/lib/swa_sram_128x64.sv",
+      "build/eco/src/rtl/engine/*.sv",
+      "build/eco/src/tb/swa_tb_*.sv",
+      "build/eco/src/tb/swa_engine_tb.sv"
+    ],
+    "instance": "dut.u_tile_0",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=early",
+      "+test=ahead +seed=1",
+      "+test=maxrise",
+      "+test=extreme",
+      "+test=window",
+      "+test=sequences",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=config_race",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/swa_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/tile_fast.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

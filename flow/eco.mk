@@ -8,7 +8,7 @@
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_BASE    := $(BUILD)/engine
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/tb_review.patch)
 ECO_COPIED  := $(RTL_engine) $(wildcard tb/*.sv)
 
 TOP_eco      := $(TOP_engine)

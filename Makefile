@@ -40,7 +40,7 @@ CORE_PERIOD_NS := 0.8889
 
 # Empty for the release grade. A grade's layout reads flow/LEVEL/settings_GRADE.tcl.
 GRADE          ?=
-GRADE_SETTINGS := $(if $(GRADE),flow/tile/settings_$(GRADE).tcl flow/engine/settings_$(GRADE).tcl)
+grade_settings  = $(if $(GRADE),$(wildcard flow/$(1)/settings_$(GRADE).tcl))
 
 # ---- Tools and layout ------------------------------------------------------
 

@@ -26,7 +26,8 @@ picture_version = $(shell $(OPENROAD) -version)
 gds_version     = $(shell $(KLAYOUT_PY) -c 'import klayout.db; print(klayout.db.__version__)')
 
 # A stage script and the library and settings scripts that it sources
-stage_scripts = $(1) $(shell sed -n 's|^source \$$::flow_dir/|flow/|p' $(1)) $(GRADE_SETTINGS)
+stage_scripts = $(1) $(shell sed -n 's|^source \$$::flow_dir/|flow/|p' $(1)) \
+                $(call grade_settings,$(notdir $(patsubst %/,%,$(dir $(1)))))
 
 # The engine's stages time the tiles with the tile's final views.
 level_views = $(if $(filter engine,$(1)),$(TILE_VIEWS))

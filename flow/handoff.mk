@@ -20,7 +20,7 @@ ENGINE_VIEWS := $(BUILD)/engine/views/swa_engine.lef \
 $(BUILD)/engine/views.stamp: $(BUILD)/engine/6_final.odb $(BUILD)/engine/6_final.spef $(TILE_VIEWS) FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) $(SDC_engine) \
 	    $(MACROS_engine:%=$(LIB_DIR)/%.lib) flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/engine/settings.tcl flow/engine/views.tcl $(GRADE_SETTINGS)
+	    flow/engine/settings.tcl flow/engine/views.tcl $(call grade_settings,engine)
 
 # One session for each corner, so that no view takes another corner's delays
 $(BUILD)/engine/views/swa_engine_%.lib: $(BUILD)/engine/views.stamp
@@ -35,7 +35,7 @@ $(BUILD)/engine/views/swa_engine.lef: $(BUILD)/engine/views/swa_engine_SS.lib
 
 $(BUILD)/%/shift_sdc.stamp: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $(filter-out FORCE,$^) $(SHIFT_SDC_$*) \
-	    flow/lib/common.tcl flow/lib/corners.tcl flow/lib/resolve_shift.tcl flow/$*/settings.tcl $(GRADE_SETTINGS) \
+	    flow/lib/common.tcl flow/lib/corners.tcl flow/lib/resolve_shift.tcl flow/$*/settings.tcl $(call grade_settings,$*) \
 	    $(call level_views,$*) $(if $(filter engine,$*),$(MACROS_engine:%=$(LIB_DIR)/%.lib))
 
 $(BUILD)/%/6_final.shift.sdc: $(BUILD)/%/shift_sdc.stamp

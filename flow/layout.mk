@@ -27,7 +27,7 @@ endef
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) $(LAYOUT_PINS) \
-	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/power.tcl $(GRADE_SETTINGS) \
+	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/power.tcl $(call grade_settings,$*) \
 	    $(if $(filter engine,$*),$(TILE_ABSTRACT))
 
 $(BUILD)/engine/floorplan.stamp: $(TILE_ABSTRACT)
@@ -39,7 +39,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) \
-	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/place.tcl $(GRADE_SETTINGS)
+	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/place.tcl $(call grade_settings,$*)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call layout_run,$*,flow/$*/place.tcl,$(BUILD)/$*/3_place.log)
@@ -49,7 +49,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 # One session for each corner, so that no view takes another corner's delays
 $(BUILD)/tile/abstract.stamp: $(BUILD)/tile/3_place.odb FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_tile) $(LAYOUT_LIB) \
-	    flow/tile/settings.tcl flow/tile/setup.tcl flow/tile/abstract.tcl flow/lib/corners.tcl $(GRADE_SETTINGS)
+	    flow/tile/settings.tcl flow/tile/setup.tcl flow/tile/abstract.tcl flow/lib/corners.tcl $(call grade_settings,tile)
 
 $(BUILD)/tile/swa_tile_%.lib: $(BUILD)/tile/abstract.stamp
 	$(call layout_run,tile,flow/tile/abstract.tcl,$(BUILD)/tile/abstract_$*.log,CORNER=$(shell echo $* | tr a-z A-Z))

@@ -20,8 +20,8 @@ add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 2.0
 add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid engine_grid -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.128 -pitch $::m7_pitch -offset 2.0
+add_pdn_stripe -grid engine_grid -layer M8 -width 1.6   -spacing 1.0   -pitch $::m8_pitch -offset 4.0
 add_pdn_stripe -grid engine_grid -layer M9 -width 1.6   -spacing 1.0   -pitch 20.0 -offset 4.0
 
 # Cut pitches above M6 keep pdngen's via arrays within the kit's via

@@ -32,6 +32,10 @@ set ::tap_distance        25.0
 # chains' turn registers stay plain flops in the east margin.
 set ::scan_exclude        {*sync*u_stage1 scan_turn*}
 
+# Pitch of the M7 and M8 strap pairs (um)
+set ::m7_pitch            10.8
+set ::m8_pitch            10.8
+
 # ---- Placement -------------------------------------------------------------
 
 set ::place_density       0.60

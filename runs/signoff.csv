@@ -31,6 +31,22 @@ engine_eco,setup_slack_ns,0.025566
 engine_eco,synth_cells,14209
 engine_eco,timed_endpoints,22554
 engine_eco,wire_length_um,245927
+engine_fast,bench_block_cycles,1208
+engine_fast,bench_lanes,8
+engine_fast,block_cycles_ratio,1
+engine_fast,cell_area_um2,3318.1
+engine_fast,core_area_um2,91300.2
+engine_fast,die_area_um2,91300.2
+engine_fast,excepted_endpoints,68
+engine_fast,exceptions,12
+engine_fast,hold_slack_ns,0.010288
+engine_fast,max_delays_ns,0.8
+engine_fast,period_ns,0.8
+engine_fast,power_mw,174.797
+engine_fast,setup_slack_ns,0.032863
+engine_fast,synth_cells,14406
+engine_fast,timed_endpoints,22554
+engine_fast,wire_length_um,253967
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5
@@ -45,3 +61,17 @@ tile,setup_slack_ns,0.03566
 tile,synth_cells,17883
 tile,timed_endpoints,28048
 tile,wire_length_um,134447
+tile_fast,bench_block_cycles,1208
+tile_fast,bench_lanes,8
+tile_fast,cell_area_um2,4045.76
+tile_fast,core_area_um2,6944.28
+tile_fast,die_area_um2,6944.28
+tile_fast,excepted_endpoints,0
+tile_fast,exceptions,2
+tile_fast,hold_slack_ns,0.008779
+tile_fast,period_ns,0.8
+tile_fast,power_mw,11.4798
+tile_fast,setup_slack_ns,0.021332
+tile_fast,synth_cells,18143
+tile_fast,timed_endpoints,28048
+tile_fast,wire_length_um,139971

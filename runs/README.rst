@@ -7,32 +7,37 @@ the SS corner with 5% derates and the specification's uncertainty. Slack after p
 clocks and estimated wires. Sign-off figures are extracted, with the worst slack in brackets. The sign-off
 figures that the record check compares stand in signoff.csv, written by signoff run --record.
 
-===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
-Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
-1    first_synthesis.rst  tile    synthesis  n/a          n/a       n/a        n/a       n/a      3,218.6
-1    first_synthesis.rst  engine  synthesis  n/a          n/a       n/a        n/a       n/a      2,148 own
-2    first_placement.rst  tile    placement  0.0          0.0       not run    not run   not run  3,899.1
-2    first_placement.rst  engine  placement  -39.1        -137.3    not run    not run   not run  2,988.2 own
-3    first_full_pass.rst  tile    sign-off   0.0 (+32.1)  0.0       +6.0 (FF)  0         0        4,137.5
-3    first_full_pass.rst  engine  sign-off   0.0 (+24.3)  0.0       +9.6 (FF)  0         0        3,187.2 own
-4    closure.rst          tile    sign-off   0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-4    closure.rst          engine  sign-off   0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-5    release.rst          tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-5    release.rst          engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-6    release.rst          tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-6    release.rst          engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-7    checks_added.rst     tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-7    checks_added.rst     engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-8    abstract_route.rst   tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-8    abstract_route.rst   engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-9    power_corners.rst    tile    power, IR  not run      not run   not run    not run   not run  4,023.5
-9    power_corners.rst    engine  power, IR  not run      not run   not run    not run   not run  3,200.0 own
-10   eco.rst              engine  ECO        0.0 (+25.6)  0.0       +8.5 (FF)  0         0        3,209.9 own
-11   release_1_2.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)  0         0        4,023.5
-11   release_1_2.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)  0         0        3,200.0 own
-11   release_1_2.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)  0         0        3,209.9 own
-===  ===================  ======  =========  ===========  ========  =========  ========  =======  ===========
+===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
+Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   Overflow  DRC      Area (um2)
+===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
+1    first_synthesis.rst  tile    synthesis  n/a          n/a       n/a         n/a       n/a      3,218.6
+1    first_synthesis.rst  engine  synthesis  n/a          n/a       n/a         n/a       n/a      2,148 own
+2    first_placement.rst  tile    placement  0.0          0.0       not run     not run   not run  3,899.1
+2    first_placement.rst  engine  placement  -39.1        -137.3    not run     not run   not run  2,988.2 own
+3    first_full_pass.rst  tile    sign-off   0.0 (+32.1)  0.0       +6.0 (FF)   0         0        4,137.5
+3    first_full_pass.rst  engine  sign-off   0.0 (+24.3)  0.0       +9.6 (FF)   0         0        3,187.2 own
+4    closure.rst          tile    sign-off   0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+4    closure.rst          engine  sign-off   0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+5    release.rst          tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+5    release.rst          engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+6    release.rst          tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+6    release.rst          engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+7    checks_added.rst     tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+7    checks_added.rst     engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+8    abstract_route.rst   tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+8    abstract_route.rst   engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+9    power_corners.rst    tile    power, IR  not run      not run   not run     not run   not run  4,023.5
+9    power_corners.rst    engine  power, IR  not run      not run   not run     not run   not run  3,200.0 own
+10   eco.rst              engine  ECO        0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
+11   release_1_2.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+11   release_1_2.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+11   release_1_2.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
+12   grade_fast.rst       tile    800 ps     -58.5        -6,518.5  not run     not run   not run  4,023.5
+12   grade_fast.rst       ECO     800 ps     -61.8        -3,428.7  not run     not run   not run  3,209.9 own
+13   grade_fast.rst       tile_f  sign-off   0.0 (+21.3)  0.0       +8.8 (FF)   0         0        4,045.8
+13   grade_fast.rst       eng_f   sign-off   0.0 (+32.9)  0.0       +10.3 (FF)  0         0        3,318.1 own
+===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
-Synthesis reports slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's
-own cells, without the tiles and the ten SRAMs (11,958 um2).
+Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. tile_f and eng_f are the levels
+tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its own estimate, so its WNS
+is not listed. Engine areas are of the top's own cells, without the tiles and the ten SRAMs (11,958 um2).

@@ -8,9 +8,10 @@ Runs 12 and 13: Speed Grade of 1.25 GHz
 The 1.25 GHz grade runs the core clock at 800 ps on the outline, pins and pin order of release 1.2
 (Holyhead-SWA Engine Specification, section 17). Run 12 timed the final layouts of release 1.2 at 800 ps
 and sorted the failing paths into classes. Run 13 built the grade's two levels, tile_fast and engine_fast,
-and judged them with the sign-off command. Both runs were made in the working folder on commits 01d9a12 to
-the commit of this record, on a build of release 1.2 whose final DEF, netlist and SPEF of the tile, the
-frozen engine and the ECO engine have the checksums of section 6.
+and judged them with the sign-off command. Both were made in the working folder: run 12 on commit e7b42b5
+with the grade's constraints and scripts not yet committed (they went into 01d9a12 unchanged), run 13 on
+commits 01d9a12 to 2e95fec. Both used a build of release 1.2 whose final DEF, netlist and SPEF of the tile,
+the frozen engine and the ECO engine have the checksums of section 6.
 
 2 Run 12: Release 1.2 at 800 ps
 ===============================

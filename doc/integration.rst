@@ -670,10 +670,118 @@ The release 1.2 views are views/eco/swa_engine.lef and views/eco/swa_engine_SS.l
 and make handoff-eco writes every hand-off view of the ECO engine to build/eco/handoff/. Sections 1 to 11
 describe release 1.1. Their figures hold for release 1.2 except where this section gives another.
 
-13 Open Items
+13 Speed Grade of 1.25 GHz
+==========================
+
+13.1 What Differs
+-----------------
+
+The 1.25 GHz grade is a second build of release 1.2 with the core clock at 800 ps (Holyhead-SWA Engine
+Specification, section 17). It has the function, SRAMs, outline, pin positions and pin order of release 1.2 at
+both levels, so the chip's strip floorplan does not change. Its levels are tile_fast and engine_fast, and its
+views stand in views/fast under the release names. The figures below come from run 13 (Runs 12 and 13: Speed
+Grade of 1.25 GHz), made on commits 01d9a12 to 2e95fec, and from the release run of release 1.3 (run 14) where the text
+says so.
+
+The items below compare the grade's engine with release 1.2's ECO engine.
+
+==========================  ============================================================================
+Item                        1.25 GHz grade against release 1.2
+==========================  ============================================================================
+function, registers         unchanged (release 1.2's RTL, equivalence proved against it)
+ports, pins, pin order      unchanged (the sign-off frozen check on both levels)
+outline                     unchanged, 692.928 x 131.76 um, tiles 52.704 x 131.76 um
+abstracts                   both equal release 1.2's below their banners
+clk                         period 800 ps in func; shift and APB clocks unchanged
+port budgets                ingress 320 ps, output stream 360 ps (40% and 45% of the period)
+crossing and reset bounds   800 ps, one clk period
+power grid                  M7 straps at 5.4 um in place of 10.8 um; every other layer, the bumps and the
+                            M9 supply pins unchanged
+cells                       tile 21,205 placed (was 21,126), engine's own 23,921 (was 22,597)
+SLVT share                  tile 5.2% (was 3.9%), engine 5.6% (was 2.5%), limit 35%
+utilization                 tile 58.88% (was 58.56%), west region 52.42% (was 52.05%)
+==========================  ============================================================================
+
+13.2 Timing Models
+------------------
+
+The models of both levels have the same pins and arcs as release 1.2's (306 pins and 501 arcs in the engine,
+766 pins and 1,152 arcs in the tile), with new values, because both levels were synthesized and laid out
+afresh. The arcs of the engine's SS model that integration reads first are listed below, from
+scripts/lib_arcs.py on the committed models (views/eco/swa_engine_SS.lib against
+views/fast/swa_engine_SS.lib). Each row gives the largest value of the arc's tables, for the table that moved
+most, as in section 12.
+
+==========================  ===========  ==========  ==========  ========
+Arc                         Clock        1.2 (ps)    1.3 (ps)    Change
+==========================  ===========  ==========  ==========  ========
+clk minimum period          clk          861.8       767.4       -94.4
+m_axis_tdata[*] to output   clk rising   892.0       1006.1      +114.1
+m_axis_tlast to output      clk rising   913.7       1016.2      +102.5
+m_axis_tvalid to output     clk rising   1045.2      1015.1      -30.1
+s_axis_tready to output     clk rising   1034.0      1083.0      +49.0
+m_axis_tready setup         clk rising   -50.4       -143.9      -93.5
+m_axis_tready hold          clk rising   432.0       473.2       +41.2
+s_axis_tdata[*] setup       clk rising   -4.9        -138.2      -133.3
+s_axis_tdata[*] hold        clk rising   364.8       425.4       +60.6
+s_axis_tuser[*] setup       clk rising   -53.0       -191.4      -138.4
+rst_n setup                 clk rising   -147.9      -177.5      -29.6
+pclk minimum period         pclk         563.3       546.4       -16.9
+prdata[*] to output         pclk rising  401.7       450.5       +48.8
+pslverr to output           pclk rising  583.6       619.6       +36.0
+paddr[*] setup              pclk rising  565.4       439.0       -126.4
+pwdata[*] setup             pclk rising  526.9       426.9       -100.0
+scan_en hold                pclk rising  -140.2      161.6       +301.8
+scan_en setup               clk rising   1616.7      1495.2      -121.5
+scan_out[*] to output       clk rising   1032.8      1179.2      +146.4
+==========================  ===========  ==========  ==========  ========
+
+The port budgets of section 7 and of the grade hold at their operating points, as the sign-off slack of
+each level shows, while the table values above reach to the largest load and slew of each table. The
+engine's minimum clk period in the SS model is 767.4 ps, 32.6 ps under the grade's period.
+
+The tile's models serve only to time the engine netlist, and their arcs moved by up to 110 ps, at the largest
+table values, since the feed and drain registers were sized afresh. The flat timing check holds them to within
+10 ps of flat timing.
+
+13.3 Power and IR Drop
+----------------------
+
+Power and static IR drop of both levels at each corner, from the workload run, are listed below, from the
+power corners of run 14 (make power-corners and make power-corners-fast), with release 1.2's in brackets.
+Each engine counts every tile with the tile's run at the same corner. The drops are static, with the bumps
+of section 8.2 as ideal sources.
+
+======  ==================  ==================  ====================  ====================
+Corner  Tile power (mW)     Engine power (mW)   Engine drop VDD (%)   Engine drop VSS (%)
+======  ==================  ==================  ====================  ====================
+SS      9.33 (8.37)         155.30 (142.85)     1.44 (1.57)           1.35 (1.58)
+TT      11.48 (10.29)       174.80 (160.29)     1.18 (1.39)           1.34 (1.58)
+FF      14.97 (13.42)       206.14 (188.23)     1.17 (1.50)           1.45 (1.70)
+======  ==================  ==================  ====================  ====================
+
+The tile's own drop is 0.24% to 0.27% on each rail, against its share of 1.2%. The grade draws 8.7% to
+9.5% more power than release 1.2, and its engine grid (M7 at half the pitch) keeps the engine's drop
+below release 1.2's. The worst rail is VSS at FF, 0.27% + 1.45% = 1.72% of the 3% limit. The tile's
+leakage stays at 0.01 mW to 0.15 mW, with 5.2% of its cells SLVT. The SRAM figures rest on the power
+budgets of section 8.1.
+
+13.4 Checks
+-----------
+
+Both levels of the grade gave SIGNOFF PASS in run 13, tile_fast with 29 checks and engine_fast with 31,
+each with a frozen check of its ports, pins, pin order and outline against release 1.2's final DEF. The
+project's own checks passed on both (make check-own-fast): every scan chain shifts, every control output is
+known after reset at normal and minimum reset lengths, the tile models agree with flat timing to 0.7 ps at
+every tile port pin and the engine models to 2.8 ps at every engine port, at SS, TT and FF, the abstract
+routes from outside in four orientations, and every target is met. The bench is the ECO engine's on the
+same RTL, run at 800 ps.
+
+14 Open Items
 =============
 
-The items below stay open after run 8, or were not checked in it. Release 1.2 leaves each of them open.
+The items below stay open after run 8, or were not checked in it. Releases 1.2 and 1.3 leave each of them
+open, apart from the two items of the error clear that the bench of release 1.3 now covers.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -706,11 +814,15 @@ The items below stay open after run 8, or were not checked in it. Release 1.2 le
 * The equivalence checks compare only with scan_en at 0. For the engine, 136 of 14,853 compare points rest
   on 20,000 random cycles rather than a proof, as the sign-off report notes.
 * The specifications do not name what lies east of the engine.
-* The error clear of release 1.2 meets a stream error at one clk edge, and the ports cannot show which acts
-  first there. RTL assertions judge that tie in the bench runs. Mutants are drawn from the RTL without its
-  assertions, so a mutant that swaps the two would be caught only through the ports, where the outcome is the
-  same as that of an error one edge later.
-* The bench does not reach a clear that still waits behind another when apb_rst is set, which the
-  specification says is lost, nor the wait of a new clear for an interrupted acknowledge at the minimum APB
-  reset length (Engine Testbench, section 5).
+* The bench of release 1.3 places a stream error at exactly the clk edge at which a clear lands, from its own
+  model of the crossing, which is exact without cell delays. A design whose crossing takes another edge
+  within the bounds of the Interface Specification, section 4.5, fails that check until the model is
+  updated (Engine Testbench, section 5.7).
+* After an APB reset a new clear never waits for an interrupted acknowledge in simulation, at any reset
+  length, so that wait is checked only through a queued clear (Engine Testbench, section 5.6).
 * The ECO engine's stage has run on one base only, and its repair stage found nothing to fix.
+* In the 1.25 GHz grade the engine's clock reaches its latest flop in 593.6 ps at SS (run 13), 6.4 ps inside
+  the 600 ps limit and over the project's own 580 ps budget, and the root reaches tile 7's clock pin in
+  361.3 ps against 340 ps budgeted. The tree was not changed for the grade.
+* The grade's models and the release's have the same pins and arcs with new values (section 13.2). A chip
+  that switches grades must time the engine with the grade's views.

@@ -1041,7 +1041,7 @@ and 52% in the west region.
 17.4 Power Grid of the Grade
 ----------------------------
 
-The grade draws more power than the 1.125 GHz engine (205.8 mW against 188.2 mW at FF in run 13), and with
-the grid of section 13 the engine's VSS drop at FF exceeds its 1.8% share. The grade's engine therefore has its M7 straps at a
-pitch of 5.4 um in place of 10.8 um. Every other layer of both grids, the bumps and the M9 supply pins are
-those of section 13, and the tile's grid is unchanged.
+The grade draws more power than the 1.125 GHz engine (206.1 mW against 188.2 mW at FF in run 14). With the
+grid of section 13 the engine's VSS drop at FF reached 1.89% in run 13, over its 1.8% share, so the grade's
+engine has its M7 straps at a pitch of 5.4 um in place of 10.8 um. Every other layer of both grids, the
+bumps and the M9 supply pins are those of section 13, and the tile's grid is unchanged.

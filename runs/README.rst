@@ -36,6 +36,11 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 12   grade_fast.rst       ECO     800 ps     -61.8        -3,428.7  not run     not run   not run  3,209.9 own
 13   grade_fast.rst       tile_f  sign-off   0.0 (+21.3)  0.0       +8.8 (FF)   0         0        4,045.8
 13   grade_fast.rst       eng_f   sign-off   0.0 (+32.9)  0.0       +10.3 (FF)  0         0        3,318.1 own
+14   release_1_3.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+14   release_1_3.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+14   release_1_3.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
+14   release_1_3.rst      tile_f  release    0.0 (+21.3)  0.0       +8.8 (FF)   0         0        4,045.8
+14   release_1_3.rst      eng_f   release    0.0 (+32.9)  0.0       +10.3 (FF)  0         0        3,318.1 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. tile_f and eng_f are the levels

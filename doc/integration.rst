@@ -680,15 +680,15 @@ The 1.25 GHz grade is a second build of release 1.2 with the core clock at 800 p
 Specification, section 17). It has the function, SRAMs, outline, pin positions and pin order of release 1.2 at
 both levels, so the chip's strip floorplan does not change. Its levels are tile_fast and engine_fast, and its
 views stand in views/fast under the release names. The figures below come from run 13 (Runs 12 and 13: Speed
-Grade of 1.25 GHz), made on commits 01d9a12 to 2e95fec, and from the release run of release 1.3 (run 14) where the text
-says so.
+Grade of 1.25 GHz), made on commits 01d9a12 to 2e95fec, and from the release run of release 1.3 (run 14) where
+the text says so.
 
 The items below compare the grade's engine with release 1.2's ECO engine.
 
 ==========================  ============================================================================
 Item                        1.25 GHz grade against release 1.2
 ==========================  ============================================================================
-function, registers         unchanged (release 1.2's RTL, equivalence proved against it)
+function, registers         unchanged (release 1.2's RTL; sign-off proves the netlists equal to it)
 ports, pins, pin order      unchanged (the sign-off frozen check on both levels)
 outline                     unchanged, 692.928 x 131.76 um, tiles 52.704 x 131.76 um
 abstracts                   both equal release 1.2's below their banners

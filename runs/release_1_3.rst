@@ -89,9 +89,9 @@ engine_fast  83d59dd05724db4a  7ce5c0b142d8c145  03755a1c3992ccb0
 
 The tile, the frozen engine and the ECO engine of run 14 have the final DEF, netlist and SPEF of the build of
 tag v1.2 made at the start of this work (Runs 12 and 13, section 6), and the views in views/ and views/eco/
-equal the fresh build. Their power corners gave run 11's figures (engine 142.85, 160.29 and 188.23 mW at SS, TT and FF),
-and their sign-off figures are run 11's: setup +35.7 ps (tile), +25.7 ps (frozen engine) and +25.6 ps (ECO
-engine) at SS, hold +8.1 ps, +8.5 ps and +8.5 ps at FF.
+equal the fresh build. Their power corners gave run 11's figures (engine 142.85, 160.29 and 188.23 mW at SS,
+TT and FF), and their sign-off figures are run 11's: setup +35.7 ps (tile), +25.7 ps (frozen engine) and +25.6
+ps (ECO engine) at SS, hold +8.1 ps, +8.5 ps and +8.5 ps at FF.
 
 6 Not Checked
 =============

@@ -1,19 +1,20 @@
 # Holyhead-SWA
 
-Holyhead-SWA is a sliding-window attention engine with sink tokens, built as an ASAP7 hard macro for a
-1.125 GHz core clock, with a second speed grade of 1.25 GHz on the same outline and pins. It computes softmax(Q K^T) V for query blocks of eight rows with head dimension 64,
-with Q, K and V in FP8 E4M3 and BF16 results. Eight identical hardened tiles (`swa_tile`, one query row
-each) sit west to east in a 5:1 strip. The top (`swa_engine`) holds the 128-bit AXI4-Stream ingress, the
-K and V ring buffers (eight 256x128 SRAMs), the sink memories (two 128x64 SRAMs), the sequencer, a
-table-based normalizer, the 64-bit AXI4-Stream output and APB registers in their own clock domain.
+Holyhead-SWA is a sliding-window attention engine with sink tokens, built as an ASAP7 hard macro for a 1.125
+GHz core clock, with a second speed grade of 1.25 GHz on the same outline and pins. It computes softmax(Q K^T)
+V for query blocks of eight rows with head dimension 64, with Q, K and V in FP8 E4M3 and BF16 results. Eight
+identical hardened tiles (`swa_tile`, one query row each) sit west to east in a 5:1 strip. The top
+(`swa_engine`) holds the 128-bit AXI4-Stream ingress, the K and V ring buffers (eight 256x128 SRAMs), the sink
+memories (two 128x64 SRAMs), the sequencer, a table-based normalizer, the 64-bit AXI4-Stream output and APB
+registers in their own clock domain.
 
 ![Routed engine](doc/images/engine_routed.png)
 
 The picture shows the routed engine (692.9 x 131.8 um), with the ring SRAMs in four facing pairs along the
-north side of the west region, the sink pair in the south band, the top logic, and the eight tiles as abstracts.
-The routed tile is in [doc/images/tile_routed.png](doc/images/tile_routed.png). Both are drawn from the final
-DEF of run 4, the layout of release 1.1, by flow/lib/final_picture.tcl (0.5 um a pixel for the engine, 0.2 um for
-the tile) and scaled down for the documents.
+north side of the west region, the sink pair in the south band, the top logic, and the eight tiles as
+abstracts. The routed tile is in [doc/images/tile_routed.png](doc/images/tile_routed.png). Both are drawn from
+the final DEF of run 4, the layout of release 1.1, by flow/lib/final_picture.tcl (0.5 um a pixel for the
+engine, 0.2 um for the tile) and scaled down for the documents.
 
 ![Routed engine of the 1.25 GHz grade](doc/images/engine_fast_routed.png)
 

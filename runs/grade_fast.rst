@@ -44,7 +44,9 @@ engine  K and V feed          +260.4      0         0      0
 The worst tile path runs from the feed register's value data through 20 cells, of which 2 are SLVT and
 most are LVT full adders and AO32 gates, into the weight-times-value product. The release tile has 3.9%
 SLVT cells, so the plan of the specification, section 17.3, started from synthesis at 800 ps with the three
-flavours and the flow's repair, and kept regions and pin-facing in reserve.
+flavours and the flow's repair, and kept regions and pin-facing in reserve. The plan was written into the
+specification while the first runs of both levels were under way, and those runs applied its first fix
+only.
 
 3 Run 13: Layouts of the Grade
 ==============================

@@ -12,7 +12,8 @@ design_list = $(shell $(PYTHON) scripts/design_files.py $(1) $(2))
 # ---- Levels ----------------------------------------------------------------
 
 TOP_tile       := swa_tile
-RTL_tile       := $(call design_list,designs/tile.json,files)
+TILE_DESIGN    ?= designs/tile.json
+RTL_tile       := $(call design_list,$(TILE_DESIGN),files)
 SDC_tile       := constraints/tile.func.sdc
 SHIFT_SDC_tile := constraints/tile.shift.sdc
 CLOCKS_tile    := clk
@@ -100,7 +101,7 @@ ci-tile:
 
 # The 1.25 GHz grade's configurations. Its engine runs the ECO engine's
 # bench on the same RTL, which ci-eco has run.
-ci-fast: $(BUILD)/eco/sources.done
+ci-fast: $(BUILD)/grade/sources.done
 	$(SIGNOFF) run signoff/tile_fast.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tile_fast
 	$(SIGNOFF) run signoff/engine_fast.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_engine_fast
 
@@ -183,16 +184,18 @@ power-corners: final-tile final-engine
 
 # ---- 1.25 GHz grade ---------------------------------------------------------
 
-# The grade builds both levels in a folder of its own, from the tile's RTL
-# and the ECO's patched sources, with its own constraints and settings. Any
-# target of the release levels runs for the grade as fast-TARGET.
+# The grade builds both levels in a folder of its own, from the ECO's
+# patched sources with the grade's own patches, and with its own constraints
+# and settings. Any target of the release levels runs for the grade as
+# fast-TARGET.
 FAST_BUILD := $(BUILD)/fast
 FAST_MAKE   = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast CORE_PERIOD_NS=0.800 \
                   SDC_tile=constraints/tile_fast.func.sdc SDC_engine=constraints/engine_fast.func.sdc \
                   SHIFT_SDC_engine=constraints/engine_fast.shift.sdc ENGINE_DESIGN=designs/engine_fast.json \
+                  TILE_DESIGN=designs/tile_fast.json \
                   SYNTH_GOAL_tile=area VIEWS_DIR=views/fast HANDOFF_GRADE=", 1.25 GHz grade"
 
-fast-%: $(BUILD)/eco/sources.done
+fast-%: $(BUILD)/grade/sources.done
 	+$(FAST_MAKE) $*
 
 final-fast: fast-final-tile fast-views-tile fast-final-engine fast-handoff
@@ -202,7 +205,7 @@ power-corners-fast: final-fast
 
 # The project's own checks on both levels of the grade, with the IR drop
 # figures of the grade's sign-off runs
-check-own-fast: $(BUILD)/eco/sources.done
+check-own-fast: $(BUILD)/grade/sources.done
 	+$(FAST_MAKE) check-own TARGET_IR_tile=$(BUILD)/signoff/tile_fast/report.json \
 	    TARGET_IR_engine=$(BUILD)/signoff/engine_fast/report.json
 

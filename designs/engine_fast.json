@@ -1,11 +1,11 @@
 {
   "top": "swa_engine",
   "files": [
-    "build/eco/src/rtl/swa_pkg.sv",
-    "build/eco/src/rtl/swa_tables_pkg.sv",
-    "build/eco/src/rtl/lib/*.sv",
-    "build/eco/src/rtl/tile/*.sv",
-    "build/eco/src/rtl/engine/*.sv"
+    "build/grade/src/rtl/swa_pkg.sv",
+    "build/grade/src/rtl/swa_tables_pkg.sv",
+    "build/grade/src/rtl/lib/*.sv",
+    "build/grade/src/rtl/tile/*.sv",
+    "build/grade/src/rtl/engine/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,8 +35,8 @@
   "bench": {
     "top": "swa_engine_tb",
     "files": [
-      "build/eco/src/tb/swa_tb_*.sv",
-      "build/eco/src/tb/swa_engine_tb.sv"
+      "build/grade/src/tb/swa_tb_*.sv",
+      "build/grade/src/tb/swa_engine_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,11 +1,11 @@
 {
   "top": "swa_tile",
   "files": [
-    "rtl/swa_pkg.sv",
-    "rtl/swa_tables_pkg.sv",
-    "rtl/lib/swa_clock_gate.sv",
-    "rtl/lib/swa_check_enable.sv",
-    "rtl/tile/*.sv"
+    "build/grade/src/rtl/swa_pkg.sv",
+    "build/grade/src/rtl/swa_tables_pkg.sv",
+    "build/grade/src/rtl/lib/swa_clock_gate.sv",
+    "build/grade/src/rtl/lib/swa_check_enable.sv",
+    "build/grade/src/rtl/tile/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,13 +23,13 @@
   "bench": {
     "top": "swa_engine_tb",
     "files": [
-      "build/eco/src/rtl/lib/swa_sync.sv",
-      "build/eco/src/rtl/lib/swa_reset_sync.sv",
-      "build/eco/src/rtl/lib/swa_sram_256x128.sv",
-      "build/eco/src/rtl/lib/swa_sram_128x64.sv",
-      "build/eco/src/rtl/engine/*.sv",
-      "build/eco/src/tb/swa_tb_*.sv",
-      "build/eco/src/tb/swa_engine_tb.sv"
+      "build/grade/src/rtl/lib/swa_sync.sv",
+      "build/grade/src/rtl/lib/swa_reset_sync.sv",
+      "build/grade/src/rtl/lib/swa_sram_256x128.sv",
+      "build/grade/src/rtl/lib/swa_sram_128x64.sv",
+      "build/grade/src/rtl/engine/*.sv",
+      "build/grade/src/tb/swa_tb_*.sv",
+      "build/grade/src/tb/swa_engine_tb.sv"
     ],
     "instance": "dut.u_tile_0",
     "inc": [],

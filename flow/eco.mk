@@ -38,6 +38,28 @@ $(ECO)/sources.done: $(ECO)/sources.stamp
 
 $(ECO)/synth.stamp: $(ECO)/sources.done
 
+# ---- Sources of the 1.25 GHz grade -----------------------------------------
+
+# The grade's power revision changes the ECO's sources by patches of its
+# own, applied to a copy, so that the release levels keep theirs.
+GRADE_SRC     := $(BUILD)/grade/src
+GRADE_PATCHES := $(wildcard eco/power_tile.patch) $(wildcard eco/power_engine.patch)
+
+.PRECIOUS: $(BUILD)/grade/sources.stamp $(BUILD)/grade/sources.done
+
+$(BUILD)/grade/sources.stamp: $(ECO)/sources.done FORCE
+	+@scripts/stamp.sh $@ "" $(ECO)/sources.stamp $(GRADE_PATCHES)
+
+$(BUILD)/grade/sources.done: $(BUILD)/grade/sources.stamp
+	@echo "patched sources in $(GRADE_SRC)"
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp -r $(ECO_SRC)/. $(GRADE_SRC)
+	@for patch in $(GRADE_PATCHES); do \
+	    patch -s -p1 -d $(GRADE_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
 # ---- Change on the frozen database -----------------------------------------
 
 # The changed registers' fan-in cones of the patched synthesis are copied

@@ -1045,3 +1045,98 @@ The grade draws more power than the 1.125 GHz engine (206.1 mW against 188.2 mW 
 grid of section 13 the engine's VSS drop at FF reached 1.89% in run 13, over its 1.8% share, so the grade's
 engine has its M7 straps at a pitch of 5.4 um in place of 10.8 um. Every other layer of both grids, the
 bumps and the M9 supply pins are those of section 13, and the tile's grid is unchanged.
+
+17.5 Workload Power of the Grade
+--------------------------------
+
+Power is the sign-off power check at TT over the workload test of the locked bench. The tile's activity is
+taken in tile 0, which carries the drains of all eight tiles, and its ports are driven by BUFx4 and loaded
+with 10 fF. The activity comes from a simulation without cell delays, so glitch power is not counted. The
+engine's figure adds eight times the tile's power, the SRAMs' typical views (3.5 mW each, whatever their
+accesses) and the SRAM budget of the limits (36.0 mW) to the power of its own cells. Release 1.3 draws
+11.48 mW in each tile and 174.8 mW in the engine; release 1.4 must reach 10.8 mW and 169.0 mW.
+
+The breakdown below was taken from the power runs of release 1.3's layouts (the final databases of run 14)
+by scripts/power_groups.py. A cell's own part is its internal and leakage power, its net part the switching
+power of the net that it drives, so a removed driver moves most of its net part to another cell. A register
+is behind a gate when a clock gate lies on its clock path. The tile's groups are listed first.
+
+========================  ======  ========  ========  ========  =====
+Tile group                Cells   Own (mW)  Net (mW)  Total     Share
+========================  ======  ========  ========  ========  =====
+registers outside gates   1,526   2.983     0.467     3.450     30.0%
+other combinational       11,131  1.471     1.749     3.220     28.0%
+registers behind a gate   5,284   1.533     0.014     1.547     13.5%
+clock tree                374     0.564     0.898     1.462     12.7%
+repair buffers            1,386   0.202     1.145     1.347     11.7%
+port buffers              764     0.095     0.254     0.349     3.0%
+hold buffers              740     0.050     0.056     0.106     0.9%
+total                                                 11.480
+========================  ======  ========  ========  ========  =====
+
+A combinational cell carries no unit name after flat synthesis, so it is counted in the unit that owns most
+of the registers that it reaches. The tile's units are listed below.
+
+=================  ======  ========  ========  ========
+Tile unit          Cells   Own (mW)  Net (mW)  Total
+=================  ======  ========  ========  ========
+accumulators       6,734   2.382     1.696     4.078
+dot product        3,778   1.797     0.977     2.774
+clock tree         374     0.564     0.898     1.462
+weight times value 2,366   0.494     0.380     0.873
+drain buffer       3,798   0.753     0.064     0.817
+feed register      580     0.582     0.076     0.657
+ports              1,123   0.127     0.418     0.545
+softmax            658     0.190     0.065     0.255
+query register     1,794   0.010     0.009     0.018
+=================  ======  ========  ========  ========
+
+The engine's own cells draw 11.84 mW of its 46.96 mW, the rest being the SRAMs' views. Its groups and the
+units above 0.2 mW are listed below.
+
+========================  ======  ========  ========  ========
+Engine group or unit      Cells   Own (mW)  Net (mW)  Total
+========================  ======  ========  ========  ========
+registers outside gates   3,481   5.470     0.160     5.630
+clock tree                225     1.364     1.963     3.328
+repair buffers            7,626   0.590     1.103     1.692
+other combinational       10,739  0.490     0.558     1.048
+hold and port buffers     1,850   0.092     0.047     0.139
+normalizer                6,980   1.646     0.458     2.104
+sequencer                 2,427   1.049     0.306     1.355
+output                    2,280   1.005     0.065     1.070
+key and value rings       3,473   1.178     0.598     1.777
+ingress                   2,038   0.683     0.066     0.749
+key and value sinks       1,567   0.652     0.050     0.702
+drain collector           322     0.193     0.020     0.213
+========================  ======  ========  ========  ========
+
+Every register that the clock reaches draws 1.5 to 2.5 uW from its clock pin, whether its data change or
+not, so a register outside a gate that rarely loads is the largest loss. In the tile, 298 such registers
+change on fewer than 2% of cycles and draw 0.44 mW. In the engine, 1,900 do and draw 2.75 mW, among them the
+output entries (520 bits, 0.79 mW), the sinks' buffers (256 bits, 0.39 mW) and the sequencer's query feed
+(128 bits, 0.19 mW). The classes, their causes and fixes, and the savings expected are listed below. A
+register added for a fix costs as much as about ten buffers, and cells added in the tile are paid for by
+cells removed, because it fills 58.88% of an outline whose band ends at 59%.
+
+==================================  ========  ==============================================  ===============
+Class (figure in release 1.3)       Cause     Fix                                             Saving expected
+==================================  ========  ==============================================  ===============
+tile, rarely loaded registers       clock     clock gates on each register's own load         0.3 mW
+(298, 0.44 mW)                      pins      condition (query feed, selects, softmax state)
+tile, pipeline registers            idle      enables on the valid where a gate pays for      0.1 mW
+(1,228, 3.0 mW)                     cycles    itself (valids high on 93% of cycles)
+tile, drain buffer (2,068 behind    data      none: the data pins follow the accumulators'    0
+gates, 0.59 mW)                     pins      sum, and a gate on each bit does not fit
+tile, repair buffers (1.35 mW)      wide      power recovery of slack above the margin;       0.05 mW
+                                    selects   most of the figure is the nets' own load
+tile and engine, clock tree         leaf      leaves moved behind the new gates, tree         0.2 mW
+(1.46 mW and 3.33 mW)               loads     settings that keep latency and skew
+engine, rarely loaded registers     clock     clock gates on each register's own load         1.5 mW
+(1,900, 2.75 mW)                    pins      condition (output entries, sinks, rings)
+==================================  ========  ==============================================  ===============
+
+The engine's figure falls by eight times the tile's saving and by the saving in its own cells. The SRAM
+clocks stay ungated, because the typical views give each macro the same power whatever its accesses. No
+register stage is removed and no cycle count changes, so the value gap of section 7.2 and the throughput of
+section 9 stay as they are.

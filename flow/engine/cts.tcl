@@ -83,9 +83,37 @@ foreach cell [all_registers -clock [get_clocks clk] -cells] {
     dict set core_registers [$inst getName] 1
   }
 }
+# A leaf below a clock gate is skipped where the grade gates the top's own
+# registers, because the SRAM clocks must stay ungated.
+proc behind_clock_gate {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+set ungated_leaves [expr {[info exists ::sram_ungated_leaves] && $::sram_ungated_leaves}]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  if {$ungated_leaves && [behind_clock_gate $inst]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]

@@ -14,3 +14,15 @@ set ::fixed_west_width    222.912
 # to 1.45% (run 13). M7 strap ends are not pins, so the abstract keeps
 # release 1.2's supply pins.
 set ::m7_pitch            5.4
+
+# ---- Clock tree ------------------------------------------------------------
+
+# The grade gates registers of the top, so the SRAM clock pins are hung
+# only on leaf buffers that no clock gate feeds.
+set ::sram_ungated_leaves 1
+
+# With the grade's denser placement the builder filled its leaf clusters to
+# about 31 registers and padded the branch to the tiles with a BUFx4 and
+# BUFx8 pair, which put tile 7's clock pin 361 ps from the root at SS.
+# Clusters of at most 30 um keep that branch on BUFx12f cells.
+set_cts_config -sink_clustering_max_diameter 30

@@ -151,6 +151,7 @@ signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-
 	$(MAKE) --no-print-directory power-corners-fast
 	$(call signoff_together,tile tile_fast)
 	$(call signoff_together,engine engine_eco engine_fast)
+	$(MAKE) --no-print-directory power-groups-fast
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory check-own-fast
@@ -203,6 +204,15 @@ final-fast: fast-final-tile fast-views-tile fast-final-engine fast-handoff
 power-corners-fast: final-fast
 	$(call power_corners,tile_fast,engine_fast)
 
+# Power of both levels of the grade by group and by unit, from the
+# configurations' own sign-off power runs
+power-groups-fast:
+	$(PYTHON) scripts/power_groups.py $(BUILD)/signoff/tile_fast $(FAST_BUILD)/tile/6_final.v \
+	    > $(BUILD)/signoff/tile_fast.power_groups.txt
+	$(PYTHON) scripts/power_groups.py $(BUILD)/signoff/engine_fast $(FAST_BUILD)/engine/6_final.v \
+	    > $(BUILD)/signoff/engine_fast.power_groups.txt
+	@head -n 14 $(BUILD)/signoff/tile_fast.power_groups.txt $(BUILD)/signoff/engine_fast.power_groups.txt
+
 # The project's own checks on both levels of the grade, with the IR drop
 # figures of the grade's sign-off runs
 check-own-fast: $(BUILD)/grade/sources.done
@@ -215,4 +225,4 @@ FORCE:
 COMMA := ,
 
 .PHONY: power-corners signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE
-.PHONY: final-fast check-own-fast power-corners-fast ci-fast ci-early-tile-fast ci-early-engine-fast
+.PHONY: final-fast check-own-fast power-corners-fast power-groups-fast ci-fast ci-early-tile-fast ci-early-engine-fast

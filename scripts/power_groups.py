@@ -1,22 +1,13 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # power_groups.py : workload power of a level by group and by unit
-#
-# Reads the per-instance table and the activity of a sign-off power run
-# (power/instances.tsv and activity/activity.tcl under the run's folder) and
-# the routed netlist, and writes the power of each group of cells and each
-# unit, split into the cells' own part (internal and leakage) and the part of
-# the nets they drive (switching).
-#
-# Groups: registers outside any clock gate, registers behind a gate, the
-# clock tree (buffers and gates), repair, hold and port buffers, and other
-# combinational cells. Registers whose output changes on fewer than
-# --rare percent of clock cycles are counted apart as well.
-#
-# Units: a register belongs to the unit of its name; any other cell to the
-# unit that owns most of the registers it reaches through combinational
-# cells (port buffers to "ports", the clock tree to "clock").
 # ----------------------------------------------------------------------------
+
+# The figures are those of a sign-off power run (power/instances.tsv, with
+# the activity of activity/activity.tcl). A cell's own part is its internal
+# and leakage power, its net part the switching power of the net it drives.
+# Combinational cells carry no unit name after flat synthesis, so each is
+# given the unit that owns most of the registers it reaches.
 
 import argparse
 import collections
@@ -172,7 +163,9 @@ def main():
     for name, (cell, own, net) in power.items():
         if name not in netlist:
             continue
-        if is_register(cell):
+        if not re.search(r"_ASAP7_75t_(R|L|SL)$", cell):
+            group, unit = "macros", "macros"
+        elif is_register(cell):
             group = "registers behind a gate" if gated(name) else "registers outside gates"
             unit = unit_of(name) or "top"
             pins = netlist[name][1]

@@ -783,6 +783,11 @@ same RTL, run at 800 ps.
 The items below stay open after run 8, or were not checked in it. Releases 1.2 and 1.3 leave each of them
 open, apart from the two items of the error clear that the bench of release 1.3 now covers.
 
+The power revision of the 1.25 GHz grade (release 1.4) is under way on main and has no release run. Until it
+has one, the grade's hand-off views are those of release 1.3 in views/fast, and a chip must not take the
+grade's views from a build of main. The revision adds clock gates at both levels, so its Liberty arcs, power
+and IR figures will differ from section 13 and are not yet measured in sign-off.
+
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
   The resolved copies of both modes (LEVEL.func.resolved.sdc and LEVEL.shift.resolved.sdc) need none, but

@@ -41,8 +41,13 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 14   release_1_3.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
 14   release_1_3.rst      tile_f  release    0.0 (+21.3)  0.0       +8.8 (FF)   0         0        4,045.8
 14   release_1_3.rst      eng_f   release    0.0 (+32.9)  0.0       +10.3 (FF)  0         0        3,318.1 own
+15   power_fast.rst       tile_f  trials     0.0 (+25.2)  0.0       +8.8 (FF)   not run   not run  4,040.1
+15   power_fast.rst       eng_f   trials     0.0 (+16.0)  0.0       +11.9 (FF)  not run   not run  3,072.2 own
+16   power_fast.rst       tile_f  final      0.0          0.0       +9.4        0         not run  4,040.0
+16   power_fast.rst       eng_f   final      0.0          0.0       +9.8        0         not run  3,216.2 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
-Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. tile_f and eng_f are the levels
+Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 15 lists the kept trial of
+each level of the power revision, and run 16 the flow's final reports of both levels built together. tile_f and eng_f are the levels
 tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its own estimate, so its WNS
 is not listed. Engine areas are of the top's own cells, without the tiles and the ten SRAMs (11,958 um2).

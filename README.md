@@ -24,6 +24,16 @@ Both are drawn in the same way from the final DEF of run 13, the layout of relea
 
 ## 1 Status
 
+Release 1.4, a power revision of the 1.25 GHz grade, is **in progress and not signed off**. Its goals are
+10.8 mW for tile_fast and 169.0 mW for engine_fast at TT in the workload, against release 1.3's 11.48 mW and
+174.8 mW. Main from commit dc3d8cc builds the grade with clock gates on the tile's and the engine's own load
+conditions (eco/power_tile.patch, eco/power_engine.patch) and a grade-only clock-tree setting. On trial layouts
+the tile drew 10.695 mW and the engine's own cells 6.12 mW in place of 11.82 mW (run 15, in
+[Runs 15 and 16: Power of the Grade](runs/power_fast.rst)). No release run of 1.4 has been made, so the
+goals, the grade's rebuilt views and its recorded figures stand in tb/pending, views/fast still holds release
+1.3's views, and the engine's clock latency is still over the project's 580 ps budget. The 1.125 GHz grade is
+unchanged. Tag v1.3 holds the signed-off grade, described below.
+
 Release 1.3 (tag v1.3) is **signed off** in both grades. Its release run (run 14, commit 2e95fec) was made
 from a fresh clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`,
 followed by `make check-faults`, and took 96 minutes. It gave SIGNOFF PASS on all five configurations: the
@@ -42,7 +52,7 @@ Release 1.3 holds two grades of the same engine:
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
 release 1.2 as a further patch (Engine Testbench, section 5.7), which the configurations of the ECO engine and
-of both fast levels run. tb/pending is empty. The tag v1.3 differs from commit 2e95fec only in records and
+of both fast levels run. tb/pending was empty at tag v1.3. The tag v1.3 differs from commit 2e95fec only in records and
 documents.
 
 The table below sets the targets of the specification against the measured figures of the 1.125 GHz grade's

@@ -98,5 +98,8 @@ Open
 - Root-to-flop latency of the engine is still over the 580 ps budget (586.4 ps in the analysis). The tile's
   clock gates add 6.1 ps to its latest flop, which the engine has not yet been measured with.
 - The drain input hold saves 0.76 mW by itself and needs 36 um2 that the tile does not have.
+- The release engine was rebuilt after the clock-tree stage changed (make final-engine): its clock-tree
+  database came out the same, and its final DEF, netlist and SPEF keep release 1.2's checksums
+  (bf4ac3ec99bd4d6d, 8be4a7b596ef6590, 25d0e7d793117bdb). The tile and the ECO engine were not rebuilt.
 - Equivalence, gate-level simulation, IR drop at each corner, scan and the four-state checks have not run
   on the patched layouts.

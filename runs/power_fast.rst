@@ -80,8 +80,12 @@ Build (run 16)
 ==============
 
 Run 16 built both levels from commit d7e3cbc with the kept fixes (make final-fast). The flow's final reports
-are listed below. The sign-off runs of both configurations were started on these layouts, and their
-figures are not recorded here.
+are listed below. The sign-off run of tile_fast on this layout passed 27 checks. Its goal of 10.8 mW was met
+(10.695 mW), so its pending row was removed. It failed only rebuilt, because views/fast still holds release
+1.3's views, and record, because runs/signoff.csv holds release 1.3's figures. Both stand in tb/pending until
+the release run. Its figures were setup +25.2 ps at SS, hold +8.8 ps at FF (+7.9 ps at TT), utilization
+58.79%, mean clock arrival 209.5 ps at SS, skew 16.4 ps and port skew 8.2 ps. The sign-off run of
+engine_fast was started after it and stopped unfinished at the end of the session.
 
 =============  ================  ============  ============  ==================
 Level          Cell area (um2)   Setup (SS)    Hold (FF)     Clock at SS (ps)
@@ -93,7 +97,7 @@ engine_fast    3,216.2 own       +26.4 ps      +9.8 ps       297.1 to 653.4
 Open
 ====
 
-- No release run of 1.4, so neither goal is signed off, and views/fast, the README's targets and the
+- No release run of 1.4, so neither level is signed off, and views/fast, the README's targets and the
   integration notes still give release 1.3.
 - Root-to-flop latency of the engine is still over the 580 ps budget (586.4 ps in the analysis). The tile's
   clock gates add 6.1 ps to its latest flop, which the engine has not yet been measured with.

@@ -29,8 +29,10 @@ Release 1.4, a power revision of the 1.25 GHz grade, is **in progress and not si
 174.8 mW. Main from commit dc3d8cc builds the grade with clock gates on the tile's and the engine's own load
 conditions (eco/power_tile.patch, eco/power_engine.patch) and a grade-only clock-tree setting. On trial layouts
 the tile drew 10.695 mW and the engine's own cells 6.12 mW in place of 11.82 mW (run 15, in
-[Runs 15 and 16: Power of the Grade](runs/power_fast.rst)). No release run of 1.4 has been made, so the
-goals, the grade's rebuilt views and its recorded figures stand in tb/pending, views/fast still holds release
+[Runs 15 and 16: Power of the Grade](runs/power_fast.rst)). A sign-off run of tile_fast on the build of
+commit d7e3cbc (run 16) met its 10.8 mW goal at 10.695 mW and failed only its rebuilt views and recorded
+figures. No release run of 1.4 has been made, so the engine's goal, the grade's rebuilt views and its
+recorded figures stand in tb/pending, views/fast still holds release
 1.3's views, and the engine's clock latency is still over the project's 580 ps budget. The 1.125 GHz grade is
 unchanged. Tag v1.3 holds the signed-off grade, described below.
 

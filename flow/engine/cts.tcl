@@ -60,12 +60,28 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
+# Where the grade names a threshold flavour for the tree, its buffers and
+# the clock gates that synthesis mapped are taken from that flavour.
+if {[info exists ::clock_tree_vt]} {
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(ICGx[0-9]+_ASAP7_75t)_R$} [[$inst getMaster] getName] -> base]} {
+      $inst swapMaster [$db findMaster ${base}$::clock_tree_vt]
+    }
+  }
+}
+
 # The tiles' timing models carry their own tree delay, which the builder
 # balances against the top's registers. The skew bound keeps the tile
 # clock pins within the 20 ps that the tiles' port budgets allow.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer   BUFx12f_ASAP7_75t_L
+if {[info exists ::clock_tree_vt]} {
+  set clock_buffers [string map [list _L $::clock_tree_vt] $clock_buffers]
+  set root_buffer   [string map [list _L $::clock_tree_vt] $root_buffer]
+}
 set max_skew      20
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew $max_skew
+clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers -max_skew $max_skew
 report_cts -out_file $::results_dir/4_cts.cts.rpt
 
 # ----------------------------------------------------------------------------

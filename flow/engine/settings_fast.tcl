@@ -26,3 +26,13 @@ set ::sram_ungated_leaves 1
 # BUFx8 pair, which put tile 7's clock pin 361 ps from the root at SS.
 # Clusters of at most 30 um keep that branch on BUFx12f cells.
 set_cts_config -sink_clustering_max_diameter 30
+
+# The root reached its latest flop in 596.6 ps at SS on run 16's layout, over
+# the project's 580 ps budget: tile 7's clock pin at 358.4 ps and the tile's
+# own 238.1 ps behind it, with the top's registers balanced to that. Clock
+# buffers and clock gates of the SLVT flavour in the engine's tree bring the
+# tile pins to about 317 ps and the latest flop to about 555 ps, with 319
+# tree cells in place of 376 and 0.27 mW less clock-tree power (run 17).
+# The tile's tree keeps LVT cells: SLVT there cost 0.23 mW of clock power in
+# each tile.
+set ::clock_tree_vt _SL

@@ -63,15 +63,15 @@ tile,timed_endpoints,28048
 tile,wire_length_um,134447
 tile_fast,bench_block_cycles,1208
 tile_fast,bench_lanes,8
-tile_fast,cell_area_um2,4045.76
+tile_fast,cell_area_um2,4040.05
 tile_fast,core_area_um2,6944.28
 tile_fast,die_area_um2,6944.28
 tile_fast,excepted_endpoints,0
 tile_fast,exceptions,2
-tile_fast,hold_slack_ns,0.008779
+tile_fast,hold_slack_ns,0.007944
 tile_fast,period_ns,0.8
-tile_fast,power_mw,11.4798
-tile_fast,setup_slack_ns,0.021332
-tile_fast,synth_cells,18143
-tile_fast,timed_endpoints,28048
-tile_fast,wire_length_um,139971
+tile_fast,power_mw,10.6949
+tile_fast,setup_slack_ns,0.025181
+tile_fast,synth_cells,18187
+tile_fast,timed_endpoints,28080
+tile_fast,wire_length_um,131242

@@ -184,7 +184,18 @@ foreach iterm $turn_clocks {
   $iterm connect $east_clock
   lappend turn_pins [get_pins [[$iterm getInst] getName]/CLK]
 }
-set turn_box [[[lindex $turn_clocks 0] getInst] getBBox]
+# The chain stands by the first turn register, or, where the grade asks for
+# it, by the northmost one next to tile 7's clock pin, so that the wire down
+# the east margin hangs on the chain's last buffer and not on tile 7's pin.
+set turn_anchor [lindex $turn_clocks 0]
+if {[info exists ::turn_chain_north] && $::turn_chain_north} {
+  foreach iterm $turn_clocks {
+    if {[[[$iterm getInst] getBBox] yMax] > [[[$turn_anchor getInst] getBBox] yMax]} {
+      set turn_anchor $iterm
+    }
+  }
+}
+set turn_box [[$turn_anchor getInst] getBBox]
 set turn_location [list [expr {double([$turn_box xMin]) / $dbu}] [expr {double([$turn_box yMax]) / $dbu + 0.27}]]
 for {set stage 0} {$stage < $::turn_clock_stages} {incr stage} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $turn_pins -location $turn_location \

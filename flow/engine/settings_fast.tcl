@@ -36,3 +36,7 @@ set_cts_config -sink_clustering_max_diameter 30
 # The tile's tree keeps LVT cells: SLVT there cost 0.23 mW of clock power in
 # each tile.
 set ::clock_tree_vt _SL
+
+# The turn registers' clock chain stands by the northmost turn register, so
+# that tile 7's clock pin does not carry the wire down the east margin.
+set ::turn_chain_north 1

@@ -34,19 +34,19 @@ engine_eco,wire_length_um,245927
 engine_fast,bench_block_cycles,1208
 engine_fast,bench_lanes,8
 engine_fast,block_cycles_ratio,1
-engine_fast,cell_area_um2,3131.46
+engine_fast,cell_area_um2,3130.22
 engine_fast,core_area_um2,91300.2
 engine_fast,die_area_um2,91300.2
 engine_fast,excepted_endpoints,68
 engine_fast,exceptions,12
-engine_fast,hold_slack_ns,0.011057
+engine_fast,hold_slack_ns,0.010691
 engine_fast,max_delays_ns,0.8
 engine_fast,period_ns,0.8
-engine_fast,power_mw,163.06
-engine_fast,setup_slack_ns,0.032471
+engine_fast,power_mw,163.051
+engine_fast,setup_slack_ns,0.027702
 engine_fast,synth_cells,12181
 engine_fast,timed_endpoints,22622
-engine_fast,wire_length_um,257276
+engine_fast,wire_length_um,256883
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5

@@ -777,16 +777,100 @@ every tile port pin and the engine models to 2.8 ps at every engine port, at SS,
 routes from outside in four orientations, and every target is met. The bench is the ECO engine's on the
 same RTL, run at 800 ps.
 
+13.5 Release 1.4
+----------------
+
+Release 1.4 is a power revision of the grade, with the same levels, names and views in views/fast. Its
+figures come from run 17 (Runs 15 to 17: Power of the Grade), the sign-off runs of commit adc9506, and from
+the release run of release 1.4 (run 18) where the text says so. The items below compare it with release 1.3's
+grade.
+
+==========================  ============================================================================
+Item                        Release 1.4 against release 1.3's grade
+==========================  ============================================================================
+function, registers         unchanged: the same RTL with clock gates on the registers' own load
+                            conditions (16 in each tile, 34 in the top); no stage or cycle count moved
+ports, pins, pin order      unchanged (the sign-off frozen check on both levels)
+outline, abstracts          unchanged; both LEF views equal release 1.3's
+power grid                  unchanged (M7 straps at 5.4 um)
+clock tree                  the engine's tree and clock gates on SLVT cells, the tiles' on LVT cells
+clk pin to any flip-flop    542.6 ps at SS (was 593.6), within the 580 ps budget; tile clock pins 294.4
+                            to 303.5 ps (was up to 361.3), spread 9.1 ps
+clk insertion in the model  443.9 to 539.3 ps at SS (was 490.0 to 575.1), first slew index, rising
+pclk insertion in the model 55.8 to 60.1 ps at SS (was 102.6 to 110.1)
+SLVT share                  tile 7.0% (was 5.2%), engine 6.6% (was 5.6%), limit 35%
+utilization                 tile 58.79% (was 58.88%), west region 51.79% (was 52.42%)
+power at TT, workload       tile 10.695 mW (was 11.48), engine 163.05 mW (was 174.80)
+==========================  ============================================================================
+
+The chip's tree must balance its neighbours against the new insertion delays: the engine's registers are
+now reached about 36 to 46 ps earlier on clk and about 47 ps earlier on pclk. The models of both levels have
+the same pins and arcs as release 1.3's (306 pins and 501 arcs in the engine, 766 pins and 1,152 arcs in the
+tile), with new values. The engine's SS arcs that integration reads first are listed below, from
+scripts/lib_arcs.py on the committed models (views/fast/swa_engine_SS.lib of release 1.3 and of release 1.4),
+in the same form as section 13.2.
+
+==========================  ===========  ==========  ==========  ========
+Arc                         Clock        1.3 (ps)    1.4 (ps)    Change
+==========================  ===========  ==========  ==========  ========
+clk minimum period          clk          767.4       783.0       +15.6
+m_axis_tdata[*] to output   clk rising   1021.1      965.9       -55.2
+m_axis_tlast to output      clk rising   966.0       863.2       -102.8
+m_axis_tvalid to output     clk rising   1066.6      892.1       -174.4
+s_axis_tready to output     clk rising   1083.0      1013.0      -70.0
+m_axis_tready setup         clk rising   -169.2      -124.9      +44.3
+m_axis_tready hold          clk rising   469.3       393.5       -75.8
+s_axis_tdata[*] setup       clk rising   -127.9      -132.0      -4.2
+s_axis_tdata[*] hold        clk rising   443.9       401.0       -43.0
+s_axis_tuser[*] setup       clk rising   -207.3      -157.9      +49.4
+rst_n setup                 clk rising   -177.5      -182.4      -4.9
+pclk minimum period         pclk         546.4       492.8       -53.6
+prdata[*] to output         pclk rising  517.5       461.6       -55.8
+pslverr to output           pclk rising  619.6       539.5       -80.1
+paddr[*] setup              pclk rising  440.0       526.3       +86.3
+pwdata[*] setup             pclk rising  487.9       544.4       +56.5
+scan_en hold                pclk rising  139.8       74.5        -65.3
+scan_en setup               clk rising   1495.2      2095.2      +599.9
+scan_out[*] to output       clk rising   566.0       487.9       -78.2
+==========================  ===========  ==========  ==========  ========
+
+The engine's minimum clk period in the SS model is 783.0 ps, 17.0 ps under the grade's period. scan_en now
+also reaches the test enables of the new clock gates, and its setup arc to clk grew by 600 ps at the largest
+table values. Neither mode times a change of scan_en, which must change while clk is stopped or runs at the
+shift rate of 10 ns (section 6). The tile's arcs moved by up to 200 ps at the largest table values, and the
+flat timing check of run 17 holds its models within 0.7 ps of flat timing at every tile port pin, and the
+engine's within 1.8 ps at every engine port.
+
+Power and static IR drop of both levels at each corner, from the workload run, are listed below, from the
+power corners of the release run of release 1.4 (run 18, make power-corners-fast), with release 1.3's in
+brackets, measured in the same way as in section 13.3.
+
+======  ==================  ==================  ====================  ====================
+Corner  Tile power (mW)     Engine power (mW)   Engine drop VDD (%)   Engine drop VSS (%)
+======  ==================  ==================  ====================  ====================
+SS      8.75 (9.33)         146.50 (155.30)     1.41 (1.44)           1.26 (1.35)
+TT      10.69 (11.48)       163.05 (174.80)     1.14 (1.18)           1.25 (1.34)
+FF      13.95 (14.97)       190.99 (206.14)     1.09 (1.17)           1.35 (1.45)
+======  ==================  ==================  ====================  ====================
+
+The tile's own drop is 0.21% to 0.25% on each rail, against its share of 1.2%. The grade's engine draws 5.7%
+to 7.3% less than release 1.3's, and the worst rail is now VDD at SS, 0.21% + 1.41% = 1.62% of the 3% limit.
+At TT the tile's leakage is 0.02 mW, with 7.0% of its cells SLVT, and the leakage of the engine's own cells
+0.03 mW, most of it in its SLVT cells (sign-off power runs of run 17). The SRAM figures rest on the power
+budgets of section 8.1.
+
+Both levels gave SIGNOFF PASS in run 17 and in the release run, with the frozen check against release 1.2's
+final DEF, and the project's own checks passed on both (make check-own-fast).
+
 14 Open Items
 =============
 
 The items below stay open after run 8, or were not checked in it. Releases 1.2 and 1.3 leave each of them
-open, apart from the two items of the error clear that the bench of release 1.3 now covers.
+open, apart from the two items of the error clear that the bench of release 1.3 now covers, and release
+1.4 leaves them open too.
 
-The power revision of the 1.25 GHz grade (release 1.4) is under way on main and has no release run. Until it
-has one, the grade's hand-off views are those of release 1.3 in views/fast, and a chip must not take the
-grade's views from a build of main. The revision adds clock gates at both levels, so its Liberty arcs, power
-and IR figures will differ from section 13 and are not yet measured in sign-off.
+Release 1.4 replaces the grade's views in views/fast (section 13.5), and tag v1.3 keeps the first revision
+of the grade.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -826,8 +910,5 @@ and IR figures will differ from section 13 and are not yet measured in sign-off.
 * After an APB reset a new clear never waits for an interrupted acknowledge in simulation, at any reset
   length, so that wait is checked only through a queued clear (Engine Testbench, section 5.6).
 * The ECO engine's stage has run on one base only, and its repair stage found nothing to fix.
-* In the 1.25 GHz grade the engine's clock reaches its latest flop in 593.6 ps at SS (run 13), 6.4 ps inside
-  the 600 ps limit and over the project's own 580 ps budget, and the root reaches tile 7's clock pin in
-  361.3 ps against 340 ps budgeted. The tree was not changed for the grade.
 * The grade's models and the release's have the same pins and arcs with new values (section 13.2). A chip
   that switches grades must time the engine with the grade's views.

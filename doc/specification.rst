@@ -1140,3 +1140,19 @@ The engine's figure falls by eight times the tile's saving and by the saving in 
 clocks stay ungated, because the typical views give each macro the same power whatever its accesses. No
 register stage is removed and no cycle count changes, so the value gap of section 7.2 and the throughput of
 section 9 stay as they are.
+
+17.6 Engine Clock Tree of the Grade
+-----------------------------------
+
+The clock gates of section 17.5 put the tile's latest flip-flop behind a gate, 238 ps from its clock pin at
+SS, and the engine's tree of release 1.3 reached tile 7's pin in about 358 ps, so that the root reached the
+latest flip-flop in about 597 ps, over the 580 ps budget of section 12. The engine's tree of the grade is
+therefore built from SLVT clock buffers, and the clock gates that synthesis maps in the engine take the SLVT
+flavour too. The tile's tree keeps LVT cells, since SLVT cells there cost more clock power than the tile's
+goal allows. The chain of clock buffers that clocks the turn registers from tile 7's clock pin stands by the
+northmost turn register, next to that pin, so that tile 7's pin does not carry the wire down the east
+margin and the tile clock pins stay within the 20 ps spread of section 12. The budgets of section 12 and the
+limits of section 17.3 are unchanged.
+
+The release's grid (section 13) would hold the engine's drop at FF within its 1.8% share with the power of
+release 1.4, by a small margin, but the grade keeps its M7 straps at the pitch of section 17.4.

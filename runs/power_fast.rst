@@ -1,12 +1,13 @@
-=====================================
-Runs 15 and 16: Power of the Grade
-=====================================
+=======================================
+Runs 15 to 17: Power of the Grade
+=======================================
 
-The power revision of the 1.25 GHz grade (release 1.4) lowers the workload power of tile_fast and
-engine_fast with the same function, SRAMs, outline, pins and timing limits. Run 15 measured release 1.3 and
-the trial layouts of each fix. Run 16 built both levels with the fixes that were kept (commit 16f7c3c to
-d7e3cbc) and started their sign-off runs. No release run of 1.4 has been made, so the goals stay in
-tb/pending and the grade's views in views/fast are still those of release 1.3.
+The power revision of the 1.25 GHz grade (release 1.4) lowers the workload power of tile_fast and engine_fast
+with the same function, SRAMs, outline, pins and timing limits. Run 15 measured release 1.3 and the trial
+layouts of each fix. Run 16 built both levels with the fixes that were kept (commit 16f7c3c to d7e3cbc) and
+started their sign-off runs. Run 17 brought the engine's clock latency back within the project's budget, tried
+the release grid, and signed off both levels with --record on the build of commit adc9506. The release run of
+1.4 is recorded in Run 18: Release 1.4.
 
 Measurement
 ===========
@@ -94,16 +95,120 @@ tile_fast      4,040.0           +20.2 ps      +9.4 ps       184.1 to 255.5
 engine_fast    3,216.2 own       +26.4 ps      +9.8 ps       297.1 to 653.4
 =============  ================  ============  ============  ==================
 
+Clock Latency and Grid (run 17)
+===============================
+
+The sign-off run of engine_fast on run 16's layouts finished in run 17. It measured 163.35 mW at TT against
+the 169.0 mW goal (its own cells 6.657 mW), setup +25.9 ps at SS and hold +9.5 ps, and failed only levels
+(the tile's run of run 16 had failed on its open rows), goals (the pending row that the met goal no longer
+needed), rebuilt and record. check-targets on the same layouts gave 596.6 ps from the root to the latest flop
+at SS, at u_tile_7/u_accumulators.shifted[255]: tile 7's clock pin at 358.4 ps and the tile's own 238.1 ps.
+The top's registers reached 562.7 to 593.4 ps.
+
+The tile's tree is balanced to its latest gated branch: the accumulators' read stage (256 flops) and the
+query register's in-use bits (512 flops) all stand at 238.1 ps, so taking away one gate would not move it.
+In the engine the builder balances the top's registers against the tiles' flops, that is a tile pin plus
+the 238 ps of the tile's model. The routed tree, traced buffer by buffer, reached tile 0's pin, 223 um east
+of the root, through nine buffers by way of a branch point at x = 338 um, in 339.4 ps without padding, and
+tile 7's pin in 358.4 ps with two pairs of side-by-side buffers (about 58 ps) that balance it to the others.
+A BUFx12f stage over about 117 um of M6 takes 40 to 50 ps at SS. Four trials followed, each a layout of the
+engine (trial D also of its power and IR drop at FF).
+
+==========================================  ==============  ==============  ============  ==========  ======
+Trial                                       Tile pins (ps)  Latest flop     Setup (SS)    Power       Kept
+==========================================  ==============  ==============  ============  ==========  ======
+run 16 (LVT tree)                           339.4 to 358.4  596.6 ps        +25.9 ps      6.657 mW    base
+A: own trunk to the tile pins               344.5 to 357.3  636.7 ps        not run       not run     no
+B: SLVT tree and gates in tile and engine   299.9 to 311.3  530.6 ps        +22.7 ps      tile 10.928 no
+C: SLVT tree and gates in the engine only   294.7 to 317.0  555.1 ps        +32.5 ps      6.365 mW    yes
+D: C on the release grid (M7 at 10.8 um)    280.7 to 292.3  539.8 ps        +54.9 ps      not run     no
+==========================================  ==============  ==============  ============  ==========  ======
+
+Pins and latest flop are check-targets figures at SS, power the engine's own cells at TT, setup the sign-off
+timing check for C and the flow's final report for B and D.
+
+- A: repeaters along the north edge and a binary tree with a leaf buffer for each pair of tiles in the
+  channels, kept out of the builder by -skip_nets. It was no faster than the builder's tree over the same
+  distance, and the top's registers, balanced against it, came later.
+- B: the tile's latest flop came at 206.0 ps, but the tile drew 10.928 mW, over its 10.8 mW goal: its clock
+  tree rose from 1.469 to 1.718 mW (421 tree cells in place of 354).
+- C: the engine's tree and its clock gates on SLVT cells, the tile's on LVT. The engine's tree fell from 376
+  to 319 cells and from 2.172 to 1.902 mW, its hold buffers from 2,903 to 2,091, and hold at FF rose to
+  +11.1 ps. Commit 6c5841b.
+- C, built in main at commit 6c5841b: the project's own checks then measured 561.6 ps from the root to the
+  latest flop at SS, but the tile clock pins 22.3 ps apart, over the specification's 20 ps budget. Tile 7's
+  pin came last because its leaf buffer, sized before the turn registers' clock chain was hung on tile 7's
+  net, also drove the chain's first buffer by the southmost turn register, 130 um down the east margin.
+  Commit adc9506 puts the chain by the northmost turn register, next to tile 7's pin: the tile pins then
+  came at 294.4 to 303.5 ps at SS (spread 9.1 ps, 5.2 ps at FF) and the top's flops at 488.0 to 542.6 ps.
+  The flow's worst setup slack at SS went from +30.8 to +17.0 ps (a normalizer path, after the repairs that
+  the new tree led to).
+- D: with the revision's lower power the release grid held the engine's drop at FF to 1.765% on VSS (13.6 mV
+  at u_tile_7) and 1.556% on VDD, within the 1.8% share by 0.035 points, with the engine at 191.31 mW at FF.
+  The grid keeps M7 at half the pitch, where the share keeps a wider margin. A first IR run of this trial
+  left the tile's lvs check out, so the engine counted no power in the tiles; its figure (1.12%) was
+  discarded.
+
+Sign-off Runs (run 17)
+======================
+
+Both levels were signed off with --record on the build of commit adc9506, tile_fast first, since the
+engine's levels check reads the tile's run. Their views were copied into views/fast and their figures into
+runs/signoff.csv (commits 66a7db1 and 3812302). tile_fast's layout is run 16's.
+
+===========  ============  ===========  ============  ============  ============  ==========
+Level        Verdict       Power (TT)   Setup (SS)    Hold          Cell area     Run time
+===========  ============  ===========  ============  ============  ============  ==========
+tile_fast    PASS, 29      10.695 mW    +25.2 ps      +7.9 ps (TT)  4,040.0 um2   17 min
+engine_fast  PASS, 31      163.05 mW    +27.7 ps      +10.7 ps (FF) 3,130.2 own   23 min
+===========  ============  ===========  ============  ============  ============  ==========
+
+Slack before and after the revision, at SS for setup and at the worst corner for hold, is tile +21.3 to +25.2
+ps and +8.8 (FF) to +7.9 ps (TT), engine +32.9 to +27.7 ps and +10.3 to +10.7 ps (FF). Both keep the
+grade's margin of +10 ps at SS. The project's own checks passed on that build (make check-own-fast): every
+scan chain shifts, every control output is known after reset at normal and minimum reset lengths, the tile
+models agree with flat timing to 0.7 ps and the engine models to 1.8 ps, the abstract routes from outside in
+four orientations, and all 26 targets are met. Among them:
+
+=====================================  ==============  ==============  ============
+Figure (check-targets)                 SS              FF              Budget at SS
+=====================================  ==============  ==============  ============
+clk pin to the tile clock pins         294.4 to 303.5  up to 210.6     340
+spread of the tile clock pins          9.1             5.2             20
+tile clock pin to tile flip-flops      up to 238.1     up to 141.0     240
+clk pin to the top's flip-flops        488.0 to 542.6  313.9 to 362.7
+clk pin to any flip-flop               542.6           362.7           580
+skew across the engine, clk            54.6            48.8            80
+skew within a tile                     16.8            14.3            60
+static drop, tile + engine, VDD (TT)   0.22% + 1.14%                   3%
+static drop, tile + engine, VSS (TT)   0.23% + 1.25%                   3%
+utilization, tile / west region        58.79% / 51.79%                 58% / 52% +- 1
+SLVT share, tile / engine              7.0% / 6.6%                     35%
+=====================================  ==============  ==============  ============
+
+The power by group of both levels at TT, before (release 1.3) and after, is listed below. The engine's rows
+are of its own cells; its figure adds eight tiles (85.56 mW), the SRAMs' views (35.14 mW) and the SRAM
+budget (36.0 mW).
+
+========================  ===============  ===============  ===============  ===============
+Group                     Tile, 1.3 (mW)   Tile, 1.4 (mW)   Engine, 1.3      Engine, 1.4
+========================  ===============  ===============  ===============  ===============
+registers outside gates   3.450            0.179            5.630            1.010
+registers behind a gate   1.547            4.351            none             1.044
+other combinational       3.220            3.175            1.048            0.841
+clock tree                1.462            1.469            3.328            1.894
+repair buffers            1.347            1.070            1.692            1.379
+port buffers              0.349            0.353            0.037            0.044
+hold buffers              0.106            0.098            0.102            0.141
+total                     11.480           10.695           11.837           6.353
+========================  ===============  ===============  ===============  ===============
+
 Open
 ====
 
-- No release run of 1.4, so neither level is signed off, and views/fast, the README's targets and the
-  integration notes still give release 1.3.
-- Root-to-flop latency of the engine is still over the 580 ps budget (586.4 ps in the analysis). The tile's
-  clock gates add 6.1 ps to its latest flop, which the engine has not yet been measured with.
 - The drain input hold saves 0.76 mW by itself and needs 36 um2 that the tile does not have.
-- The release engine was rebuilt after the clock-tree stage changed (make final-engine): its clock-tree
-  database came out the same, and its final DEF, netlist and SPEF keep release 1.2's checksums
-  (bf4ac3ec99bd4d6d, 8be4a7b596ef6590, 25d0e7d793117bdb). The tile and the ECO engine were not rebuilt.
-- Equivalence, gate-level simulation, IR drop at each corner, scan and the four-state checks have not run
-  on the patched layouts.
+- The tile's tree stays on LVT cells, so its latest flop is still 238.1 ps from its pin at SS, 1.9 ps inside
+  its 240 ps budget.
+- The release engine was rebuilt after the clock-tree stage changed in run 16 (make final-engine): its final
+  DEF, netlist and SPEF kept release 1.2's checksums (bf4ac3ec99bd4d6d, 8be4a7b596ef6590, 25d0e7d793117bdb).
+  The release run of 1.4 rebuilt all three release levels (Run 18: Release 1.4).

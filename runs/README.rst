@@ -45,9 +45,17 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 15   power_fast.rst       eng_f   trials     0.0 (+16.0)  0.0       +11.9 (FF)  not run   not run  3,072.2 own
 16   power_fast.rst       tile_f  final      0.0          0.0       +9.4        0         not run  4,040.0
 16   power_fast.rst       eng_f   final      0.0          0.0       +9.8        0         not run  3,216.2 own
+17   power_fast.rst       tile_f  sign-off   0.0 (+25.2)  0.0       +7.9 (TT)   0         0        4,040.0
+17   power_fast.rst       eng_f   sign-off   0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
+18   release_1_4.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+18   release_1_4.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+18   release_1_4.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
+18   release_1_4.rst      tile_f  release    0.0 (+25.2)  0.0       +7.9 (TT)   0         0        4,040.0
+18   release_1_4.rst      eng_f   release    0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 15 lists the kept trial of
-each level of the power revision, and run 16 the flow's final reports of both levels built together. tile_f and eng_f are the levels
+each level of the power revision, run 16 the flow's final reports of both levels built together, and run 17
+their sign-off runs with --record after the engine's clock tree was changed. tile_f and eng_f are the levels
 tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its own estimate, so its WNS
 is not listed. Engine areas are of the top's own cells, without the tiles and the ten SRAMs (11,958 um2).

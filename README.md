@@ -20,46 +20,43 @@ engine, 0.2 um for the tile) and scaled down for the documents.
 
 The 1.25 GHz grade's engine (engine_fast) has the same floorplan, with its own placement and its M7 straps
 at half the release pitch. Its tile is in [doc/images/tile_fast_routed.png](doc/images/tile_fast_routed.png).
-Both are drawn in the same way from the final DEF of run 13, the layout of release 1.3's grade.
+Both are drawn in the same way from the final DEF of run 17 (commit adc9506), the layout of release 1.4's
+grade, and scaled down for the documents.
 
 ## 1 Status
 
-Release 1.4, a power revision of the 1.25 GHz grade, is **in progress and not signed off**. Its goals are
-10.8 mW for tile_fast and 169.0 mW for engine_fast at TT in the workload, against release 1.3's 11.48 mW and
-174.8 mW. Main from commit dc3d8cc builds the grade with clock gates on the tile's and the engine's own load
-conditions (eco/power_tile.patch, eco/power_engine.patch) and a grade-only clock-tree setting. On trial layouts
-the tile drew 10.695 mW and the engine's own cells 6.12 mW in place of 11.82 mW (run 15, in
-[Runs 15 and 16: Power of the Grade](runs/power_fast.rst)). A sign-off run of tile_fast on the build of
-commit d7e3cbc (run 16) met its 10.8 mW goal at 10.695 mW and failed only its rebuilt views and recorded
-figures. No release run of 1.4 has been made, so the engine's goal, the grade's rebuilt views and its
-recorded figures stand in tb/pending, views/fast still holds release
-1.3's views, and the engine's clock latency is still over the project's 580 ps budget. The 1.125 GHz grade is
-unchanged. Tag v1.3 holds the signed-off grade, described below.
+Release 1.4 (tag v1.4) is **signed off** in both grades. It is a power revision of the 1.25 GHz grade (section
+2): in the workload at TT, tile_fast draws 10.695 mW against its 10.8 mW goal and engine_fast 163.05 mW
+against its 169.0 mW goal, where release 1.3 drew 11.48 mW and 174.80 mW, and the engine's root reaches its
+latest flop in 542.6 ps at SS, back within the project's 580 ps budget. Its release run (run 18, commit
+3812302) was made from a fresh clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=5`, followed by `make check-faults`, and took 98.5 minutes. It gave SIGNOFF PASS on all five
+configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32), tile_fast (30) and
+engine_fast (32), with the locked limits compared, both goals met, the views in views/, views/eco/ and
+views/fast/ equal to a fresh build, and the recorded figures matched. The project's own checks passed on all
+three engines, and each of the eleven planted faults was caught. The record is [Run 18: Release
+1.4](runs/release_1_4.rst).
 
-Release 1.3 (tag v1.3) is **signed off** in both grades. Its release run (run 14, commit 2e95fec) was made
-from a fresh clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`,
-followed by `make check-faults`, and took 96 minutes. It gave SIGNOFF PASS on all five configurations: the
-tile (29 checks), the frozen engine (31), the ECO engine (32), tile_fast (30) and engine_fast (32), with the
-locked limits compared, the views in views/, views/eco/ and views/fast/ equal to a fresh build, and the
-recorded figures matched. The project's own checks passed on all three engines, and each of the eleven planted
-faults was caught. The record is [Run 14: Release 1.3](runs/release_1_3.rst).
-
-Release 1.3 holds two grades of the same engine:
+Release 1.4 holds two grades of the same engine:
 
 - the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with
-  the error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of a build of tag v1.2; and
-- the 1.25 GHz grade (tile_fast and engine_fast, section 2), a drop-in with the function, SRAMs, outline,
-  pin positions and pin order of release 1.2.
+  the error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11; and
+- the 1.25 GHz grade (tile_fast and engine_fast) in its power revision (section 2), a drop-in with the
+  function, SRAMs, outline, pin positions and pin order of release 1.2. Its first revision, release 1.3
+  (section 3), is kept at tag v1.3.
+
+Release 1.3 (tag v1.3) signed off that first revision in its release run (run 14, commit 2e95fec, [Run 14:
+Release 1.3](runs/release_1_3.rst)).
 
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
 release 1.2 as a further patch (Engine Testbench, section 5.7), which the configurations of the ECO engine and
-of both fast levels run. tb/pending was empty at tag v1.3. The tag v1.3 differs from commit 2e95fec only in records and
-documents.
+of both fast levels run, and which release 1.4 locks. The grade's clock gates are two further patches,
+eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. tb/pending is empty at tag v1.4.
 
 The table below sets the targets of the specification against the measured figures of the 1.125 GHz grade's
-engine, ECO engine and tile, in run 11. Run 14 rebuilt these levels with the final DEF, netlist and SPEF of a
-build of tag v1.2, and gave the same sign-off figures. The models' rows are bounds of the project's own.
+engine, ECO engine and tile, in run 11. Runs 14 and 18 rebuilt these levels with the final DEF, netlist and
+SPEF of run 11, and gave the same sign-off figures. The models' rows are bounds of the project's own.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -103,10 +100,68 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
   that wait is checked only through a queued clear.
 - Three mutants survive in release 1.1's draw (one in the tile, two in the engine), and two in the ECO and
   fast engines' draws. The Engine Testbench, sections 4, 5.5 and 5.10, gives the reasons.
-- In the 1.25 GHz grade the engine's clock reaches its latest flop in 593.6 ps at SS, inside the 600 ps
-  limit and over the project's own 580 ps budget.
+- In the 1.25 GHz grade the tile's drain buffer (0.76 mW of the tile's 10.695 mW in release 1.4) keeps the
+  power of its registers' data pins, which follow the accumulators' sum on every cycle, since a gate on each
+  data bit does not fit the tile's utilization band. The tile's latest flop stands 238.1 ps from its pin at
+  SS, 1.9 ps inside its 240 ps budget.
 
-## 2 Release 1.3: Speed Grade of 1.25 GHz
+## 2 Release 1.4: Power Revision of the 1.25 GHz Grade
+
+Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
+positions, pin order and timing limits, and replaces the grade's views in views/fast. The locked limits give
+tile_fast a goal of 10.8 mW and engine_fast one of 169.0 mW at TT in the workload of the locked bench,
+against release 1.3's 11.48 mW and 174.80 mW. The measurement is release 1.3's: the tile's ports driven by
+BUFx4 and loaded with 10 fF, tile 0's activity, the workload test and its window, and activity from a
+simulation without cell delays. The Engine Specification, section 17.5, gives the breakdown of release 1.3 by
+group and unit (scripts/power_groups.py, `make power-groups-fast`) with each class's cause and fix.
+
+- Clock gates on the registers' own load conditions and on pipeline valids: 16 in each tile
+  (eco/power_tile.patch) and 34 in the top (eco/power_engine.patch), patches after the locked ones, each
+  change with the report line that calls for it. The grade builds from its own patched tree (build/grade/src);
+  the release levels keep theirs. No register stage or cycle count moved, and the locked bench passes
+  unchanged.
+- The engine's clock tree on SLVT buffers and clock gates, and the turn registers' clock chain next to tile
+  7's clock pin (Engine Specification, section 17.6). This brought the root's latency to the latest flop from
+  593.6 ps back to 542.6 ps at SS, within the project's 580 ps budget, which release 1.3 exceeded.
+- The SRAM clocks stay ungated, the grid keeps M7 at half the release pitch, and the tile's tree keeps LVT
+  cells.
+
+Trials that were measured and not kept, the analysis of the engine's clock latency and the release grid's
+drop at FF with the lower power (1.765% on VSS against the 1.8% share) are in [Runs 15 to 17: Power of the
+Grade](runs/power_fast.rst).
+
+The table below sets the grade's targets against the figures of run 18, the release run of commit 3812302.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Power at TT, workload of the locked bench | tile at most 10.8 mW, engine at most 169.0 mW | tile 10.695 mW, engine 163.05 mW (release 1.3: 11.48 and 174.80 mW) | sign-off goals |
+| Power at SS and FF, workload | none | tile 8.75 and 13.95 mW, engine 146.50 and 190.99 mW | power corners |
+| Setup at SS, 800 ps, extracted, 5% OCV | no violation, +10 ps kept as the grade's margin | tile +25.2 ps, engine +27.7 ps (release 1.3: +21.3 and +32.9 ps) | sign-off slack |
+| Hold at SS, TT and FF, every mode | no violation | tile +7.9 ps (TT), engine +10.7 ps (FF) (release 1.3: +8.8 and +10.3 ps) | sign-off slack |
+| Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
+| Outline, pins, pin order | those of release 1.2 | unchanged at both levels | sign-off frozen |
+| Tile utilization, routed | 58% within one point | 58.79% | check-targets |
+| Top utilization over the west region, routed | 52% within one point | 51.79% | check-targets |
+| SLVT cells per level | at most 35% | tile 7.0%, engine 6.6% | check-targets |
+| Tile pin to any tile flop | at most 350 ps (budget 240) | 238.1 ps (SS), 141.0 ps (FF) | check-targets |
+| Engine root to the tile clock pins, their spread | budgets 340 ps and 20 ps | 303.5 ps and 9.1 ps (SS) | check-targets |
+| Engine root to any flop | at most 600 ps (budget 580) | clk 542.6 ps (SS), 362.7 ps (FF); pclk 85.2 ps (SS) | check-targets |
+| Skew within a tile / across the engine | 80 / 100 ps | 16.8 / 54.6 ps (SS) | check-targets |
+| Static IR drop per rail at TT | 3% (1.2% tile, 1.8% engine) | VDD 0.22% + 1.14%, VSS 0.23% + 1.25% | sign-off ir, check-targets |
+| Static IR drop per rail at SS and FF | 3% (1.2% tile, 1.8% engine) | worst VDD 0.21% + 1.41% at SS; VSS 0.25% + 1.35% at FF | power corners |
+| Tile models against flat timing | within 10 ps | 0.7 ps at most, 3,064 pins, SS, TT and FF, setup and hold | check-flat-timing |
+| Engine models against flat timing | within 10 ps | 1.8 ps at most, 302 ports, SS, TT and FF, setup and hold | check-engine-models |
+| Coverage and mutants on the patched RTL | the sign-off bars | tile 100% of lines and branches, mutants 30 of 30 and 19 of 20; engine 100% of lines, 99.38% of branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS per level | tile_fast PASS (30 checks), engine_fast PASS (32 checks) | release run (run 18) |
+
+The grade's views stand in views/fast under the release names. The Holyhead-SWA Engine Integration Notes,
+section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
+drop, and the SLVT share.
+
+## 3 Release 1.3: Speed Grade of 1.25 GHz
+
+This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 2 gives the power
+revision of release 1.4, which replaces its views.
 
 The 1.25 GHz grade runs clk at 800 ps and drops into the chip's strip in place of the 1.125 GHz engine: it has
 release 1.2's function, SRAMs, outline, pin positions and pin order at both levels, and its abstracts equal
@@ -148,10 +203,11 @@ with the same final DEF, netlist and SPEF at both levels.
 | Power, workload, func | none | tile 11.48 mW, engine 174.80 mW at TT; engine 155.30 mW at SS, 206.14 mW at FF | sign-off power, power corners of run 14 |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS per level | tile_fast PASS (30 checks), engine_fast PASS (32 checks) | release run (run 14) |
 
-The grade's views stand in views/fast under the release names. The Holyhead-SWA Engine Integration Notes,
-section 13, list what differs for the chip: the timing models' arcs, power and IR drop, and the SLVT share.
+Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-SWA Engine Integration Notes,
+section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
+and the SLVT share.
 
-## 3 Release 1.2: Error Clear ECO
+## 4 Release 1.2: Error Clear ECO
 
 A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
 pslverr. The clear crosses from pclk to clk by a four-phase handshake with a two-stage synchronizer each way,
@@ -183,7 +239,7 @@ The abstract equals that of release 1.1 below its banner. The models keep their 
 and pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The
 record of the stage is [Run 10: Error Clear ECO on the Frozen Engine](runs/eco.rst).
 
-## 4 Using the Repository
+## 5 Using the Repository
 
 The project needs the installed synthesis, layout, simulation and equivalence tools (their versions and the
 step that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, KLayout's Python
@@ -199,10 +255,10 @@ The make targets are listed below.
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
 | `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
-| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff (section 3) |
+| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff (section 4) |
 | `make views-commit-eco` | copies the ECO engine's abstract and models into views/eco |
 | `make power-corners`, `make power-corners-fast` | power and IR drop of both levels of a grade at SS, TT and FF, one folder for each corner |
-| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast (section 2), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
+| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast (sections 2 and 3), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
 | `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench |
 | `make model-test` | unit tests of the reference model |
@@ -210,7 +266,7 @@ The make targets are listed below.
 build/ is where every result goes. Make a link from build/ to a folder under /var/cache to keep results
 between checkouts.
 
-## 5 Documents
+## 6 Documents
 
 - The [Holyhead-SWA Engine Specification](doc/specification.rst) gives the design, its arithmetic, schedule,
   resets, floorplan and clocking.
@@ -224,8 +280,9 @@ between checkouts.
 - [Runs](runs/README.rst) holds the run table. Each run has its own record beside it. The release runs of
   release 1.0 are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst), that of release 1.1 in
   [Run 8: Abstract Obstructions and Routing from Outside](runs/abstract_route.rst), that of release 1.2 in
-  [Run 11: Release 1.2](runs/release_1_2.rst), and that of release 1.3 in [Run 14: Release
-  1.3](runs/release_1_3.rst).
+  [Run 11: Release 1.2](runs/release_1_2.rst), that of release 1.3 in [Run 14: Release
+  1.3](runs/release_1_3.rst), and that of release 1.4 in [Run 18: Release 1.4](runs/release_1_4.rst).
 - The change of release 1.2 stands as patches in eco/ (RTL and bench), with the list of the registers that
-  it changes or adds, and the bench of release 1.3 adds eco/tb_review.patch after them.
+  it changes or adds, and the bench of release 1.3 adds eco/tb_review.patch after them. The clock gates of
+  release 1.4 are eco/power_tile.patch and eco/power_engine.patch, which only the 1.25 GHz grade applies.
 - Continuous integration runs .ci/run, which calls `make ci`.

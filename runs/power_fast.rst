@@ -203,6 +203,23 @@ hold buffers              0.106            0.098            0.102            0.1
 total                     11.480           10.695           11.837           6.353
 ========================  ===============  ===============  ===============  ===============
 
+By unit, in the same runs (the engine's ports and SRAM macros left out, since release 1.3's split counted
+the macros with the ports):
+
+==================  ============  ============  ==================  ============  ============
+Tile unit           1.3 (mW)      1.4 (mW)      Engine unit         1.3 (mW)      1.4 (mW)
+==================  ============  ============  ==================  ============  ============
+accumulators        4.078         3.816         clock tree          3.328         1.894
+dot product         2.774         2.741         normalizer          2.104         1.058
+clock tree          1.462         1.469         sequencer           1.355         1.068
+weight times value  0.873         0.826         output              1.070         0.139
+drain buffer        0.817         0.757         key ring            0.930         0.548
+feed register       0.657         0.414         value ring          0.847         0.414
+ports               0.545         0.547         ingress             0.749         0.408
+softmax             0.255         0.109         key and value sinks 0.702         0.117
+query register      0.018         0.016         drain collector     0.213         0.145
+==================  ============  ============  ==================  ============  ============
+
 Open
 ====
 

@@ -785,23 +785,23 @@ figures come from run 17 (Runs 15 to 17: Power of the Grade), the sign-off runs 
 the release run of release 1.4 (run 18) where the text says so. The items below compare it with release 1.3's
 grade.
 
-==========================  ============================================================================
-Item                        Release 1.4 against release 1.3's grade
-==========================  ============================================================================
-function, registers         unchanged: the same RTL with clock gates on the registers' own load
-                            conditions (16 in each tile, 34 in the top); no stage or cycle count moved
-ports, pins, pin order      unchanged (the sign-off frozen check on both levels)
-outline, abstracts          unchanged; both LEF views equal release 1.3's
-power grid                  unchanged (M7 straps at 5.4 um)
-clock tree                  the engine's tree and clock gates on SLVT cells, the tiles' on LVT cells
-clk pin to any flip-flop    542.6 ps at SS (was 593.6), within the 580 ps budget; tile clock pins 294.4
-                            to 303.5 ps (was up to 361.3), spread 9.1 ps
-clk insertion in the model  443.9 to 539.3 ps at SS (was 490.0 to 575.1), first slew index, rising
-pclk insertion in the model 55.8 to 60.1 ps at SS (was 102.6 to 110.1)
-SLVT share                  tile 7.0% (was 5.2%), engine 6.6% (was 5.6%), limit 35%
-utilization                 tile 58.79% (was 58.88%), west region 51.79% (was 52.42%)
-power at TT, workload       tile 10.695 mW (was 11.48), engine 163.05 mW (was 174.80)
-==========================  ============================================================================
+===========================  ============================================================================
+Item                         Release 1.4 against release 1.3's grade
+===========================  ============================================================================
+function, registers          unchanged: the same RTL with clock gates on the registers' own load
+                             conditions (16 in each tile, 34 in the top); no stage or cycle count moved
+ports, pins, pin order       unchanged (the sign-off frozen check on both levels)
+outline, abstracts           unchanged; both LEF views equal release 1.3's
+power grid                   unchanged (M7 straps at 5.4 um)
+clock tree                   the engine's tree and clock gates on SLVT cells, the tiles' on LVT cells
+clk pin to any flip-flop     542.6 ps at SS (was 593.6), within the 580 ps budget; tile clock pins 294.4
+                             to 303.5 ps (was up to 361.3), spread 9.1 ps
+clk insertion in the model   443.9 to 539.3 ps at SS (was 490.0 to 575.1), first slew index, rising
+pclk insertion in the model  55.8 to 60.1 ps at SS (was 102.6 to 110.1)
+SLVT share                   tile 7.0% (was 5.2%), engine 6.6% (was 5.6%), limit 35%
+utilization                  tile 58.79% (was 58.88%), west region 51.79% (was 52.42%)
+power at TT, workload        tile 10.695 mW (was 11.48), engine 163.05 mW (was 174.80)
+===========================  ============================================================================
 
 The chip's tree must balance its neighbours against the new insertion delays: the engine's registers are
 now reached about 36 to 46 ps earlier on clk and about 47 ps earlier on pclk. The models of both levels have
@@ -836,10 +836,9 @@ scan_out[*] to output       clk rising   566.0       487.9       -78.2
 
 The engine's minimum clk period in the SS model is 783.0 ps, 17.0 ps under the grade's period. scan_en now
 also reaches the test enables of the new clock gates, and its setup arc to clk grew by 600 ps at the largest
-table values. Neither mode times a change of scan_en, which must change while clk is stopped or runs at the
-shift rate of 10 ns (section 6). The tile's arcs moved by up to 200 ps at the largest table values, and the
-flat timing check of run 17 holds its models within 0.7 ps of flat timing at every tile port pin, and the
-engine's within 1.8 ps at every engine port.
+table values. The grade's window for a change of scan_en is given in section 13.6. The tile's arcs moved by
+up to 200 ps at the largest table values, and the flat timing check of run 17 holds its models within 0.7 ps
+of flat timing at every tile port pin, and the engine's within 1.8 ps at every engine port.
 
 Power and static IR drop of both levels at each corner, from the workload run, are listed below, from the
 power corners of the release run of release 1.4 (run 18, make power-corners-fast), with release 1.3's in
@@ -861,6 +860,38 @@ budgets of section 8.1.
 
 Both levels gave SIGNOFF PASS in run 17 and in the release run, with the frozen check against release 1.2's
 final DEF, and the project's own checks passed on both (make check-own-fast).
+
+13.6 Scan Enable Window
+-----------------------
+
+The grade's window for a change of scan_en is found from flat timing in the same way as the release's
+(section 6), from the flat view of the engine-model check in the release run of release 1.4 (run 18, make
+check-own-fast). That view times scan_en from an edge at the pin against each clock, with the grade's
+uncertainty and derates. The first figure below is the check's hold slack of scan_en with its sign reversed,
+and the second is the clk period of 800 ps less its setup slack. Both slacks are against clk. A change of
+scan_en at the pin must come at least the first figure after a clk edge, and at least the second figure
+before the first clk edge at which every flip-flop and clock gate must see it. The models carry the same arcs
+within 1.3 ps.
+
+======  ===================  ==================================  ===
+Corner  After a clk edge     Before the first edge that sees it  Run
+======  ===================  ==================================  ===
+SS      354.9 ps             2,082.2 ps                          18
+TT      296.8 ps             1,376.9 ps                          18
+FF      271.5 ps             977.2 ps                            18
+======  ===================  ==================================  ===
+
+The latest flip-flops that scan_en reaches are the accumulator group registers of u_tile_7, 2,432.7 ps from
+the pin at SS, 1,651.1 ps at TT and 1,211.0 ps at FF. The latest clock gates are new gates of release 1.4 in
+u_tile_7, the softmax compare gate at 2,274.9 ps and the key gate of the feed register at 2,251.9 ps from the
+pin at SS. These delays, and the split of the slacks by clock, come from a separate timing session on the
+routed layouts of run 18, outside the check, which reads them as the check's flat view does and gives the
+same scan_en slacks. The same session on the release grade's layouts of run 18 gives the figures of section 6
+exactly.
+
+At every corner the second figure alone is longer than the grade's period of 800 ps, and the two together
+span 2,437.1 ps at SS, more than three periods. scan_en must therefore change while clk is stopped or runs at
+the shift rate of 10 ns, as for the release grade.
 
 14 Open Items
 =============
@@ -889,9 +920,9 @@ of the grade.
   bound without clock latency (section 10.2). No port except scan_en has arcs to both clocks.
 * The abstract has been routed to only inside a test block, by the router and its own rule check, and has not
   met a DRC deck there (section 2.1).
-* Both modes hold scan_en constant, so no sign-off check times a change of scan_en. Its window (section 6)
-  comes from the engine-model check's flat timing. Only the shift of each chain is checked, and no test
-  patterns or fault coverage exist.
+* Both modes hold scan_en constant, so no sign-off check times a change of scan_en. Its window (sections 6
+  and 13.6) comes from the engine-model check's flat timing. Only the shift of each chain is checked, and no
+  test patterns or fault coverage exist.
 * The IR drop is static, with ideal supplies at the bump feed points, and leaves out the package and the
   chip's grid above M9. Power and drop were found at SS, TT and FF (run 9), on the layouts of release 1.1.
 * DRC ran on 196 of the 980 windows of the engine and on 36 of the 84 windows of the tile. It does not judge

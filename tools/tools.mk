@@ -9,6 +9,8 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
+platform_given := $(if $(filter-out undefined,$(origin PLATFORM_DIR)),$(strip $(PLATFORM_DIR)))
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  ?= /opt/signoff
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
@@ -17,6 +19,22 @@ export PLATFORM_DIR
 
 # Slow-corner views of the given threshold flavours, macros excluded
 ss_libs = $(foreach vt,$(1),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+# ---- Kit check -------------------------------------------------------------
+
+# A missing kit otherwise shows up only inside synthesis, with a message that
+# does not point at it, so make stops here unless every goal is kit-free.
+KIT_FREE_GOALS := model-test tables-check power-groups-fast
+kit_goals       = $(filter-out $(KIT_FREE_GOALS),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)))
+
+ifneq ($(kit_goals),)
+ifeq ($(strip $(FLOW_HOME))$(platform_given),)
+$(error FLOW_HOME is not set or empty. Set it to the flow folder that holds platforms/asap7, or give PLATFORM_DIR)
+endif
+ifeq ($(wildcard $(LIB_DIR)),)
+$(error No ASAP7 kit at $(PLATFORM_DIR). Set FLOW_HOME to the flow folder that holds platforms/asap7, or give PLATFORM_DIR)
+endif
+endif
 
 # ---- Synthesis -------------------------------------------------------------
 

@@ -59,3 +59,24 @@ each level of the power revision, run 16 the flow's final reports of both levels
 their sign-off runs with --record after the engine's clock tree was changed. tile_f and eng_f are the levels
 tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its own estimate, so its WNS
 is not listed. Engine areas are of the top's own cells, without the tiles and the ten SRAMs (11,958 um2).
+
+Each release is listed below with the configurations that its release run signed off, the commit that the run
+was cloned from and the commit that landed its records. Git tags do not travel with a clone, so this table is
+the record of each release, and the tags are a convenience.
+
+=======  ===========================  =====================  =================  ==================
+Release  Configurations signed off    Release run            Commit of the run  Commit of the record
+=======  ===========================  =====================  =================  ==================
+1.0      tile, engine                 6, release.rst         0fd8d00            78b0182
+1.1      tile, engine                 8, abstract_route.rst  b246b18            cef90fc
+1.2      tile, engine, engine_eco     11, release_1_2.rst    b3d8482            6bb06d8
+1.3      tile, engine, engine_eco,    14, release_1_3.rst    2e95fec            23890cd, 07b72c1,
+         tile_fast, engine_fast                                                 14d42d4
+1.4      tile, engine, engine_eco,    18, release_1_4.rst    3812302            5a3f03f, 9e38d01
+         tile_fast, engine_fast
+=======  ===========================  =====================  =================  ==================
+
+Release 1.0 had a first release run, run 5, made from commit cd6d8bd and recorded in b719600. The later
+record commits of releases 1.3 and 1.4 mend the records of the release's runs or add to them, and the tag is
+placed at the last one (v1.3 at 14d42d4, v1.4 at 9e38d01). Where tags v1.0 to v1.2 were placed is not
+recorded.

@@ -36,7 +36,7 @@ The power corners ended SIGNOFF PARTIAL with each of their checks passed, and ga
 (engine 142.85, 160.29 and 188.23 mW at SS, TT and FF, each tile at its own corner). The project's own checks
 passed on both engines (check-own and check-own-eco), and each of the eleven planted faults was caught::
 
-    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist /work/relS5/build/eco/check_view/engine/6_final.v
+    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist build/eco/check_view/engine/6_final.v
     check-targets: PASS, 26 of 26 targets met (tile 6_final, engine 6_final)
     check-own-eco: PASS
     check-faults: PASS

@@ -51,7 +51,7 @@ The power corners of both grades ended SIGNOFF PARTIAL with each of their checks
 checks passed on all three engines (check-own, check-own-eco, check-own-fast), and each of the eleven
 planted faults was caught::
 
-    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist /work/rel14/build/fast/engine/6_final.v
+    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist build/fast/engine/6_final.v
     check-flat-timing: PASS, 0 failures, 18384 pin slacks compared, largest model difference -0.7 ps at u_tile_7/feed_in_qsel[3] (SS setup) (limit 10, model minus flat), groups in build/fast/checks/timing/compare.txt, 6_final with propagated clocks
     check-engine-models: PASS, 0 failures, 1806 port slacks compared, largest model difference -1.8 ps at s_axis_tdata[7] (TT setup) (limit 10, model minus flat), groups in build/fast/checks/models/compare.txt
     check-targets: PASS, 26 of 26 targets met (tile 6_final, engine 6_final)

@@ -47,6 +47,8 @@ Release 1.4 holds two grades of the same engine:
 
 Release 1.3 (tag v1.3) signed off that first revision in its release run (run 14, commit 2e95fec, [Run 14:
 Release 1.3](runs/release_1_3.rst)).
+The tags are a convenience that a clone may lack, and the release table in [Runs](runs/README.rst) is the
+record of each release's run and commits.
 
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
@@ -244,6 +246,9 @@ record of the stage is [Run 10: Error Clear ECO on the Frozen Engine](runs/eco.r
 The project needs the installed synthesis, layout, simulation and equivalence tools (their versions and the
 step that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, KLayout's Python
 module for the GDS merge, Python 3, and the sign-off command `signoff`, which is the project's sign-off.
+FLOW_HOME must name the flow folder that holds the ASAP7 platform (platforms/asap7), unless PLATFORM_DIR is
+given, and make stops at once without it for every target but `make model-test`, `make tables-check` and
+`make power-groups-fast`.
 The make targets are listed below.
 
 | Command | What it does |

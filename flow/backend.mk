@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 
 KLAYOUT_PY   ?= $(PYTHON_EXE)
-TILE_VIEWS   := $(BUILD)/tile/views/swa_tile.lef \
-                $(foreach corner,SS TT FF,$(BUILD)/tile/views/swa_tile_$(corner).lib)
+TILE_VIEWS   := $(TILE_BUILD)/views/swa_tile.lef \
+                $(foreach corner,SS TT FF,$(TILE_BUILD)/views/swa_tile_$(corner).lib)
 
 # $(1) level, $(2) stage, $(3) extra environment
 # The stage's summary lines follow the layout's own.
 define backend_run
-	$(call layout_run,$(1),flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(basename $(notdir $@)).log,$(3))
+	$(call layout_run,$(1),$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(basename $(notdir $@)).log,$(3))
 	@grep -h ' clock .* at \| routing: \|^5_eco violations\|^5_eco repair\|^5_eco:\|GRT-9038' \
 	    $(BUILD)/$(1)/$(basename $(notdir $@)).log || true
 endef
@@ -27,7 +27,8 @@ gds_version     = $(shell $(KLAYOUT_PY) -c 'import klayout.db; print(klayout.db.
 
 # A stage script and the library and settings scripts that it sources
 stage_scripts = $(1) $(shell sed -n 's|^source \$$::flow_dir/|flow/|p' $(1)) \
-                $(call grade_settings,$(notdir $(patsubst %/,%,$(dir $(1)))))
+                $(call grade_settings,$(notdir $(patsubst %/,%,$(dir $(1))))) \
+                $(if $(filter flow/$(GRADE)/%,$(1)),$(call grade_settings,engine))
 
 # The engine's stages time the tiles with the tile's final views.
 level_views = $(if $(filter engine,$(1)),$(TILE_VIEWS))
@@ -42,7 +43,7 @@ level_views = $(if $(filter engine,$(1)),$(TILE_VIEWS))
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
 	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
-	    $(call stage_scripts,flow/$*/cts.tcl) $(call level_views,$*)
+	    $(call stage_scripts,$(call stage_script,$*,cts)) $(call level_views,$*)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	$(call backend_run,$*,cts)
@@ -51,7 +52,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
 	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
-	    $(call stage_scripts,flow/$*/route.tcl) $(call level_views,$*)
+	    $(call stage_scripts,$(call stage_script,$*,route)) $(call level_views,$*)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call backend_run,$*,route)
@@ -61,7 +62,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 # The stage keeps the routed database as 5_eco when it finds nothing to fix.
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
 	+@scripts/stamp.sh $@ "$(router_version)" $< $(BUILD)/$*/5_route.spef $(SDC_$*) \
-	    $(call stage_scripts,flow/$*/eco.tcl) $(call level_views,$*)
+	    $(call stage_scripts,$(call stage_script,$*,eco)) $(call level_views,$*)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 	$(call backend_run,$*,eco)
@@ -70,7 +71,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_eco.odb FORCE
 	+@scripts/stamp.sh $@ "$(router_version)" $< $(SDC_$*) \
-	    $(call stage_scripts,flow/$*/final.tcl) $(call level_views,$*)
+	    $(call stage_scripts,$(call stage_script,$*,final)) $(call level_views,$*)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/final.stamp
 	$(call backend_run,$*,final)
@@ -105,15 +106,15 @@ GDS_FILES_tile  := $(CELL_GDS)
 GDS_EMPTY_tile  :=
 
 # The SRAMs have no layout in the platform and stay black boxes.
-GDS_LEFS_engine  := $(CELL_LEFS) $(MACROS_engine:%=$(PLATFORM_DIR)/lef/%.lef) $(BUILD)/tile/views/swa_tile.lef
-GDS_FILES_engine := $(CELL_GDS) $(BUILD)/tile/6_final.gds
+GDS_LEFS_engine  := $(CELL_LEFS) $(MACROS_engine:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_BUILD)/views/swa_tile.lef
+GDS_FILES_engine := $(CELL_GDS) $(TILE_BUILD)/6_final.gds
 GDS_EMPTY_engine := fakeram.*
 
 $(BUILD)/%/gds.stamp: $(BUILD)/%/6_final.def FORCE
 	+@scripts/stamp.sh $@ "$(gds_version) $(GDS_EMPTY_$*)" $< flow/gds.py $(GDS_TECH) \
 	    $(GDS_LEFS_$*) $(GDS_FILES_$*)
 
-$(BUILD)/engine/gds.stamp: $(BUILD)/tile/6_final.gds $(BUILD)/tile/views/swa_tile.lef
+$(BUILD)/engine/gds.stamp: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/views/swa_tile.lef
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
 	@echo "gds of $(TOP_$*)"
@@ -127,9 +128,9 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.stamp
 
 $(BUILD)/%/picture.stamp: $(BUILD)/%/6_final.def FORCE
 	+@scripts/stamp.sh $@ "$(picture_version) $*" $< \
-	    $(call stage_scripts,flow/lib/final_picture.tcl) $(if $(filter engine,$*),$(BUILD)/tile/views/swa_tile.lef)
+	    $(call stage_scripts,flow/lib/final_picture.tcl) $(if $(filter engine,$*),$(TILE_BUILD)/views/swa_tile.lef)
 
-$(BUILD)/engine/picture.stamp: $(BUILD)/tile/views/swa_tile.lef
+$(BUILD)/engine/picture.stamp: $(TILE_BUILD)/views/swa_tile.lef
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/picture.stamp
 	@$(call layout_env,$*) LEVEL=$* PICTURE=$@ QT_QPA_PLATFORM=offscreen \

@@ -5,12 +5,17 @@
 # The library scripts that floorplan, placement and the abstract source
 LAYOUT_LIB       := $(addprefix flow/lib/,common.tcl scan.tcl pins.tcl regions.tcl)
 LAYOUT_PINS      := flow/pins.cfg
-TILE_ABSTRACT    := $(BUILD)/tile/swa_tile.lef $(foreach corner,ss tt ff,$(BUILD)/tile/swa_tile_$(corner).lib)
+# A derivative of the engine may read the release tile from another folder.
+TILE_BUILD       ?= $(BUILD)/tile
+TILE_ABSTRACT    := $(TILE_BUILD)/swa_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/swa_tile_$(corner).lib)
 OPENROAD         ?= openroad
 
 # Each stage reads its folder, constraints and thread count from these.
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
-             TILE_RESULTS_DIR=$(BUILD)/tile NUM_CORES=$(PNR_THREADS) GRADE=$(GRADE)
+             TILE_RESULTS_DIR=$(TILE_BUILD) NUM_CORES=$(PNR_THREADS) GRADE=$(GRADE)
+
+# A derivative may bring a stage script of its own in flow/GRADE/.
+stage_script = $(or $(wildcard flow/$(GRADE)/$(2).tcl),flow/$(1)/$(2).tcl)
 
 # $(1) level, $(2) script, $(3) log, $(4) extra environment
 # A failed stage prints its own failures.
@@ -27,22 +32,23 @@ endef
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) $(LAYOUT_PINS) \
-	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/power.tcl $(call grade_settings,$*) \
+	    flow/$*/settings.tcl flow/$*/setup.tcl $(call stage_script,$*,floorplan) $(call stage_script,$*,power) \
+	    $(call grade_settings,$*) \
 	    $(if $(filter engine,$*),$(TILE_ABSTRACT))
 
 $(BUILD)/engine/floorplan.stamp: $(TILE_ABSTRACT)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
-	$(call layout_run,$*,flow/$*/floorplan.tcl,$(BUILD)/$*/2_floorplan.log)
+	$(call layout_run,$*,$(call stage_script,$*,floorplan),$(BUILD)/$*/2_floorplan.log)
 
 # ---- Placement -------------------------------------------------------------
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) \
-	    flow/$*/settings.tcl flow/$*/setup.tcl flow/$*/place.tcl $(call grade_settings,$*)
+	    flow/$*/settings.tcl flow/$*/setup.tcl $(call stage_script,$*,place) $(call grade_settings,$*)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
-	$(call layout_run,$*,flow/$*/place.tcl,$(BUILD)/$*/3_place.log)
+	$(call layout_run,$*,$(call stage_script,$*,place),$(BUILD)/$*/3_place.log)
 
 # ---- Tile abstract ---------------------------------------------------------
 
@@ -58,9 +64,11 @@ $(BUILD)/tile/swa_tile.lef: $(BUILD)/tile/swa_tile_ss.lib
 
 # ---- Floorplan check -------------------------------------------------------
 
-$(BUILD)/%/check_floorplan.pass: $(BUILD)/%/3_place.odb flow/check_floorplan.tcl $(LAYOUT_PINS)
+floorplan_check = $(or $(wildcard flow/$(GRADE)/check_floorplan.tcl),flow/check_floorplan.tcl)
+
+$(BUILD)/%/check_floorplan.pass: $(BUILD)/%/3_place.odb $(floorplan_check) $(LAYOUT_PINS)
 	@rm -f $@
-	$(call layout_run,$*,flow/check_floorplan.tcl,$(BUILD)/$*/check_floorplan.log,LEVEL=$* CHECK_INPUT=$<)
+	$(call layout_run,$*,$(floorplan_check),$(BUILD)/$*/check_floorplan.log,LEVEL=$* CHECK_INPUT=$<)
 	@grep -h '^check' $(BUILD)/$*/check_floorplan.log
 	@touch $@
 

@@ -84,7 +84,7 @@ SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
-               ci-early-engine-fast
+               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
@@ -125,6 +125,17 @@ ci-early-engine-fast: fast-place-engine fast-abstract-tile
 	    -D tile_ss=$(FAST_BUILD)/tile/swa_tile_ss.lib -D tile_tt=$(FAST_BUILD)/tile/swa_tile_tt.lib \
 	    -D tile_ff=$(FAST_BUILD)/tile/swa_tile_ff.lib
 
+# The engine in two rows runs the ECO engine's RTL, whose bench ci-eco has
+# run, so its own configuration needs only the lock and design checks.
+ci-fold: $(BUILD)/eco/sources.done
+	$(SIGNOFF) run signoff/engine_fold.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_fold
+
+ci-early-fold: fold-place-engine $(TILE_ABSTRACT)
+	$(SIGNOFF) run signoff/engine_fold.toml --early $(FOLD_BUILD)/engine/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_fold -D tile_lef=$(BUILD)/tile/swa_tile.lef \
+	    -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib \
+	    -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
+
 # ---- Sign-off ----------------------------------------------------------------
 
 # Every level of both grades from its sources to GDS, power and IR drop at
@@ -146,15 +157,17 @@ define signoff_together
 	 for name in $(1); do cat $(BUILD)/signoff/$$name.log; done; [ $$failed -eq 0 ]
 endef
 
-signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast
+signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold
 	$(MAKE) --no-print-directory power-corners
 	$(MAKE) --no-print-directory power-corners-fast
+	$(MAKE) --no-print-directory power-corners-fold
 	$(call signoff_together,tile tile_fast)
-	$(call signoff_together,engine engine_eco engine_fast)
+	$(call signoff_together,engine engine_eco engine_fast engine_fold)
 	$(MAKE) --no-print-directory power-groups-fast
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory check-own-fast
+	$(MAKE) --no-print-directory check-own-fold
 
 # Power and IR drop of both levels at each corner. Each corner has a folder
 # of its own, so that the engine counts each tile with the tile's run of the
@@ -219,10 +232,51 @@ check-own-fast: $(BUILD)/grade/sources.done
 	+$(FAST_MAKE) check-own TARGET_IR_tile=$(BUILD)/signoff/tile_fast/report.json \
 	    TARGET_IR_engine=$(BUILD)/signoff/engine_fast/report.json
 
+# ---- Engine in two rows ----------------------------------------------------
+
+# The derivative engine_fold has the ECO engine's function and ports and the
+# release tile as it is, laid out afresh in two rows of four tiles. It builds
+# in a folder of its own and reads the tile from the release tile's folder,
+# which its placement needs as an abstract and every later stage as final
+# views. Any engine target runs for it as fold-TARGET.
+FOLD_BUILD := $(BUILD)/fold
+FOLD_MAKE   = $(MAKE) --no-print-directory BUILD=$(FOLD_BUILD) GRADE=fold TILE_BUILD=$(BUILD)/tile \
+                  ENGINE_DESIGN=eco/design.json LAYOUT_PINS=flow/fold/pins.cfg VIEWS_DIR=views/fold \
+                  HANDOFF_GRADE=", two-row outline" HANDOFF_GOAL=handoff-fold
+
+fold-%: $(BUILD)/eco/sources.done abstract-tile
+	+$(FOLD_MAKE) $*
+
+FOLD_ROUTED := fold-cts-engine fold-route-engine fold-eco-engine fold-final-engine fold-views-engine \
+               fold-handoff-engine fold-views-commit-engine
+$(FOLD_ROUTED): final-tile views-tile
+
+final-fold: fold-final-engine fold-handoff-engine
+
+handoff-fold: final-fold
+
+# Power and IR drop of the fold at each corner, each beside the release
+# tile's run of the same corner, which power-corners leaves in that corner's
+# folder and which runs here where it is missing.
+power-corners-fold: final-fold
+	@rm -rf $(BUILD)/signoff/tile
+	@mkdir -p $(BUILD)/signoff
+	@for corner in $(POWER_CORNERS); do \
+	    { { [ -f $(BUILD)/signoff/power_$${corner}/tile/report.json ] || \
+	        $(call power_run,tile,$${corner},power$(COMMA)ir$(COMMA)lvs); } && \
+	      $(call power_run,engine_fold,$${corner},power$(COMMA)ir); \
+	      echo $$? > $(BUILD)/signoff/power_$${corner}_engine_fold.status; } & \
+	done; wait
+	@failed=0; for corner in $(POWER_CORNERS); do \
+	    tail -n 1 $(BUILD)/signoff/power_$${corner}_engine_fold.log; \
+	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_engine_fold.status)" = 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 FORCE:
 
 .PHONY: all synth-tile synth-engine equiv-tile equiv-engine equiv-place-tile equiv-place-engine
 COMMA := ,
 
 .PHONY: power-corners signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE
+.PHONY: final-fold handoff-fold power-corners-fold ci-fold ci-early-fold
 .PHONY: final-fast check-own-fast power-corners-fast power-groups-fast ci-fast ci-early-tile-fast ci-early-engine-fast

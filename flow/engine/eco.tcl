@@ -23,6 +23,27 @@ read_spef $::results_dir/5_route.spef
 read_constraints_on_tree
 release_scan_enable
 
+# Where tiles stand in two rows, the nets that turn from one row to the
+# other are released to this stage's repair, which buffers those whose
+# routed slew breaks a tile's limit.
+if {[info exists ::buffer_row_turns] && $::buffer_row_turns} {
+  set turn_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    set rows {}
+    foreach iterm [$net getITerms] {
+      dict set rows [[[$iterm getInst] getBBox] yMin] 1
+    }
+    if {[dict size $rows] > 1} {
+      $net setDoNotTouch 0
+      incr turn_nets
+    }
+  }
+  puts "5_eco: $turn_nets nets between the rows released to the repair"
+}
+
 # ----------------------------------------------------------------------------
 # Violations
 # ----------------------------------------------------------------------------

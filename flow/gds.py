@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 
@@ -27,9 +28,12 @@ def read_def(arguments):
     options = technology.load_layout_options
 
     # The technology's LEF paths count from the DEF's folder, which would
-    # lose every via of a DEF written elsewhere, so the files are given here.
+    # lose every via of a DEF written elsewhere, so the files are given here,
+    # each as an absolute path: a relative one would count from the DEF's
+    # folder too, and a macro whose LEF is lost is placed as if it had no
+    # size, which puts a mirrored macro one width west of its place.
     lefdef = options.lefdef_config
-    lefdef.lef_files = arguments.lef
+    lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
     lefdef.read_lef_with_def = False
 
     layout = db.Layout()

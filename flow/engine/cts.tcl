@@ -197,8 +197,24 @@ if {[info exists ::turn_chain_north] && $::turn_chain_north} {
 }
 set turn_box [[$turn_anchor getInst] getBBox]
 set turn_location [list [expr {double([$turn_box xMin]) / $dbu}] [expr {double([$turn_box yMax]) / $dbu + 0.27}]]
+# Each buffer inserted goes between the chain and the registers, so the
+# last one drives them. Where the grade asks for it, that last buffer stands
+# at the registers' centre, which halves the wire that its output drives.
+set centre_location $turn_location
+if {[info exists ::turn_driver_centre] && $::turn_driver_centre} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $turn_clocks {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xMin]}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $turn_clocks]
+  set centre_location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
 for {set stage 0} {$stage < $::turn_clock_stages} {incr stage} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $turn_pins -location $turn_location \
+  set location [expr {$stage == $::turn_clock_stages - 1 ? $centre_location : $turn_location}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $turn_pins -location $location \
     -buffer_name clkbuf_turn -net_name clknet_turn
 }
 puts "clock: [llength $turn_clocks] turn registers on [$east_clock getName] behind $::turn_clock_stages buffers"

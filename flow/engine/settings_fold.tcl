@@ -41,6 +41,12 @@ set ::m7_pitch             5.4
 # next to tile 7's clock pin on the central channel.
 set ::turn_chain_north 1
 
+# The chain's last buffer stands at the turn registers' centre. By the
+# northmost register it drove the wire down the whole span of eight
+# registers, and their clock pins reached 67 ps of transition at TT on
+# the first routed layout, over the 60 ps limit.
+set ::turn_driver_centre 1
+
 # ---- Repair after routing --------------------------------------------------
 
 # The U-turn nets between tiles 3 and 4 reached up to 347 ps of slew at SS

@@ -278,5 +278,14 @@ FORCE:
 COMMA := ,
 
 .PHONY: power-corners signoff sim model-test tables-check ci ci-engine ci-eco ci-tile ci-early-tile ci-early-engine FORCE
-.PHONY: final-fold handoff-fold power-corners-fold ci-fold ci-early-fold
+# The project's own checks on the fold: its floorplan check on the placed
+# database, then the checks of the strip in a view of the build folder with
+# the fold's engine and the release tile, against the fold's outline, shares
+# and budgets (Holyhead-SWA Engine Specification, section 18).
+check-own-fold: final-fold
+	+@$(MAKE) --no-print-directory check-floorplan-fold
+	+@$(MAKE) --no-print-directory check-own-fold-view
+	@echo "check-own-fold: PASS"
+
+.PHONY: final-fold handoff-fold power-corners-fold ci-fold ci-early-fold check-own-fold
 .PHONY: final-fast check-own-fast power-corners-fast power-groups-fast ci-fast ci-early-tile-fast ci-early-engine-fast

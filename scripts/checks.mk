@@ -82,17 +82,21 @@ final_spef = $(or $(firstword $(wildcard $(BUILD)/$(1)/*[._]$(2).spef $(BUILD)/$
 
 # Routed levels are timed with the flow's extracted parasitics and a built
 # tree. Until both are routed, each placed database gives its own netlist and
-# estimated parasitics, and clocks are ideal.
+# estimated parasitics, and clocks are ideal. Where only the tile is routed,
+# its placed database is timed too, since its final models carry the tile's
+# own tree, which ideal clocks leave out of the flat view.
 ifneq ($(and $(wildcard $(BUILD)/engine/6_final.odb),$(wildcard $(BUILD)/tile/6_final.odb)),)
 TIMING_STAGE           := 6_final
 TIMING_CLOCKS          := propagated
 TIMING_NETLIST_tile    ?= $(BUILD)/tile/6_final.v
+TIMING_MODEL_SOURCE     = $(TIMING_NETLIST_tile)
 TIMING_NETLIST_engine  ?= $(BUILD)/engine/6_final.v
 timing_spef             = $(call final_spef,$(1),$(2))
 timing_tile_lib         = $(BUILD)/tile/views/swa_tile_$(1).lib
 else
 TIMING_STAGE           := 3_place
 TIMING_CLOCKS          := ideal
+TIMING_MODEL_SOURCE     = $(BUILD)/tile/3_place.odb
 TIMING_NETLIST_tile    ?= $(TIMING_DIR)/swa_tile.v
 TIMING_NETLIST_engine  ?= $(TIMING_DIR)/swa_engine.v
 timing_spef             = $(TIMING_DIR)/swa_$(1).spef
@@ -126,7 +130,7 @@ define timing_session
 	    $(PNR_RUN) scripts/checks/flat_timing.tcl > $(basename $(3)).log 2>&1 \
 	    || { grep -h 'FAIL\|ERROR' $(basename $(3)).log; echo "check-flat-timing: FAIL, cannot run"; exit 1; }
 	@grep -h '^timing: reading' $(basename $(3)).log | sort -u
-	@grep -h '^timing: anchor' $(basename $(3)).log
+	@$(if $(filter model flat,$(1)),grep -h '^timing: anchor' $(basename $(3)).log,true)
 endef
 
 check-flat-timing: PNR_THREADS = $(CHECK_THREADS)
@@ -134,6 +138,7 @@ check-flat-timing:
 	@mkdir -p $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.tsv $(TIMING_DIR)/*.rpt
 	@echo "timing: $(TIMING_STAGE) databases, $(TIMING_CLOCKS) clocks"
+	$(call timing_session,layout,SS,$(TIMING_DIR)/layout.tsv,TIMING_DB=$(BUILD)/engine/$(TIMING_STAGE).odb)
 ifeq ($(TIMING_STAGE),3_place)
 	$(call timing_session,estimate,SS,$(TIMING_DIR)/swa_tile.spef, \
 	    TIMING_DB=$(BUILD)/tile/3_place.odb TIMING_NETLIST_OUT=$(TIMING_NETLIST_tile))
@@ -148,9 +153,9 @@ endif
 	$(call timing_session,model,FF,$(TIMING_DIR)/model_FF.tsv,$(call model_inputs,FF))
 	$(call timing_session,flat,FF,$(TIMING_DIR)/flat_FF.tsv,$(call flat_inputs,FF))
 	@for model in $(TIMING_TILE_LIB_SS) $(TIMING_TILE_LIB_TT) $(TIMING_TILE_LIB_FF); do \
-	    [ $$model -nt $(TIMING_NETLIST_tile) ] || echo "INFO  $$model is older than $(TIMING_NETLIST_tile)"; \
+	    [ $$model -nt $(TIMING_MODEL_SOURCE) ] || echo "INFO  $$model is older than $(TIMING_MODEL_SOURCE)"; \
 	done
-	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) \
+	@$(CHECK_PYTHON) scripts/checks/flat_timing.py --work $(TIMING_DIR) --layout $(TIMING_DIR)/layout.tsv \
 	    --note "$(TIMING_STAGE) with $(TIMING_CLOCKS) clocks"
 
 # ---- Engine models ---------------------------------------------------------
@@ -249,6 +254,43 @@ target_flat_inputs   = TARGET_TILE_NETLIST=$(TIMING_NETLIST_tile) TARGET_ENGINE_
                        TARGET_TILE_SPEF=$(TIMING_SPEF_tile_$(1)) TARGET_ENGINE_SPEF=$(TIMING_SPEF_engine_$(1)) \
                        TARGET_CLOCKS=propagated TARGET_SDC=$(SDC_engine)
 
+# Targets of a derivative outline, unset for the strip: the outline's
+# aspect and its tolerance, a limit of the tile clock pin spread (else a
+# budget), the levels' shares of the IR drop limit (%), and the U-turn slew
+# limit (ps) where the tiles stand in two rows.
+TARGET_ASPECT            ?=
+TARGET_ASPECT_TOLERANCE  ?=
+TARGET_PIN_SPREAD_MAX    ?=
+TARGET_IR_SHARE_tile     ?=
+TARGET_IR_SHARE_engine   ?=
+TARGET_UTURN_SLEW_MAX    ?=
+
+# The clock budgets (ps) of the specification, which targets.py holds for
+# the strip and a derivative may restate.
+BUDGET_TILE_LATENCY      ?=
+BUDGET_TILE_SKEW         ?=
+BUDGET_ENGINE_LATENCY    ?=
+BUDGET_ENGINE_SKEW       ?=
+BUDGET_TILE_PIN          ?=
+BUDGET_TILE_PIN_SPREAD   ?=
+
+# The tile model whose input slew indexes bound the U-turn nets
+TARGET_SLEW_LIB          ?= $(call target_tile_lib,SS)
+
+target_option  = $(if $(strip $(2)),--$(1) $(strip $(2)))
+target_options = $(call target_option,aspect,$(TARGET_ASPECT)) \
+                 $(call target_option,aspect-tolerance,$(TARGET_ASPECT_TOLERANCE)) \
+                 $(call target_option,pin-spread-max,$(TARGET_PIN_SPREAD_MAX)) \
+                 $(call target_option,ir-share-tile,$(TARGET_IR_SHARE_tile)) \
+                 $(call target_option,ir-share-engine,$(TARGET_IR_SHARE_engine)) \
+                 $(call target_option,uturn-slew-max,$(TARGET_UTURN_SLEW_MAX)) \
+                 $(call target_option,tile-latency-budget,$(BUDGET_TILE_LATENCY)) \
+                 $(call target_option,tile-skew-budget,$(BUDGET_TILE_SKEW)) \
+                 $(call target_option,engine-latency-budget,$(BUDGET_ENGINE_LATENCY)) \
+                 $(call target_option,engine-skew-budget,$(BUDGET_ENGINE_SKEW)) \
+                 $(call target_option,tile-pin-budget,$(BUDGET_TILE_PIN)) \
+                 $(call target_option,tile-pin-spread-budget,$(BUDGET_TILE_PIN_SPREAD))
+
 check-targets: PNR_THREADS = $(CHECK_THREADS)
 check-targets:
 	@mkdir -p $(TARGET_DIR)
@@ -265,7 +307,8 @@ endif
 	@grep -h '^targets: reading' $(TARGET_DIR)/*.log | sort -u
 	@$(CHECK_PYTHON) scripts/checks/targets.py --work $(TARGET_DIR) \
 	    --stage-tile $(TARGET_STAGE_tile) --stage-engine $(TARGET_STAGE_engine) \
-	    --ir-tile $(TARGET_IR_tile) --ir-engine $(TARGET_IR_engine)
+	    --ir-tile $(TARGET_IR_tile) --ir-engine $(TARGET_IR_engine) \
+	    --tile-lib-ss $(TARGET_SLEW_LIB) $(target_options)
 
 # ---- Floorplan check on a given database -----------------------------------
 
@@ -374,7 +417,7 @@ FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-rese
                  fault-targets-pin fault-targets-utilization fault-floorplan-turn
 
 check-faults:
-	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) \
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) check-faults-fold \
 	    && echo "check-faults: PASS" || { echo "check-faults: FAIL"; exit 1; }
 
 # ---- All checks ------------------------------------------------------------
@@ -402,6 +445,107 @@ check-own-eco:
 	    TARGET_IR_tile=$(BUILD)/signoff/tile/report.json TARGET_IR_engine=$(BUILD)/signoff/engine_eco/report.json \
 	    && echo "check-own-eco: PASS" || { echo "check-own-eco: FAIL"; exit 1; }
 
+# ---- Engine in two rows ----------------------------------------------------
+
+# The floorplan check of the engine in two rows, run on any of its placed
+# databases
+FLOORPLAN_DB_fold ?= $(BUILD)/fold/engine/3_place.odb
+
+check-floorplan-fold:
+	@mkdir -p $(CHECK_DIR)
+	@$(call layout_env,engine) GRADE=fold LEVEL=engine CHECK_INPUT=$(FLOORPLAN_DB_fold) $(PNR_RUN) \
+	    flow/fold/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan_fold.log 2>&1; status=$$?; \
+	    grep -h '^check\|^  ' $(CHECK_DIR)/check_floorplan_fold.log || tail -n 5 $(CHECK_DIR)/check_floorplan_fold.log; \
+	    exit $$status
+
+# The project's checks on the engine in two rows, in a view of the build
+# folder whose tile/ is the release tile's folder and whose engine/ and
+# handoff/ are the fold's, with the fold's own targets. The RTL view of the
+# four-state check reads the ECO's patched sources, which the fold builds.
+FOLD_CHECK_VIEW := $(BUILD)/fold/check_view
+FOLD_CHECK_DIR  := $(BUILD)/fold/checks
+FOLD_CHECK_VARS  = BUILD=$(FOLD_CHECK_VIEW) XPROP_FILES_engine_rtl="$(RTL_eco)" \
+                   TARGET_IR_tile=$(BUILD)/signoff/tile/report.json \
+                   TARGET_IR_engine=$(BUILD)/signoff/engine_fold/report.json \
+                   TARGET_ASPECT=1.3 TARGET_ASPECT_TOLERANCE=0.1 TARGET_PIN_SPREAD_MAX=20 \
+                   TARGET_IR_SHARE_tile=1.2 TARGET_IR_SHARE_engine=1.8 \
+                   BUDGET_TILE_PIN=300 BUDGET_ENGINE_LATENCY=560
+
+fold-check-view:
+	@rm -rf $(FOLD_CHECK_VIEW)
+	@mkdir -p $(FOLD_CHECK_VIEW)
+	@ln -s ../../tile $(FOLD_CHECK_VIEW)/tile
+	@ln -s ../engine $(FOLD_CHECK_VIEW)/engine
+	@ln -s ../handoff $(FOLD_CHECK_VIEW)/handoff
+
+check-own-fold-view: fold-check-view
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own $(FOLD_CHECK_VARS) CHECK_DIR=$(FOLD_CHECK_DIR) \
+	    && echo "check-own-fold-view: PASS" || { echo "check-own-fold-view: FAIL"; exit 1; }
+
+# Faults of the fold's own checks
+FOLD_DB := $(BUILD)/fold/engine/$(call check_stage,fold/engine).odb
+
+# A south-row tile moved back onto the 0.432 um grid leaves its M5 pins
+# half a track pitch off their tracks.
+fault-floorplan-fold-track:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_fold) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_TILE=u_tile_5 \
+	    FAULT_SHIFT=-0.216 $(PNR_RUN) tests/faults/tile_shift.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-fold FLOORPLAN_DB_fold=$(FAULT_DIR)/$@/swa_engine.odb,^check tracks: FAIL)
+
+# The die's east edge 1.728 um further east widens the east margin past
+# 10 um and keeps every track.
+fault-floorplan-fold-margin:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_fold) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_GROW_X=1.728 \
+	    FAULT_GROW_Y=0 $(PNR_RUN) tests/faults/die_grow.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-fold FLOORPLAN_DB_fold=$(FAULT_DIR)/$@/swa_engine.odb,east margin of the south row)
+
+# A die 20 um taller is below 1.2:1 and keeps every channel.
+fault-targets-fold-aspect: fold-check-view
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FOLD_DB) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_GROW_X=0 FAULT_GROW_Y=20 \
+	    $(PNR_RUN) tests/faults/die_grow.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-targets $(FOLD_CHECK_VARS) TARGET_DB_engine=$(FAULT_DIR)/$@/swa_engine.odb,^FAIL  engine outline)
+
+# The U-turn nets against a limit of 50 ps, which no net across the
+# central channel meets at SS
+fault-targets-fold-uturn: fold-check-view
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-targets $(FOLD_CHECK_VARS) TARGET_UTURN_SLEW_MAX=50,^FAIL  SS U-turn net slew)
+
+# A tile model copy whose input slew indexes end at a quarter of their
+# range, about 80 ps, under the slew of the routed U-turn nets
+fault-targets-fold-slew-index: fold-check-view
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/model_slew_index.py $(FOLD_CHECK_VIEW)/tile/views/swa_tile_SS.lib \
+	    $(FAULT_DIR)/$@/swa_tile_SS.lib 0.25
+	$(call expect_failure,$@,check-targets $(FOLD_CHECK_VARS) TARGET_SLEW_LIB=$(FAULT_DIR)/$@/swa_tile_SS.lib,^FAIL  SS U-turn slew at tile pins)
+
+# The tile clock pins against a spread limit of 2 ps
+fault-targets-fold-spread: fold-check-view
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-targets $(FOLD_CHECK_VARS) TARGET_PIN_SPREAD_MAX=2,^FAIL  SS spread of tile clock pins)
+
+# A slower feed_out_kvalid in the tile model moves the U-turn into tile 4.
+fault-timing-fold-uturn: fold-check-view
+	@mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/model_delay.py $(FOLD_CHECK_VIEW)/tile/views/swa_tile_SS.lib \
+	    $(FAULT_DIR)/$@/swa_tile_SS.lib feed_out_kvalid
+	$(call expect_failure,$@,check-flat-timing $(FOLD_CHECK_VARS) TIMING_TILE_LIB_SS=$(FAULT_DIR)/$@/swa_tile_SS.lib,^FAIL  SS setup U-turn between u_tile_3 and u_tile_4)
+
+FOLD_FAULT_TARGETS := fault-floorplan-fold-track fault-floorplan-fold-margin fault-targets-fold-aspect \
+                      fault-targets-fold-uturn fault-targets-fold-slew-index fault-targets-fold-spread \
+                      fault-timing-fold-uturn
+
+check-faults-fold:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FOLD_FAULT_TARGETS) CHECK_DIR=$(FOLD_CHECK_DIR) \
+	    && echo "check-faults-fold: PASS" || { echo "check-faults-fold: FAIL"; exit 1; }
+
+.PHONY: check-floorplan-fold fold-check-view check-own-fold-view check-faults-fold $(FOLD_FAULT_TARGETS)
 .PHONY: check-own-eco
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
 .PHONY: check-flat-timing check-engine-models check-abstract-route check-targets check-own

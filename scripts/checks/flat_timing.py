@@ -39,6 +39,46 @@ def read_slacks(path):
     return slacks
 
 
+class Layout:
+    """Rows of the tiles and the side of tile 7 on which the chains turn."""
+
+    def __init__(self, path):
+        self.rows = {}
+        turns = []
+        turn_tile_x = None
+        if path is None:
+            self.turn_side = "east"
+            self.uturns = set()
+            return
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+        with open(path) as handle:
+            if handle.readline().split() != ["instance", "kind", "orient", "x0_um", "y0_um", "x1_um", "y1_um"]:
+                raise CheckError(f"{path} is not a placement table")
+            for line in handle:
+                name, kind, _, x0, y0, x1, _ = line.rstrip("\n").split("\t")
+                if kind == "turn":
+                    turns.append((float(x0) + float(x1)) / 2)
+                    continue
+                match = re.fullmatch(r"u_tile_(\d+)", name)
+                if match is None:
+                    raise CheckError(f"{path}: {name} is not a tile instance")
+                self.rows[int(match.group(1))] = float(y0)
+                if int(match.group(1)) == TILES - 1:
+                    turn_tile_x = (float(x0) + float(x1)) / 2
+        if sorted(self.rows) != list(range(TILES)) or turn_tile_x is None or not turns:
+            raise CheckError(f"{path} does not place tiles 0 to {TILES - 1} and their turn registers")
+        self.turn_side = "west" if sum(turns) / len(turns) < turn_tile_x else "east"
+        self.uturns = {(tile, tile + 1) for tile in range(TILES - 1) if self.rows[tile] != self.rows[tile + 1]}
+
+    def is_uturn(self, source, tile):
+        match = re.fullmatch(r"from tile (\d+)", source)
+        return match is not None and tuple(sorted((int(match.group(1)), tile))) in self.uturns
+
+
+LAYOUT = Layout(None)
+
+
 def source_of(pin):
     """Where the path into or out of a tile pin comes from or goes to."""
     match = re.fullmatch(r"u_tile_(\d+)/(\w+)(\[\d+\])?", pin)
@@ -50,10 +90,22 @@ def source_of(pin):
     if name.startswith(("feed_in_", "scan_in_e")):
         return tile, name, "from top" if tile == 0 else f"from tile {tile - 1}"
     if name.startswith("scan_in_w") and tile == TILES - 1:
-        return tile, name, "east turn"
+        return tile, name, f"{LAYOUT.turn_side} turn"
     if tile == TILES - 1:
         return tile, name, "tied"
     return tile, name, f"from tile {tile + 1}"
+
+
+def joint_line(label, title, differences, flat):
+    """A summary of the pins of one joint between tiles, and whether it failed."""
+    if not differences:
+        return False, f"FAIL  {label} {title}: no pin was timed in both views"
+    difference, pin = max(differences, key=lambda item: abs(item[0]))
+    failing = sum(1 for value, _ in differences if abs(value) > LIMIT_PS)
+    worst = min(flat[name] for _, name in differences)
+    verdict = "FAIL" if failing else "PASS"
+    return True, (f"{verdict}  {label} {title}: {len(differences)} pins, worst difference {difference:+.1f} ps "
+                  f"at {pin}, {failing} failing, worst flat slack {worst:.1f} ps")
 
 
 def compare(corner, check, flat, model):
@@ -99,9 +151,12 @@ def main():
     parser = argparse.ArgumentParser(description="tile model against flat timing")
     parser.add_argument("--work", required=True)
     parser.add_argument("--note", default="")
+    parser.add_argument("--layout", help="placement of the tiles and turn registers")
     args = parser.parse_args()
 
+    global LAYOUT
     try:
+        LAYOUT = Layout(args.layout)
         tables = {}
         for corner in CORNERS:
             tables[corner] = (read_slacks(os.path.join(args.work, f"flat_{corner}.tsv")),
@@ -143,6 +198,20 @@ def main():
         verdict = "FAIL" if lines else "PASS"
         print(f"{verdict}  {label}: {len(differences)} pins, worst difference {difference:+.1f} ps at {pin}, "
               f"{len(lines)} failing, worst flat slack {worst_flat:.1f} ps")
+
+        # The joints of a folded engine: the U-turn between its rows, and the
+        # turn registers into the last tile
+        if LAYOUT.uturns:
+            pairs = ", ".join(f"u_tile_{first} and u_tile_{second}" for first, second in sorted(LAYOUT.uturns))
+            joints = (
+                (f"U-turn between {pairs}",
+                 [item for item in differences if LAYOUT.is_uturn(source_of(item[1])[2], source_of(item[1])[0])]),
+                (f"{LAYOUT.turn_side} turn into u_tile_{TILES - 1}",
+                 [item for item in differences if source_of(item[1])[2].endswith(" turn")]))
+            for title, items in joints:
+                timed, line = joint_line(label, title, items, flat)
+                print(line)
+                failures += 0 if timed else 1
 
     # Worst hold between neighbours
     flat_ff = tables["FF"][0]["hold"]

@@ -23,6 +23,40 @@ proc need_file {path} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement of the tiles and turn registers
+# ----------------------------------------------------------------------------
+
+# The engine database gives where each tile and turn register stands, so
+# that the judge can tell rows and the side of the chain turn.
+if {$view eq "layout"} {
+  need_file $::env(TIMING_DB)
+  read_db $::env(TIMING_DB)
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set handle [open $output w]
+  puts $handle "instance\tkind\torient\tx0_um\ty0_um\tx1_um\ty1_um"
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "swa_tile"} {
+      set kind tile
+    } elseif {[string match {scan_turn*} [$inst getName]]} {
+      set kind turn
+    } else {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      format %.3f [expr {double($value) / $dbu}]
+    }]
+    puts $handle [join [list [$inst getName] $kind [$inst getOrient] {*}$corners] "\t"]
+    incr count
+  }
+  close $handle
+  puts "timing: layout of $count tiles and turn registers written to $output"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Estimated parasitics of a placed level
 # ----------------------------------------------------------------------------
 

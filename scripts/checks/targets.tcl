@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
 set tile_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tile_insts]
 
 # The tile is measured over its core, the engine over its west region (the
-# full core height west of tile 0) with the SRAMs counted in.
+# full core height west of the westernmost tile) with the SRAMs counted in.
 if {$view eq "tile"} {
   set region_x1 [$core xMax]
 } else {
@@ -208,14 +208,124 @@ figure slvt_cells $slvt
 figure slvt_pct [format %.2f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 # ----------------------------------------------------------------------------
-# Channels
+# Rows, channels and outline
 # ----------------------------------------------------------------------------
 
+# Tiles that share a south edge form a row. Channels are measured between
+# neighbours in a row, the central channel between two rows, and the east
+# margin from the easternmost tile of each row to the die edge.
+proc tile_index {inst} {
+  regexp {tile\D*(\d+)} [$inst getName] -> index
+  return $index
+}
+
 if {$view eq "engine"} {
-  set index 0
-  foreach west [lrange $tile_insts 0 end-1] east [lrange $tile_insts 1 end] {
-    figure channel_${index}_um [format %.3f [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]]
-    incr index
+  set rows {}
+  foreach inst $tile_insts {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  figure tile_rows [dict size $rows]
+  set margin 0
+  foreach y [lsort -integer [dict keys $rows]] {
+    set row [dict get $rows $y]
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      figure channel_[tile_index $west]_[tile_index $east]_um \
+        [format %.3f [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]]
+    }
+    set margin [expr {max($margin, [$die xMax] - [[[lindex $row end] getBBox] xMax])}]
+  }
+  figure east_margin_um [format %.3f [um $margin]]
+  if {[dict size $rows] == 2} {
+    lassign [lsort -integer [dict keys $rows]] south north
+    set south_y1 [[[lindex [dict get $rows $south] 0] getBBox] yMax]
+    figure central_channel_um [format %.3f [um [expr {$north - $south_y1}]]]
+  }
+  figure die_width_um [format %.3f [um [$die dx]]]
+  figure die_height_um [format %.3f [um [$die dy]]]
+}
+
+# ----------------------------------------------------------------------------
+# U-turn nets
+# ----------------------------------------------------------------------------
+
+# Neighbouring tiles in different rows are joined by the U-turn nets, which
+# are followed from each output of either tile through buffers and
+# inverters to the other tile's inputs. Every load pin on the way is written
+# with its worst slew.
+proc uturn_loads {from to} {
+  set loads {}
+  foreach iterm [$from getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    set found {}
+    set reached 0
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set name "[$inst getName]/[[$load getMTerm] getName]"
+        if {$inst eq $to} {
+          lappend found [list $name tile]
+          set reached 1
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend found [list $name cell]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$reached} {
+      set loads [concat $loads $found]
+    }
+  }
+  return $loads
+}
+
+if {$view eq "engine"} {
+  set by_index {}
+  foreach inst $tile_insts {
+    dict set by_index [tile_index $inst] $inst
+  }
+  set loads {}
+  for {set index 0} {$index < $tiles - 1} {incr index} {
+    set first [dict get $by_index $index]
+    set second [dict get $by_index [expr {$index + 1}]]
+    if {[[$first getBBox] yMin] == [[$second getBBox] yMin]} {
+      continue
+    }
+    set loads [concat $loads [uturn_loads $first $second] [uturn_loads $second $first]]
+  }
+  set handle [open [file rootname $::env(TARGET_OUTPUT)].uturn.tsv w]
+  puts $handle "pin\tkind\tslew_ps"
+  set worst [dict create tile {0.0 none} cell {0.0 none}]
+  foreach load $loads {
+    lassign $load name kind
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      check_fail "U-turn load $name is not in the timing graph"
+    }
+    set slew [get_property $pin slew_max]
+    puts $handle "$name\t$kind\t[format %.1f $slew]"
+    if {$slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew $name]
+    }
+  }
+  close $handle
+  figure uturn_loads [llength $loads]
+  figure uturn_tile_pins [llength [lsearch -all -index 1 $loads tile]]
+  foreach kind {tile cell} {
+    lassign [dict get $worst $kind] slew name
+    figure uturn_${kind}_slew_ps [format %.1f $slew]
+    figure uturn_${kind}_slew_at $name
   }
 }
 

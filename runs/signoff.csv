@@ -47,6 +47,22 @@ engine_fast,setup_slack_ns,0.027702
 engine_fast,synth_cells,12181
 engine_fast,timed_endpoints,22622
 engine_fast,wire_length_um,256883
+engine_fold,bench_block_cycles,1208
+engine_fold,bench_lanes,8
+engine_fold,block_cycles_ratio,1
+engine_fold,cell_area_um2,3422.6
+engine_fold,core_area_um2,93603.6
+engine_fold,die_area_um2,93603.6
+engine_fold,excepted_endpoints,68
+engine_fold,exceptions,12
+engine_fold,hold_slack_ns,0.010873
+engine_fold,max_delays_ns,0.8889
+engine_fold,period_ns,0.8889
+engine_fold,power_mw,161.676
+engine_fold,setup_slack_ns,0.039914
+engine_fold,synth_cells,14209
+engine_fold,timed_endpoints,22554
+engine_fold,wire_length_um,357253
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5

@@ -4,7 +4,8 @@ Holyhead-SWA Design Review
 
 The plan was reviewed twice before design work, by reviewers who had no part in it and who were given only
 the requirements and the plan. The parts changed for closure were reviewed once more (section 3), and the
-error clear of release 1.2 before its patch was written (section 4).
+error clear of release 1.2 before its patch was written (section 4), and the plan of the engine in two rows
+before its floorplan script was written (section 5).
 
 1 First Review
 ==============
@@ -224,4 +225,48 @@ and are listed below. Coverage names the bench test or RTL assertion that shows 
 | E7  | STATUS bits were said to follow the core two   | editorial| Section 4.3 gives up to three pclk cycles and  | Not a check.                   |
 |     | to three pclk cycles late, and the worst case  |          | one clk period.                                |                                |
 |     | is 3.17 cycles.                                |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+5 Review of the Engine in Two Rows
+==================================
+
+The plan of the engine in two rows (Holyhead-SWA Engine Specification, section 18) was reviewed before its
+floorplan script was written, from the requirements, the released specification, the tile's abstract and
+the plan alone. The review found two serious and two minor faults, listed below, and checked the outline,
+the west region's area, the track count of the east margin, rail parity and neighbour hold in the reversed
+row.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
++=====+================================================+==========+================================================+================================+
+| F1  | With the north row in FS and a central channel | serious  | The north row keeps orientation N on a channel | Passing: the fold's floorplan  |
+|     | of 24 rows, every M4 pin of tiles 0 to 3 lands |          | of a multiple of eight rows, and the south row | check tests every pin of every |
+|     | half a track off, and in FN the clk pin lands  |          | in FN stands 0.216 um east of the 0.432 um     | tile against its layer's       |
+|     | half an M5 track off for any x origin on the   |          | grid (Engine Specification, section 18.3).     | tracks (run 19, 766 pins in    |
+|     | 0.432 um grid. The router allows no off-track  |          |                                                | each tile on track), and a     |
+|     | pin access.                                    |          |                                                | planted shift of one south     |
+|     |                                                |          |                                                | tile fails it.                 |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| F2  | With FS over FN, a U-turn net runs about 285   | serious  | N over FN makes each U-turn net one row pitch  | Passing: the repair's          |
+|     | um (44 to 49 fF), beyond the tile's 320 ps     |          | and its stubs (about 155 um). The routed       | violation report after the fix |
+|     | transition limit at SS, and no room was left   |          | layout still left 22 nets over 320 ps after    | and sign-off electrical; the   |
+|     | for repeaters.                                 |          | detours (run 19, trial A), so the repair after | fold's targets check gives the |
+|     |                                                |          | routing buffers the U-turn nets in the east    | worst U-turn slew against 320  |
+|     |                                                |          | margin (section 18.4).                         | ps and the models' largest     |
+|     |                                                |          |                                                | slew index.                    |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| F3  | A SYMMETRY line in the tile's view generator   | minor    | The router and the sign-off command accepted   | Passing: sign-off macros,      |
+|     | would change the released abstract or fail its |          | the mirrored tiles without the line, so the    | placement, routing and lvs of  |
+|     | rebuilt check.                                 |          | fold reads the released abstract as it is and  | engine_fold (run 20), and the  |
+|     |                                                |          | the view generator is unchanged. The GDS merge | tile's rebuilt check.          |
+|     |                                                |          | had lost the abstract by a relative path and   |                                |
+|     |                                                |          | placed the FN tiles one tile width west; it    |                                |
+|     |                                                |          | now reads every LEF by its absolute path (run  |                                |
+|     |                                                |          | 19, trial D).                                  |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| F4  | A clk pin at the central channel's height on   | minor    | clk, resets, APB and scan stay on the west     | Passing: the fold's floorplan  |
+|     | the west edge meets a ring bank, and the root  |          | edge below the ring SRAMs, and the tree runs   | check of the pin order and     |
+|     | would cross about 109 um of macro before its   |          | up the logic zone.                             | edges (clk at y = 21.9 um,     |
+|     | first buffer.                                  |          |                                                | ring SRAMs from y = 101.52     |
+|     |                                                |          |                                                | um).                           |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

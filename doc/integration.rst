@@ -901,7 +901,8 @@ open, apart from the two items of the error clear that the bench of release 1.3 
 1.4 leaves them open too.
 
 Release 1.4 replaces the grade's views in views/fast (section 13.5), and tag v1.3 keeps the first revision
-of the grade.
+of the grade. Release 1.5 adds the engine in two rows (section 15) and leaves each item open for it too,
+apart from the tile's orientation, as the item on orientations says.
 
 * The hand-off constraints as written (LEVEL.func.sdc and LEVEL.shift.sdc) source the procedure file of the
   sign-off command and call its at_mean_arrival procedure, so a flow that reads them needs that procedure.
@@ -911,8 +912,9 @@ of the grade.
 * The SRAM views are typical only (section 11).
 * The SRAMs have no layout in the kit. Their cells in the GDS of the engine are empty, and DRC and LVS took
   them as their LEF pins, so their layout must be merged at the next level.
-* Only orientation N has been built and signed off. Other orientations rest on the abstract routing check
-  alone (section 2.1).
+* The engine has been built and signed off in orientation N only, and its other orientations rest on the
+  abstract routing check alone (section 2.1). The tile has been signed off in N in the strip and in FN in
+  the engine in two rows (section 15); FS and S have not been built.
 * The hand-off abstract of the tile is cut to its outline like the engine's, but the engine is built and
   signed off with the tile's abstract as the writer gives it.
 * The models' area of 47,083.5 um2 is a sum of cell areas, not the outline.
@@ -943,3 +945,193 @@ of the grade.
 * The ECO engine's stage has run on one base only, and its repair stage found nothing to fix.
 * The grade's models and the release's have the same pins and arcs with new values (section 13.2). A chip
   that switches grades must time the engine with the grade's views.
+
+15 Engine in Two Rows
+=====================
+
+15.1 What Differs
+-----------------
+
+engine_fold is the 1.125 GHz engine for a near-square slot (Holyhead-SWA Engine Specification, section 18).
+It has release 1.2's function and port list and the release tile, and it differs from the ECO engine in its
+outline, its pin positions and its own placement. Its views stand in views/fold under the release names, and
+make handoff-fold writes its hand-off. The figures below come from the sign-off run of run 20 (Runs 19 and
+20: Engine in Two Rows) unless the text names another run. The items below compare it with release 1.2's
+ECO engine.
+
+==========================  ============================================================================
+Item                        engine_fold against release 1.2's ECO engine
+==========================  ============================================================================
+function, registers         unchanged: the ECO engine's RTL, synthesized afresh at 888.9 ps
+ports, pin order            unchanged port list (the sign-off frozen check against the ECO engine's final
+                            DEF); each edge keeps the strip's order, with new offsets (section 15.2)
+outline                     346.68 x 270.0 um (93,604 um2, 1.28:1), was 692.928 x 131.76 um
+tiles                       the release tile, u_tile_0 to u_tile_3 in orientation N along the north edge
+                            and u_tile_4 to u_tile_7 in FN along the south edge (section 15.3)
+abstract                    new: views/fold/swa_engine.lef, with the strip's layers and pin shapes
+clk and pclk                unchanged periods and modes; new insertion delays (section 15.4)
+port budgets                unchanged (section 7)
+power grid                  the grid of section 8.2 over the new outline, with M7 straps at 5.4 um in
+                            place of 10.8 um; bumps at 40 x 30 um per rail
+cells                       25,351 placed in the engine's own logic (ECO engine 22,597), 1,213 of them new
+                            or changed by the repair of the U-turn nets
+SLVT share                  6.0% (ECO engine 2.5%), limit 35%
+utilization                 west region 52.55% of 29,393 um2 (ECO engine 52.05%)
+==========================  ============================================================================
+
+15.2 Pins
+---------
+
+The signal pins are listed below by group, as placed in the final DEF of run 20. Offsets are pin centres in
+um from the south end of the west edge and from the west end of the south and north edges, and each edge
+keeps the order of section 3.2. The pins stay clear of the SRAMs: the west pins end below the lower ring
+tier at 101.52 um, the ingress pins end west of the sink SRAMs, and the output pins stand over the logic
+zone between the ring SRAMs and tile 0.
+
+==========  ===================  =====  =====  ====  ==================
+Interface   Pins                 Edge   Layer  Bits  Offset
+==========  ===================  =====  =====  ====  ==================
+scan        scan_out[9:0]        west   M4     10    1.452 to 9.804
+scan        scan_in[9:0]         west   M4     10    10.764 to 19.116
+scan        scan_en              west   M4     1     20.076
+core clock  rst_n                west   M4     1     20.988
+core clock  clk                  west   M4     1     21.900
+APB         presetn              west   M4     1     22.860
+APB         pclk                 west   M4     1     23.772
+APB         psel                 west   M4     1     24.684
+APB         penable              west   M4     1     25.644
+APB         pwrite               west   M4     1     26.556
+APB         paddr[11:0]          west   M4     12    27.468 to 37.740
+APB         pwdata[31:0]         west   M4     32    38.652 to 67.452
+APB         prdata[31:0]         west   M4     32    68.412 to 97.212
+APB         pready               west   M4     1     98.124
+APB         pslverr              west   M4     1     99.084
+ingress     s_axis_tvalid        south  M5     1     1.452
+ingress     s_axis_tready        south  M5     1     1.740
+ingress     s_axis_tlast         south  M5     1     2.508
+ingress     s_axis_tuser[1:0]    south  M5     2     2.796 to 3.564
+ingress     s_axis_tdata[127:0]  south  M5     128   3.852 to 53.100
+output      m_axis_tvalid        north  M5     1     93.852
+output      m_axis_tready        north  M5     1     94.044
+output      m_axis_tlast         north  M5     1     94.188
+output      m_axis_tdata[63:0]   north  M5     64    94.332 to 107.772
+==========  ===================  =====  =====  ====  ==================
+
+The pin shapes are those of section 3.2. The supply pins on M9 follow the bumps over the new outline.
+
+15.3 Tiles
+----------
+
+The tile origins are listed below, in um, as placed in the final DEF of run 20. A tile in FN is mirrored
+about its own y axis, so its west pins face east: in the south row the feed enters each tile from the east
+and the drain leaves it to the east. The clk and scan_en pins of the north row face the north edge, and
+those of the south row the central channel.
+
+==========  ===========  ========  ========
+Tiles       Orientation  x (um)    y (um)
+==========  ===========  ========  ========
+u_tile_0    N            108.864   138.24
+u_tile_1    N            167.616   138.24
+u_tile_2    N            226.368   138.24
+u_tile_3    N            285.120   138.24
+u_tile_4    FN           285.336   0
+u_tile_5    FN           226.584   0
+u_tile_6    FN           167.832   0
+u_tile_7    FN           109.080   0
+==========  ===========  ========  ========
+
+Tiles in a row stand 6.048 um apart, the rows 6.48 um apart, and the east margin is 8.856 um wide by the
+north row and 8.640 um by the south row. The 382 U-turn nets between u_tile_3 and u_tile_4 run through the
+east margin, where the repair after routing buffered those over their slew limit (section 15.7).
+
+15.4 Clocks
+-----------
+
+The insertion delays that the models carry on the engine's clock pins are listed below, as minimum to
+maximum clock tree path at the first slew index, rising, in ps, against the ECO engine's models of release
+1.2 (views/eco). The root now reaches the tile clock pins within a shorter tree, and the chip's tree must
+balance the neighbours' registers against these figures.
+
+======  ==========================  ==========================
+Corner  clk, fold (ECO engine)      pclk, fold (ECO engine)
+======  ==========================  ==========================
+SS      405.7 to 489.6 (464.6 to    63.3 to 69.5 (81.3 to
+        532.5)                      92.7)
+TT      308.3 to 374.1 (356.0 to    47.8 to 52.9 (62.9 to
+        415.2)                      71.9)
+FF      252.4 to 308.3 (294.7 to    39.0 to 43.6 (52.5 to
+        347.6)                      60.0)
+======  ==========================  ==========================
+
+By the targets check of run 20, the root reaches the tile clock pins within 259.8 ps at SS (the fold's budget
+is 300 ps) and within 7.2 ps of each other (6.2 ps at FF), and its latest flip-flop in 496.1 ps at SS, within
+the fold's budget of 560 ps.
+
+15.5 Scan
+---------
+
+The chains are those of section 6, with 3,399 flip-flops on chain 8 and 63 on chain 9 as in the ECO engine,
+and the scan shift check of run 20 shifted all ten chains of the fold's routed netlist. The eight turn
+registers stand in a column 2.5 um west of u_tile_7's west-facing edge, each level with its chain's pins, at
+x = 105.462 um and the y origins of section 6 (1.080 to 113.940 um). Their clock chain stands by the
+northmost register, and its last buffer at their centre (Holyhead-SWA Engine Specification, section 18.5).
+
+The window for a change of scan_en at the pin is found as in section 6, from the flat view of the
+engine-model check of run 20 (make check-own-fold): the change must come at least the first figure after a
+clk edge, and at least the second figure, which is the clk period of 888.9 ps less the check's setup slack,
+before the first clk edge at which every flip-flop and clock gate must see it. The models carry the same arcs
+within 3.5 ps.
+
+======  ===================  ==================================  ===
+Corner  After a clk edge     Before the first edge that sees it  Run
+======  ===================  ==================================  ===
+SS      315.4 ps             1,756.2 ps                          20
+TT      257.1 ps             1,175.1 ps                          20
+FF      227.1 ps             850.0 ps                            20
+======  ===================  ==================================  ===
+
+At SS and TT the window spans more than one clk period, so scan_en must change while clk is stopped or runs at
+the shift rate of 10 ns, as for the strip.
+
+15.6 Power and IR Drop
+----------------------
+
+Power and static IR drop of the fold at each corner, from the workload run, are listed below, from its power
+corners in run 20 (make power-corners-fold), each against the tile's run of the same corner, measured as in
+section 13.3, with the strip's of section 13.3 (release 1.2) in brackets.
+
+======  ==================  ==================  ====================  ====================
+Corner  Tile power (mW)     Engine power (mW)   Engine drop VDD (%)   Engine drop VSS (%)
+======  ==================  ==================  ====================  ====================
+SS      8.37 (8.37)         144.06 (142.85)     1.48 (1.57)           1.49 (1.58)
+TT      10.29 (10.29)       161.68 (160.29)     1.48 (1.39)           1.48 (1.58)
+FF      13.42 (13.42)       189.94 (188.23)     1.59 (1.50)           1.60 (1.70)
+======  ==================  ==================  ====================  ====================
+
+The fold draws about 0.9% more than the strip at each corner. The tiles and SRAMs count the same in both, so
+the difference lies in the engine's own cells, among them the 1,213 cells that the repair after routing
+added in the east margin (section 15.3). Its worst drop stands in the north row, on VDD at
+u_tile_2 and on VSS at u_tile_1, and the worst rail is VDD at FF, 0.20% + 1.59% = 1.79% of the 3% limit.
+The fold carries the strip's power over 405 feed points per rail, against 414 and 391 in the strip, with
+M7 straps at half the release pitch (Holyhead-SWA Engine Specification, section 18.6). The SRAM figures
+rest on the power budgets of section 8.1.
+
+15.7 Checks
+-----------
+
+engine_fold gave SIGNOFF PASS in run 20, with 31 checks, under the locked engine limits as they stand: setup
++39.9 ps at SS (in the normalizer), hold +10.9 ps at FF, static drop 1.48% at TT, the die-area goal met
+(93,604 um2 against 94,500) and the ports kept against the ECO engine's final DEF. Its macros, routing and lvs
+checks passed with the tiles in both orientations, and its levels check read the tile's run.
+
+The project's own checks passed on the same build (make check-own-fold, after the sign-off run, whose IR
+reports at TT its targets check reads). The fold's floorplan check found every one of the 6,128 signal pins of
+the eight tiles on its layer's track, on M4 and M5, and the rows, channels, outline, pins, ring tiers and turn
+registers where section 18 of the Holyhead-SWA Engine Specification puts them. All ten chains shifted, every
+control output was known after reset at normal and minimum reset lengths, the tile models agreed with flat
+timing within 1.1 ps at every tile port pin (within 1.1 ps on the 382 U-turn pins and 0.0 ps on the turn into
+tile 7), the fold's engine models within 3.5 ps at every engine port, and the abstract routed from outside in
+four orientations. The targets check met all 36 of its targets for the fold, among them the drop at TT of
+0.18% + 1.48% on VDD and 0.17% + 1.48% on VSS. The worst U-turn slew at SS after the repair is 110.0 ps at
+u_tile_4/feed_in_didx[1], against the tile's 320 ps limit and the tile model's largest input slew index of
+319.9 ps. Each of the fold's seven planted faults was caught (make check-faults-fold).

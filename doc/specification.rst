@@ -1156,3 +1156,126 @@ limits of section 17.3 are unchanged.
 
 The release's grid (section 13) would hold the engine's drop at FF within its 1.8% share with the power of
 release 1.4, by a small margin, but the grade keeps its M7 straps at the pitch of section 17.4.
+
+18 Engine in Two Rows
+=====================
+
+18.1 Derivative
+---------------
+
+The level engine_fold is the 1.125 GHz engine for a near-square slot. It has the function of release 1.2
+(the ECO engine's RTL), the same ports and the same hardened tile, and every target of this specification
+except the outline, which is two rows of four tiles beside a west region of full height. It is synthesized
+and laid out afresh at 888.9 ps. The tile is the release tile, placed in the south row in a mirrored
+orientation (FN, mirrored about the y axis), and its GDS, abstract and models are read as released. The
+grade of section 17 is not applied.
+
+18.2 Outline
+------------
+
+The outline is derived below from the routed figures of the strip (section 11.3 and the release layouts),
+with the tile as it is. The two rows share one height, so the die is two tiles and the central channel
+tall, and the west region takes the strip's routed area over that height.
+
+======================  ==============================================================  ===================
+Item                    Basis                                                           Result
+======================  ==============================================================  ===================
+Tile                    release tile                                                    52.704 x 131.76 um
+Central channel         24 rows, a multiple of eight rows (section 18.3)                6.48 um
+Row pitch               131.76 + 6.48                                                   138.24 um
+Die height              2 x 131.76 + 6.48                                               270.0 um
+West region area        the strip's, 222.912 x 131.76 um, 52.05% routed                 29,371 um2
+West region width       29,371 / 270.0, on the 0.432 um grid                            108.864 um
+South row offset        four sites, half an M5 pitch off the grid (section 18.3)        0.216 um
+Tile rows               4 x 52.704 + 3 x 6.048                                          228.96 um
+East margin             U-turn of the feed, drain and scan nets (section 18.4)          8.64 um
+Engine outline          108.864 + 0.216 + 228.96 + 8.64                                 346.68 x 270.0 um
+Engine area             goal at most 94,500 um2                                         93,604 um2
+Aspect                  346.68 / 270.0, target 1.3:1 within 0.1                         1.28:1
+======================  ==============================================================  ===================
+
+The west region's width also follows from the synthesized top with the growth of section 11.3,
+(2,403 x 1.38 + 11,958) / 0.52 / 270.0 = 108.8 um, which rounds to the same grid step. The channels between
+tiles, the central channel and the east margin are all below the 10 um limit.
+
+18.3 Placement
+--------------
+
+The north row holds u_tile_0 to u_tile_3 from west to east in the released orientation, with their y origin
+at 138.24 um. The south row holds u_tile_4 to u_tile_7 from east to west in orientation FN, so that tile 4
+stands under tile 3 at the east end and tile 7 under tile 0 next to the west region. Feeds run west to east
+in the north row and east to west in the south row, and drains the other way, each through exactly one
+register in each tile as before.
+
+Every tile pin must land on its layer's routing track, because the router allows no off-track pin access.
+The tile's M4 pins are on track for a y origin on a multiple of eight rows, which holds for both rows. The
+tile's M5 pins (clk and scan_en) are on track in orientation N for an x origin on the 0.432 um grid, and in
+FN only for an x origin 0.024 um off the 0.048 um M5 pitch, so the south row stands 0.216 um east of that
+grid. The floorplan check tests every pin of every tile against its layer's tracks.
+
+The west region holds the eight ring SRAMs in two tiers of two facing pairs at its north end, with the K
+ring above the V ring, 91.8 um wide and 168 um tall. Each pair's 12 um pin channel runs the height of both
+tiers and opens to the south. The logic zone of about 17 um between the rings and tile 0 holds the drain
+collector, normalizer and output, under the north edge. The sink pair (45.9 x 21.6 um) and the ingress sit
+in the south band by the south edge, 6.48 um clear of the turn registers. The chains' eight turn registers
+stand in the west region 2.5 um west of tile 7's west-facing edge, each level with its chain's pins.
+
+The engine's pins are placed as listed below, with the pin order of the strip.
+
+====================================  =====  =======================================================
+Ports                                 Edge   Position
+====================================  =====  =======================================================
+s_axis_*                              south  under the west region, west of the sink SRAMs
+m_axis_*                              north  over the logic zone between the ring SRAMs and tile 0
+clk, rst_n, pclk, presetn, APB, scan  west   below the ring SRAMs
+====================================  =====  =======================================================
+
+18.4 East Margin
+----------------
+
+The 382 feed, drain and scan nets between tiles 3 and 4 turn in the east margin. Each spans one row pitch
+(138.24 um) and its stubs, about 155 um and 27 fF, where the tile's weakest output reaches its 320 ps
+transition limit at SS at about 42 fF. In a margin of 8.64 um, M3 and M5 give about 420 vertical tracks
+less the M5 supply straps, and M7 over tiles 3 and 4 carries the rest. Router detours in the margin can
+lengthen a net well beyond the straight run, so the repair after routing releases the U-turn nets, which
+the flow otherwise keeps out of every repair as it keeps the other nets between tiles. Where a routed U-turn
+net exceeds 320 ps at SS or the tile models' largest input slew index, that repair buffers it in the margin,
+and each repeater takes a place in the margin's rows and two of its tracks. Released at placement, the nets
+were buffered before the clock tree and spread the tile clock pins by 90 ps (Runs 19 and 20: Engine in Two
+Rows, trial B).
+
+18.5 Clock Tree
+---------------
+
+The clk pin stands on the west edge below the ring SRAMs. The tree runs up the logic zone to the tile clock
+pins, which face the north edge in the north row and the central channel in the south row, with its buffers
+in the logic zone and the channels. The farthest tile pin (tile 3) is about 560 um of Manhattan distance
+from the root, against about 660 um for tile 7 in the strip (section 12). The budgets of section 12 apply,
+restated for the shorter tree as listed below.
+
+===========================================  ======  ============
+Figure                                       Limit   Budget at SS
+===========================================  ======  ============
+engine root to any tile clock pin                    300 ps
+tile clock pin to any tile flip-flop         350 ps  240 ps
+engine root to any flip-flop                 600 ps  560 ps
+skew within a tile                           80 ps   60 ps
+spread of the tile clock pins, at SS and FF          20 ps
+skew across the engine                       100 ps  80 ps
+===========================================  ======  ============
+
+The eight turn registers stand in a column by tile 7's west edge and take tile 7's clock through the chain of
+six clock buffers of the strip. The chain stands by the northmost register, next to tile 7's clock pin on the
+central channel, and its last buffer, which drives the registers, stands at their centre, so that the wire
+down the column does not take a clock pin past the 60 ps transition limit.
+
+18.6 Power Grid
+---------------
+
+The grid of section 13 is laid over the new outline, with M8 and M9 straps over the whole die and the macro
+grids over the SRAMs and the tiles' M5 supply pins, in both orientations. The M7 straps stand at 5.4 um, half
+the release pitch, as in section 17.4: the fold carries the strip's power on fewer bumps, and with the release
+pitch its first layout's static drop at FF reached 1.92% on VDD and 1.95% on VSS. The bumps keep a pitch of 40
+um in x and 30 um in y for each rail, with VDD and VSS alternating in x, and their feed points are written for
+the outline by the project's bump script. The static drop must stay within the engine's 1.8% share at SS, TT
+and FF.

@@ -52,13 +52,18 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 18   release_1_4.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
 18   release_1_4.rst      tile_f  release    0.0 (+25.2)  0.0       +7.9 (TT)   0         0        4,040.0
 18   release_1_4.rst      eng_f   release    0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
+19   fold.rst             fold    final      0.0 (+33.8)  0.0       +11.2 (FF)  5         0        3,422.6 own
+20   fold.rst             fold    sign-off   0.0 (+39.9)  0.0       +10.9 (FF)  5         0        3,422.6 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
-Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 15 lists the kept trial of
-each level of the power revision, run 16 the flow's final reports of both levels built together, and run 17
-their sign-off runs with --record after the engine's clock tree was changed. tile_f and eng_f are the levels
-tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its own estimate, so its WNS
-is not listed. Engine areas are of the top's own cells, without the tiles and the ten SRAMs (11,958 um2).
+Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
+reports of the kept trial of the engine in two rows (fold, engine_fold), whose global routing ended with 5
+tracks of overflow and whose detailed routing with no marker, and run 20 its sign-off run with --record. Run
+15 lists the kept trial of each level of the power revision, run 16 the flow's final reports of both levels
+built together, and run 17 their sign-off runs with --record after the engine's clock tree was changed. tile_f
+and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its
+own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the tiles and the ten
+SRAMs (11,958 um2).
 
 Each release is listed below with the configurations that its release run signed off, the commit that the run
 was cloned from and the commit that landed its records. Git tags do not travel with a clone, so this table is

@@ -41,9 +41,9 @@ Release 1.4 holds two grades of the same engine:
 
 - the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with
   the error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11; and
-- the 1.25 GHz grade (tile_fast and engine_fast) in its power revision (section 2), a drop-in with the
+- the 1.25 GHz grade (tile_fast and engine_fast) in its power revision (section 3), a drop-in with the
   function, SRAMs, outline, pin positions and pin order of release 1.2. Its first revision, release 1.3
-  (section 3), is kept at tag v1.3.
+  (section 4), is kept at tag v1.3.
 
 Release 1.3 (tag v1.3) signed off that first revision in its release run (run 14, commit 2e95fec, [Run 14:
 Release 1.3](runs/release_1_3.rst)).
@@ -107,7 +107,70 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
   data bit does not fit the tile's utilization band. The tile's latest flop stands 238.1 ps from its pin at
   SS, 1.9 ps inside its 240 ps budget.
 
-## 2 Release 1.4: Power Revision of the 1.25 GHz Grade
+## 2 Release 1.5: Engine in Two Rows
+
+![Routed engine in two rows](doc/images/engine_fold_routed.png)
+
+engine_fold is the 1.125 GHz engine for a near-square slot: release 1.2's function, ports and hardened tile
+in an outline of 346.68 x 270.0 um (1.28:1, 93,604 um2), with the tiles in two rows of four beside a west
+region of full height. The north row holds u_tile_0 to u_tile_3 from west to east in the released
+orientation, and the south row u_tile_4 to u_tile_7 from east to west, mirrored about the y axis (FN), so
+that the feed and drain turn once, between tiles 3 and 4, in an east margin of 8.64 um. The picture is drawn
+from the final DEF of run 20 by flow/lib/final_picture.tcl (0.25 um a pixel) and scaled down for the
+documents; it shows the ring SRAMs in two tiers at the north end of the west region, the sink pair and the
+ingress in its south band, the logic zone between the rings and tile 0, and the U-turn wiring and its
+buffers in the east margin.
+
+- The engine is synthesized and laid out afresh from the ECO engine's sources (rtl/ with eco/rtl.patch) at
+  888.9 ps; the grade's power patches are not applied. The ECO engine's bench covers this RTL.
+- The tiles are the release tile as it is: its GDS, abstract and models, with its final DEF and netlist
+  checksums unchanged. The router and the sign-off command accept the mirrored tile without a symmetry
+  statement in its abstract, so the released abstract is read unchanged.
+- signoff/engine_fold.toml includes the locked engine limits as they stand and has a [frozen] table that
+  keeps the port list against the ECO engine's final DEF, so the fold is a drop-in by its ports. Its pins
+  stand on the same edges in the strip's order, at new offsets (Holyhead-SWA Engine Integration Notes,
+  section 15.2).
+- Every tile pin lands on its layer's routing track: the central channel is a multiple of eight rows (6.48
+  um), and the south row stands 0.216 um east of the 0.432 um grid, half an M5 pitch, so that the mirrored
+  M5 pins land on their tracks. The fold's floorplan check tests all 6,128 tile pins on M4 and M5.
+- The 382 U-turn nets stay as routed until the repair after routing, which found 28 slew misses against the
+  tile's 320 ps transition limit and fixed them with 1,213 new or changed cells in the east margin. The grid has M7 straps at half the
+  release pitch, which keeps the drop within the engine's share at FF.
+- The flow's scripts of the fold stand in flow/fold (floorplan, pin order, floorplan check) and its settings
+  in flow/engine/settings_fold.tcl; the strip's scripts are shared and build the released levels as before.
+  `make final-fold` builds it under build/fold from the release tile's folder, `make handoff-fold` writes its
+  hand-off, and any engine target runs for it as `make fold-TARGET`.
+
+The derivation of the outline, the track rule and the clock budgets are in the Holyhead-SWA Engine
+Specification, section 18, the plan's review in the Holyhead-SWA Design Review, section 5, and the trials in
+[Runs 19 and 20: Engine in Two Rows](runs/fold.rst). The table below sets the targets against the figures of
+run 20 (commit 9e9f357), the sign-off run with --record, and of check-own-fold on the same build.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 888.9 ps, extracted, 5% OCV | no violation | +39.9 ps, in the normalizer | sign-off slack |
+| Hold at SS and FF, every mode | no violation | +10.9 ps (FF), neighbour ports +67.0 ps flat (FF) | sign-off slack, check-flat-timing |
+| Throughput, block_cycles x lanes / (64 x 151) | at most 1.05 | 1.000 (1,208 cycles, 8 lanes) | bench workload run |
+| Engine die area | at most 94,500 um2 | 93,604 um2 (346.68 x 270.0 um) | sign-off goals, check-targets |
+| Outline | 1.3:1 within 0.1 | 1.284:1 | check-targets, floorplan check |
+| Ports | the ECO engine's | unchanged | sign-off frozen |
+| Channels between tiles, central channel, east margin | at most 10 um | 6.048, 6.480 and 8.856 um | check-targets |
+| Every tile pin on its layer's track | all | 6,128 of 6,128 pins on M4 and M5, in N and FN | floorplan check |
+| Top utilization over the west region, routed | 52% within one point | 52.55% of 29,393 um2 | check-targets |
+| SLVT cells per level | at most 35% | tile 3.9%, engine 6.0% | check-targets |
+| Worst U-turn slew at SS | 320 ps and the tile models' largest slew index (319.9 ps) | 110.0 ps at u_tile_4/feed_in_didx[1], after the repair of 28 slew misses | check-targets |
+| Tile pin to any tile flop | at most 350 ps (budget 240) | 232.6 ps (SS), 137.7 ps (FF) | check-targets |
+| Engine root to the tile clock pins, their spread | budget 300 ps; spread at most 20 ps | 259.8 ps (SS); spread 7.2 ps (SS), 6.2 ps (FF) | check-targets |
+| Engine root to any flop | at most 600 ps (budget 560) | clk 496.1 ps (SS), 309.0 ps (FF); pclk 97.9 ps (SS) | check-targets |
+| Skew within a tile / across the engine | 80 / 100 ps | 16.5 / 34.3 ps (SS) | check-targets |
+| Static IR drop per rail at SS, TT and FF | 3% (1.2% tile, 1.8% engine) | worst VDD 0.20% + 1.59% at FF, VSS 0.18% + 1.60% at FF | sign-off ir, power corners |
+| Tile models against flat timing | within 10 ps | 1.1 ps at most, 3,064 pins, the U-turn pair and the turn into tile 7 included, SS, TT and FF, setup and hold | check-flat-timing |
+| Engine models against flat timing | within 10 ps | 3.5 ps at most, 302 ports, SS, TT and FF, setup and hold | check-engine-models |
+| Scan shift, four-state reset, routing to the abstract | every chain; every control output; four orientations | 10 of 10 chains; known after reset at normal and minimum lengths; N, FS, FN and S with no violation | check-scan, check-xprop, check-abstract-route |
+| Power, workload, func | none (strip 160.30 mW at TT) | 161.68 mW at TT, 144.06 mW at SS, 189.94 mW at FF | sign-off power, power corners |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS engine_fold, 31 checks; the tile PASS, 29 checks | run 20 |
+
+## 3 Release 1.4: Power Revision of the 1.25 GHz Grade
 
 Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
 positions, pin order and timing limits, and replaces the grade's views in views/fast. The locked limits give
@@ -160,9 +223,9 @@ The grade's views stand in views/fast under the release names. The Holyhead-SWA 
 section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
 drop, and the SLVT share.
 
-## 3 Release 1.3: Speed Grade of 1.25 GHz
+## 4 Release 1.3: Speed Grade of 1.25 GHz
 
-This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 2 gives the power
+This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 3 gives the power
 revision of release 1.4, which replaces its views.
 
 The 1.25 GHz grade runs clk at 800 ps and drops into the chip's strip in place of the 1.125 GHz engine: it has
@@ -209,7 +272,7 @@ Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-S
 section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
 and the SLVT share.
 
-## 4 Release 1.2: Error Clear ECO
+## 5 Release 1.2: Error Clear ECO
 
 A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
 pslverr. The clear crosses from pclk to clk by a four-phase handshake with a two-stage synchronizer each way,
@@ -241,7 +304,7 @@ The abstract equals that of release 1.1 below its banner. The models keep their 
 and pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The
 record of the stage is [Run 10: Error Clear ECO on the Frozen Engine](runs/eco.rst).
 
-## 5 Using the Repository
+## 6 Using the Repository
 
 The project needs the installed synthesis, layout, simulation and equivalence tools (their versions and the
 step that each runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, KLayout's Python
@@ -253,17 +316,18 @@ The make targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, the lock and design of both fast levels' configurations, both release levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both release levels and both fast levels. The fast engine runs the ECO engine's bench on the same RTL, so CI runs that bench once, in the ECO engine's configuration. |
-| `make signoff` | every level of both grades (tile, frozen engine, ECO engine, tile_fast, engine_fast) from its sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on all five configurations, and the project's own checks on each engine, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-own-eco`, `make check-own-fast`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of the frozen, the ECO and the fast engine, and the planted faults that each must catch |
+| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, the lock and design of both fast levels' configurations, both release levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both release levels and both fast levels; for the engine in two rows, the lock and design checks of its configuration, its placement with its own floorplan check, and its early sign-off. The fast engine and the engine in two rows run the ECO engine's RTL, whose bench CI runs once, in the ECO engine's configuration. |
+| `make signoff` | every level of both grades and the engine in two rows (tile, frozen engine, ECO engine, tile_fast, engine_fast, engine_fold) from its sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on all six configurations, and the project's own checks on each engine, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
+| `make check-own`, `make check-own-eco`, `make check-own-fast`, `make check-own-fold`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of the frozen, the ECO, the fast engine and the engine in two rows, with the fold's own floorplan check and targets, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
 | `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
-| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff (section 4) |
+| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff (section 5) |
 | `make views-commit-eco` | copies the ECO engine's abstract and models into views/eco |
 | `make power-corners`, `make power-corners-fast` | power and IR drop of both levels of a grade at SS, TT and FF, one folder for each corner |
-| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast (sections 2 and 3), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
+| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast (sections 3 and 4), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
+| `make final-fold`, `make handoff-fold`, `make power-corners-fold`, `make fold-TARGET` | the engine in two rows with every hand-off view in build/fold (section 2), its power and IR drop at SS, TT and FF, and any engine target, such as `fold-place-engine` or `fold-views-commit-engine`, run for it |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
 | `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench |
 | `make model-test` | unit tests of the reference model |
@@ -271,7 +335,7 @@ The make targets are listed below.
 build/ is where every result goes. Make a link from build/ to a folder under /var/cache to keep results
 between checkouts.
 
-## 6 Documents
+## 7 Documents
 
 - The [Holyhead-SWA Engine Specification](doc/specification.rst) gives the design, its arithmetic, schedule,
   resets, floorplan and clocking.
@@ -286,7 +350,8 @@ between checkouts.
   release 1.0 are recorded in [Runs 5 and 6: Release 1.0 Runs](runs/release.rst), that of release 1.1 in
   [Run 8: Abstract Obstructions and Routing from Outside](runs/abstract_route.rst), that of release 1.2 in
   [Run 11: Release 1.2](runs/release_1_2.rst), that of release 1.3 in [Run 14: Release
-  1.3](runs/release_1_3.rst), and that of release 1.4 in [Run 18: Release 1.4](runs/release_1_4.rst).
+  1.3](runs/release_1_3.rst), that of release 1.4 in [Run 18: Release 1.4](runs/release_1_4.rst), and that
+  of release 1.5 in [Run 21: Release 1.5](runs/release_1_5.rst).
 - The change of release 1.2 stands as patches in eco/ (RTL and bench), with the list of the registers that
   it changes or adds, and the bench of release 1.3 adds eco/tb_review.patch after them. The clock gates of
   release 1.4 are eco/power_tile.patch and eco/power_engine.patch, which only the 1.25 GHz grade applies.

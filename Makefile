@@ -142,7 +142,8 @@ ci-early-fold: fold-place-engine $(TILE_ABSTRACT)
 # each corner, then the sign-off command on each level and the project's own
 # checks on each engine. The tiles run first, since the engines' levels
 # check reads the tiles' reports. Each group runs side by side, each run
-# with its own log.
+# with its own log. At most three engines run at once: four side by side
+# took more than the machine's 47 GB, and the kernel ended three of them.
 # SIGNOFF_FLAGS passes --record after a change that moves the recorded
 # figures, or --release for a release run.
 SIGNOFF_FLAGS ?=
@@ -162,7 +163,8 @@ signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-
 	$(MAKE) --no-print-directory power-corners-fast
 	$(MAKE) --no-print-directory power-corners-fold
 	$(call signoff_together,tile tile_fast)
-	$(call signoff_together,engine engine_eco engine_fast engine_fold)
+	$(call signoff_together,engine engine_eco engine_fast)
+	$(call signoff_together,engine_fold)
 	$(MAKE) --no-print-directory power-groups-fast
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco

@@ -25,28 +25,30 @@ grade, and scaled down for the documents.
 
 ## 1 Status
 
-Release 1.4 (tag v1.4) is **signed off** in both grades. It is a power revision of the 1.25 GHz grade (section
-2): in the workload at TT, tile_fast draws 10.695 mW against its 10.8 mW goal and engine_fast 163.05 mW
-against its 169.0 mW goal, where release 1.3 drew 11.48 mW and 174.80 mW, and the engine's root reaches its
-latest flop in 542.6 ps at SS, back within the project's 580 ps budget. Its release run (run 18, commit
-3812302) was made from a fresh clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=5`, followed by `make check-faults`, and took 98.5 minutes. It gave SIGNOFF PASS on all five
-configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32), tile_fast (30) and
-engine_fast (32), with the locked limits compared, both goals met, the views in views/, views/eco/ and
-views/fast/ equal to a fresh build, and the recorded figures matched. The project's own checks passed on all
-three engines, and each of the eleven planted faults was caught. The record is [Run 18: Release
-1.4](runs/release_1_4.rst).
+Release 1.5 (tag v1.5) is **signed off**. It adds engine_fold, the 1.125 GHz engine in two rows of four
+tiles for a near-square slot (section 2): release 1.2's function, ports and tile in an outline of 346.68 x
+270.0 um (1.28:1, 93,604 um2), with the released levels unchanged. Its release run (run 21, commit 38f2a05)
+was made from a fresh clone with an empty build folder by `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=5`, followed by `make check-faults`, and took 140.7 minutes. It gave SIGNOFF PASS on all six
+configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32), tile_fast (30),
+engine_fast (32) and engine_fold (32), with the locked limits compared, the goals met, the views in views/,
+views/eco/, views/fast/ and views/fold/ equal to a fresh build, and the recorded figures matched. The
+project's own checks passed on all four engines, and each of the eighteen planted faults was caught. The
+record is [Run 21: Release 1.5](runs/release_1_5.rst).
 
-Release 1.4 holds two grades of the same engine:
+Release 1.5 holds:
 
 - the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with
-  the error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11; and
-- the 1.25 GHz grade (tile_fast and engine_fast) in its power revision (section 3), a drop-in with the
-  function, SRAMs, outline, pin positions and pin order of release 1.2. Its first revision, release 1.3
-  (section 4), is kept at tag v1.3.
+  the error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11;
+- the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 3), rebuilt unchanged with the
+  final DEF, netlist and SPEF of run 17; and
+- engine_fold (section 2), a drop-in for the ECO engine by its port list in another outline, with the
+  release tile in orientations N and FN.
 
-Release 1.3 (tag v1.3) signed off that first revision in its release run (run 14, commit 2e95fec, [Run 14:
-Release 1.3](runs/release_1_3.rst)).
+Release 1.4 (tag v1.4) signed off the power revision of the 1.25 GHz grade in its release run (run 18, commit
+3812302, [Run 18: Release 1.4](runs/release_1_4.rst)), and its first revision, release 1.3 (section 4), is
+kept at tag v1.3.
+
 The tags are a convenience that a clone may lack, and the release table in [Runs](runs/README.rst) is the
 record of each release's run and commits.
 
@@ -54,11 +56,12 @@ The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
 release 1.2 as a further patch (Engine Testbench, section 5.7), which the configurations of the ECO engine and
 of both fast levels run, and which release 1.4 locks. The grade's clock gates are two further patches,
-eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. tb/pending is empty at tag v1.4.
+eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. engine_fold is built from the
+ECO engine's patched sources without them. tb/pending is empty at tag v1.5.
 
 The table below sets the targets of the specification against the measured figures of the 1.125 GHz grade's
-engine, ECO engine and tile, in run 11. Runs 14 and 18 rebuilt these levels with the final DEF, netlist and
-SPEF of run 11, and gave the same sign-off figures. The models' rows are bounds of the project's own.
+engine, ECO engine and tile, in run 11. Runs 14, 18 and 21 rebuilt these levels with the final DEF, netlist
+and SPEF of run 11, and gave the same sign-off figures. The models' rows are bounds of the project's own.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -91,8 +94,9 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
 - The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
   modes need none but serve timing of the engine netlist only.
 - The SRAMs have typical views only and no layout, so their cells in the engine's GDS are empty.
-- Only orientation N has been built and signed off. The engine's abstract has been routed to in
-  orientations N, FS, FN and S inside a test block, by the router and its own rule check only.
+- The engine has been built and signed off in orientation N only; its abstract has been routed to in
+  orientations N, FS, FN and S inside a test block, by the router and its own rule check only. The tile has
+  been signed off in N in the strip and in FN in engine_fold; FS and S have not been built.
 - Both modes hold scan_en constant, so sign-off times no change of it; the integration notes give its window
   from flat timing. There are no test patterns or fault coverage.
 - The repair stage has found nothing to fix on the sign-off layouts, the ECO and fast engines' included, so
@@ -134,8 +138,8 @@ buffers in the east margin.
   um), and the south row stands 0.216 um east of the 0.432 um grid, half an M5 pitch, so that the mirrored
   M5 pins land on their tracks. The fold's floorplan check tests all 6,128 tile pins on M4 and M5.
 - The 382 U-turn nets stay as routed until the repair after routing, which found 28 slew misses against the
-  tile's 320 ps transition limit and fixed them with 1,213 new or changed cells in the east margin. The grid has M7 straps at half the
-  release pitch, which keeps the drop within the engine's share at FF.
+  tile's 320 ps transition limit and fixed them with 1,213 new or changed cells in the east margin. The grid
+  has M7 straps at half the release pitch, which keeps the drop within the engine's share at FF.
 - The flow's scripts of the fold stand in flow/fold (floorplan, pin order, floorplan check) and its settings
   in flow/engine/settings_fold.tcl; the strip's scripts are shared and build the released levels as before.
   `make final-fold` builds it under build/fold from the release tile's folder, `make handoff-fold` writes its
@@ -168,7 +172,7 @@ run 20 (commit 9e9f357), the sign-off run with --record, and of check-own-fold o
 | Engine models against flat timing | within 10 ps | 3.5 ps at most, 302 ports, SS, TT and FF, setup and hold | check-engine-models |
 | Scan shift, four-state reset, routing to the abstract | every chain; every control output; four orientations | 10 of 10 chains; known after reset at normal and minimum lengths; N, FS, FN and S with no violation | check-scan, check-xprop, check-abstract-route |
 | Power, workload, func | none (strip 160.30 mW at TT) | 161.68 mW at TT, 144.06 mW at SS, 189.94 mW at FF | sign-off power, power corners |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS engine_fold, 31 checks; the tile PASS, 29 checks | run 20 |
+| Sign-off (`signoff run`, `--release`) | SIGNOFF PASS | engine_fold PASS, 31 checks in run 20 and 32 under --release in run 21; the tile PASS, 29 checks | runs 20 and 21 |
 
 ## 3 Release 1.4: Power Revision of the 1.25 GHz Grade
 

@@ -45,11 +45,15 @@ SYNTH_GOAL_engine ?=
 SYNTH_VT      ?= RVT LVT SLVT
 
 # The thread count leaves the netlist as it is, so it stays out of the stamp.
-synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(SYNTH_VT) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*) $(SYNTH_GOAL_$*)
+# A level may name a script of its own, its threshold flavours and, for the
+# spare pool, the only masters that synthesis may use.
+synth_vt       = $(or $(SYNTH_VT_$*),$(SYNTH_VT))
+synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(synth_vt) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*) \
+$(SYNTH_GOAL_$*)$(if $(SYNTH_ONLY_$*), $(SYNTH_ONLY_$*))
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
 $(BUILD)/%/synth.stamp: FORCE
-	+@scripts/stamp.sh $@ "$(synth_settings)" $(RTL_$*) $(SDC_$*) tools/synth.tcl
+	+@scripts/stamp.sh $@ "$(synth_settings)" $(RTL_$*) $(SDC_$*) tools/synth.tcl $(SYNTH_SCRIPT_$*)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis of $(TOP_$*) into $(@D)"
@@ -60,13 +64,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	 SYNTH_SDC=$(SDC_$*) \
 	 SYNTH_MACROS="$(MACROS_$*)" \
 	 SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
-	 SYNTH_VT="$(SYNTH_VT)" \
+	 SYNTH_VT="$(synth_vt)" \
+	 SYNTH_ONLY="$(SYNTH_ONLY_$*)" \
 	 SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	 SYNTH_GOAL=$(SYNTH_GOAL_$*) \
 	 SYNTH_THREADS=$(SYNTH_THREADS) \
 	 SYNTH_OUT=$(@D) \
 	 SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	 $(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	 $(SYNTH) --run-record $(@D)/synth.run.json $(or $(SYNTH_SCRIPT_$*),tools/synth.tcl) > $(@D)/synth.log 2>&1 \
 	     || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h 'Warning\|FLOW-04[0-4]' $(@D)/synth.log || true
 	@cat $(@D)/synth_vt.txt
@@ -185,3 +190,25 @@ sim-random: $(SIM_DIR)/fakeram_256x128.v
 CHECK_THREADS ?= 3
 sim_check_run  = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
                  --top $(1) -f $(2)
+
+# ---- Logic that differs ----------------------------------------------------
+
+# Registers whose next state differs between two synthesized netlists of the
+# engine, and the second's registers without a partner, from the checker's
+# diagnosis. Exit 1 (not equivalent) is the expected result.
+#   $(1) first netlist, $(2) second netlist, $(3) folder, $(4) register list
+define differ_run
+	@echo "logic that differs between $(1) and $(2)"
+	@rm -rf $(realpath $(BUILD))/$(3)
+	@mkdir -p $(realpath $(BUILD))/$(3)/in
+	@cp $(1) $(realpath $(BUILD))/$(3)/in/first.v
+	@cp $(2) $(realpath $(BUILD))/$(3)/in/second.v
+	@cd $(realpath $(BUILD))/$(3) && $(EQUIV) in/first.v in/second.v --top $(TOP_engine) \
+	     $(addprefix --lib ,$(call ss_libs,RVT LVT SLVT) $(MACROS_engine:%=$(LIB_DIR)/%.lib) \
+	         $(realpath $(TILE_BUILD)/views/swa_tile_SS.lib)) \
+	     --paired $(addprefix --clock ,$(CLOCKS_engine)) --report report.json --log equiv.log \
+	     --threads $(EQUIV_THREADS) --wall 1800 > run.log 2>&1; \
+	 status=$$?; [ $$status -le 1 ] || { tail -n 20 run.log; exit 1; }
+	@$(PYTHON) tools/differ_registers.py $(realpath $(BUILD))/$(3)/report.json > $(4)
+	@grep -v '^#' $(4) | sed 's/^/  differs: /'
+endef

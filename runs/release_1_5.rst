@@ -59,7 +59,7 @@ eighteen planted faults was caught, the fold's seven among them::
 
     check_floorplan: all checks pass
     check tracks: pass (6128 pins of 8 tiles on M4 M5)
-    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist /work/rel15b/build/fold/check_view/engine/6_final.v
+    check-scan engine: PASS, 10 of 10 chains shift correctly, 3462 scan flops, netlist build/fold/check_view/engine/6_final.v
     check-flat-timing: PASS, 0 failures, 18384 pin slacks compared, largest model difference -1.1 ps at u_tile_4/feed_in_kdata[9] (SS setup) (limit 10, model minus flat), groups in build/fold/checks/timing/compare.txt, 6_final with propagated clocks
     check-engine-models: PASS, 0 failures, 1806 port slacks compared, largest model difference -3.5 ps at scan_en (SS setup) (limit 10, model minus flat), groups in build/fold/checks/models/compare.txt
     check-abstract-route: PASS, 4 orientations

@@ -1,0 +1,396 @@
+==========================
+Holyhead-SWA Release Notes
+==========================
+
+1 Releases
+==========
+
+Holyhead-SWA is a sliding-window attention engine with sink tokens, hardened as an ASAP7 macro for a 1.125 GHz
+core clock, with a second speed grade of 1.25 GHz on the same outline and pins. Release 1.0 signed off the
+tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade and an engine in two rows
+beside them.
+
+Release 1.5 holds:
+
+* the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with the
+  error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11;
+* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 3), rebuilt unchanged with the final
+  DEF, netlist and SPEF of run 17; and
+* engine_fold (section 2), a drop-in for the ECO engine by its port list in another outline, with the release
+  tile in orientations N and FN.
+
+The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
+which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
+release 1.2 as a further patch (Engine Testbench, section 5.7), which the configurations of the ECO engine and
+of both fast levels run, and which release 1.4 locks. The grade's clock gates are two further patches,
+eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. engine_fold is built from the ECO
+engine's patched sources without them.
+
+Release 1.4 (tag v1.4) signed off the power revision of the 1.25 GHz grade in its release run (run 18, commit
+3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 4), is kept at tag v1.3. The
+release table in Runs is the record of each release's run and commits, and the record of each release run is
+listed below.
+
+=======  ======================================================
+Release  Record of the release run
+=======  ======================================================
+1.0      Runs 5 and 6: Release 1.0 Runs
+1.1      Run 8: Abstract Obstructions and Routing from Outside
+1.2      Run 11: Release 1.2
+1.3      Run 14: Release 1.3
+1.4      Run 18: Release 1.4
+1.5      Run 21: Release 1.5
+=======  ======================================================
+
+2 Release 1.5: Engine in Two Rows
+=================================
+
+.. image:: images/engine_fold_routed.png
+   :alt: Routed engine in two rows
+
+engine_fold is the 1.125 GHz engine for a near-square slot: release 1.2's function, ports and hardened tile in
+an outline of 346.68 x 270.0 um (1.28:1, 93,604 um2), with the tiles in two rows of four beside a west region
+of full height. The north row holds u_tile_0 to u_tile_3 from west to east in the released orientation, and
+the south row u_tile_4 to u_tile_7 from east to west, mirrored about the y axis (FN), so that the feed and
+drain turn once, between tiles 3 and 4, in an east margin of 8.64 um. The picture is drawn from the final DEF
+of run 20 by flow/lib/final_picture.tcl (0.25 um a pixel) and scaled down for the documents; it shows the ring
+SRAMs in two tiers at the north end of the west region, the sink pair and the ingress in its south band, the
+logic zone between the rings and tile 0, and the U-turn wiring and its buffers in the east margin.
+
+* The engine is synthesized and laid out afresh from the ECO engine's sources (rtl/ with eco/rtl.patch) at
+  888.9 ps; the grade's power patches are not applied. The ECO engine's bench covers this RTL.
+* The tiles are the release tile as it is: its GDS, abstract and models, with its final DEF and netlist
+  checksums unchanged. The router and the sign-off command accept the mirrored tile without a symmetry
+  statement in its abstract, so the released abstract is read unchanged.
+* signoff/engine_fold.toml includes the locked engine limits as they stand and has a [frozen] table that keeps
+  the port list against the ECO engine's final DEF, so the fold is a drop-in by its ports. Its pins stand on
+  the same edges in the strip's order, at new offsets (Holyhead-SWA Engine Integration Notes, section 15.2).
+* Every tile pin lands on its layer's routing track: the central channel is a multiple of eight rows (6.48
+  um), and the south row stands 0.216 um east of the 0.432 um grid, half an M5 pitch, so that the mirrored M5
+  pins land on their tracks. The fold's floorplan check tests all 6,128 tile pins on M4 and M5.
+* The 382 U-turn nets stay as routed until the repair after routing, which found 28 slew misses against the
+  tile's 320 ps transition limit and fixed them with 1,213 new or changed cells in the east margin. It
+  buffered all 382 nets, the 355 within the limit against crosstalk, which no limit asks for (Runs 19 and 20:
+  Engine in Two Rows). The grid
+  has M7 straps at half the release pitch, which keeps the drop within the engine's share at FF.
+* The flow's scripts of the fold stand in flow/fold (floorplan, pin order, floorplan check) and its settings
+  in flow/engine/settings_fold.tcl; the strip's scripts are shared and build the released levels as before.
+  ``make final-fold`` builds it under build/fold from the release tile's folder, ``make handoff-fold`` writes
+  its hand-off, and any engine target runs for it as ``make fold-TARGET``.
+
+The derivation of the outline, the track rule and the clock budgets are in the Holyhead-SWA Engine
+Specification, section 18, the plan's review in the Holyhead-SWA Design Review, section 5, and the trials in
+Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the figures of run 20 (commit
+9e9f357), the sign-off run with --record, and of check-own-fold on the same build.
+
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Target                     | Limit                | Measured                                 | Source               |
++============================+======================+==========================================+======================+
+| Setup at SS, 888.9 ps,     | no violation         | +39.9 ps, in the normalizer              | sign-off slack       |
+| extracted, 5% OCV          |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Hold at SS and FF, every   | no violation         | +10.9 ps (FF), neighbour ports +67.0 ps  | sign-off slack,      |
+| mode                       |                      | flat (FF)                                | check-flat-timing    |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Throughput, block_cycles x | at most 1.05         | 1.000 (1,208 cycles, 8 lanes)            | bench workload run   |
+| lanes / (64 x 151)         |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine die area            | at most 94,500 um2   | 93,604 um2 (346.68 x 270.0 um)           | sign-off goals,      |
+|                            |                      |                                          | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Outline                    | 1.3:1 within 0.1     | 1.284:1                                  | check-targets,       |
+|                            |                      |                                          | floorplan check      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Ports                      | the ECO engine's     | unchanged                                | sign-off frozen      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Channels between tiles,    | at most 10 um        | 6.048, 6.480 and 8.856 um                | check-targets        |
+| central channel, east      |                      |                                          |                      |
+| margin                     |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Every tile pin on its      | all                  | 6,128 of 6,128 pins on M4 and M5, in N   | floorplan check      |
+| layer's track              |                      | and FN                                   |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Top utilization over the   | 52% within one point | 52.55% of 29,393 um2                     | check-targets        |
+| west region, routed        |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| SLVT cells per level       | at most 35%          | tile 3.9%, engine 6.0%                   | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Worst U-turn slew at SS    | 320 ps and the tile  | 110.0 ps at u_tile_4/feed_in_didx[1],    | check-targets        |
+|                            | models' largest slew | after the repair of 28 slew misses       |                      |
+|                            | index (319.9 ps)     |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile pin to any tile flop  | at most 350 ps       | 232.6 ps (SS), 137.7 ps (FF)             | check-targets        |
+|                            | (budget 240)         |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine root to the tile    | budget 300 ps;       | 259.8 ps (SS); spread 7.2 ps (SS),       | check-targets        |
+| clock pins, their spread   | spread at most 20 ps | 6.2 ps (FF)                              |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine root to any flop    | at most 600 ps       | clk 496.1 ps (SS), 309.0 ps (FF); pclk   | check-targets        |
+|                            | (budget 560)         | 97.9 ps (SS)                             |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Skew within a tile /       | 80 / 100 ps          | 16.5 / 34.3 ps (SS)                      | check-targets        |
+| across the engine          |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Static IR drop per rail at | 3% (1.2% tile, 1.8%  | worst VDD 0.20% + 1.59% at FF, VSS 0.18% | sign-off ir, power   |
+| SS, TT and FF              | engine)              | + 1.60% at FF                            | corners              |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile models against flat   | within 10 ps         | 1.1 ps at most, 3,064 pins, the U-turn   | check-flat-timing    |
+| timing                     |                      | pair and the turn into tile 7 included,  |                      |
+|                            |                      | SS, TT and FF, setup and hold            |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine models against flat | within 10 ps         | 3.5 ps at most, 302 ports, SS, TT and    | check-engine-models  |
+| timing                     |                      | FF, setup and hold                       |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Scan shift, four-state     | every chain; every   | 10 of 10 chains; known after reset at    | check-scan,          |
+| reset, routing to the      | control output; four | normal and minimum lengths; N, FS, FN    | check-xprop,         |
+| abstract                   | orientations         | and S with no violation                  | check-abstract-route |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Power, workload, func      | none (strip          | 161.68 mW at TT, 144.06 mW at SS,        | sign-off power,      |
+|                            | 160.30 mW at TT)     | 189.94 mW at FF                          | power corners        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Sign-off (``signoff run``, | SIGNOFF PASS         | engine_fold PASS, 31 checks in run 20    | runs 20 and 21       |
+| ``--release``)             |                      | and 32 under --release in run 21; the    |                      |
+|                            |                      | tile PASS, 29 checks                     |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+
+3 Release 1.4: Power Revision of the 1.25 GHz Grade
+===================================================
+
+.. image:: images/engine_fast_routed.png
+   :alt: Routed engine of the 1.25 GHz grade
+
+.. image:: images/tile_fast_routed.png
+   :alt: Routed tile of the 1.25 GHz grade
+
+The 1.25 GHz grade's engine (engine_fast, first picture) has the same floorplan, with its own placement and
+its M7 straps at half the release pitch. Its tile is in the second picture. Both are drawn by
+flow/lib/final_picture.tcl, as in section 6, from the final DEF of run 17 (commit adc9506), the layout of
+release 1.4's grade, and scaled down for the documents.
+
+Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
+positions, pin order and timing limits, and replaces the grade's views in views/fast. The locked limits give
+tile_fast a goal of 10.8 mW and engine_fast one of 169.0 mW at TT in the workload of the locked bench, against
+release 1.3's 11.48 mW and 174.80 mW. The measurement is release 1.3's: the tile's ports driven by BUFx4 and
+loaded with 10 fF, tile 0's activity, the workload test and its window, and activity from a simulation without
+cell delays. The Engine Specification, section 17.5, gives the breakdown of release 1.3 by group and unit
+(scripts/power_groups.py, ``make power-groups-fast``) with each class's cause and fix.
+
+* Clock gates on the registers' own load conditions and on pipeline valids: 16 in each tile
+  (eco/power_tile.patch) and 34 in the top (eco/power_engine.patch), patches after the locked ones, each
+  change with the report line that calls for it. The grade builds from its own patched tree (build/grade/src);
+  the release levels keep theirs. No register stage or cycle count moved, and the locked bench passes
+  unchanged.
+* The engine's clock tree on SLVT buffers and clock gates, and the turn registers' clock chain next to tile
+  7's clock pin (Engine Specification, section 17.6). This brought the root's latency to the latest flop from
+  593.6 ps back to 542.6 ps at SS, within the project's 580 ps budget, which release 1.3 exceeded.
+* The SRAM clocks stay ungated, the grid keeps M7 at half the release pitch, and the tile's tree keeps LVT
+  cells.
+
+Trials that were measured and not kept, the analysis of the engine's clock latency and the release grid's drop
+at FF with the lower power (1.765% on VSS against the 1.8% share) are in Runs 15 to 17: Power of the Grade.
+
+The table below sets the grade's targets against the figures of run 18, the release run of commit 3812302.
+
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Target                     | Limit                | Measured                                 | Source               |
++============================+======================+==========================================+======================+
+| Power at TT, workload of   | tile at most         | tile 10.695 mW, engine 163.05 mW         | sign-off goals       |
+| the locked bench           | 10.8 mW, engine at   | (release 1.3: 11.48 and 174.80 mW)       |                      |
+|                            | most 169.0 mW        |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Power at SS and FF,        | none                 | tile 8.75 and 13.95 mW, engine 146.50    | power corners        |
+| workload                   |                      | and 190.99 mW                            |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Setup at SS, 800 ps,       | no violation, +10 ps | tile +25.2 ps, engine +27.7 ps (release  | sign-off slack       |
+| extracted, 5% OCV          | kept as the grade's  | 1.3: +21.3 and +32.9 ps)                 |                      |
+|                            | margin               |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Hold at SS, TT and FF,     | no violation         | tile +7.9 ps (TT), engine +10.7 ps (FF)  | sign-off slack       |
+| every mode                 |                      | (release 1.3: +8.8 and +10.3 ps)         |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Throughput, block_cycles x | at most 1.05         | 1.000 (1,208 cycles, 8 lanes)            | bench workload run   |
+| lanes / (64 x 151)         |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Outline, pins, pin order   | those of release 1.2 | unchanged at both levels                 | sign-off frozen      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile utilization, routed   | 58% within one point | 58.79%                                   | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Top utilization over the   | 52% within one point | 51.79%                                   | check-targets        |
+| west region, routed        |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| SLVT cells per level       | at most 35%          | tile 7.0%, engine 6.6%                   | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile pin to any tile flop  | at most 350 ps       | 238.1 ps (SS), 141.0 ps (FF)             | check-targets        |
+|                            | (budget 240)         |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine root to the tile    | budgets 340 ps and   | 303.5 ps and 9.1 ps (SS)                 | check-targets        |
+| clock pins, their spread   | 20 ps                |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine root to any flop    | at most 600 ps       | clk 542.6 ps (SS), 362.7 ps (FF); pclk   | check-targets        |
+|                            | (budget 580)         | 85.2 ps (SS)                             |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Skew within a tile /       | 80 / 100 ps          | 16.8 / 54.6 ps (SS)                      | check-targets        |
+| across the engine          |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Static IR drop per rail at | 3% (1.2% tile, 1.8%  | VDD 0.22% + 1.14%, VSS 0.23% + 1.25%     | sign-off ir,         |
+| TT                         | engine)              |                                          | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Static IR drop per rail at | 3% (1.2% tile, 1.8%  | worst VDD 0.21% + 1.41% at SS; VSS 0.25% | power corners        |
+| SS and FF                  | engine)              | + 1.35% at FF                            |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile models against flat   | within 10 ps         | 0.7 ps at most, 3,064 pins, SS, TT and   | check-flat-timing    |
+| timing                     |                      | FF, setup and hold                       |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine models against flat | within 10 ps         | 1.8 ps at most, 302 ports, SS, TT and    | check-engine-models  |
+| timing                     |                      | FF, setup and hold                       |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Coverage and mutants on    | the sign-off bars    | tile 100% of lines and branches, mutants | sign-off coverage,   |
+| the patched RTL            |                      | 30 of 30 and 19 of 20; engine 100% of    | mutants              |
+|                            |                      | lines, 99.38% of branches, mutants 29 of |                      |
+|                            |                      | 30 and 19 of 20                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Sign-off (``signoff run    | SIGNOFF PASS per     | tile_fast PASS (30 checks), engine_fast  | release run (run 18) |
+| --release``)               | level                | PASS (32 checks)                         |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+
+The grade's views stand in views/fast under the release names. The Holyhead-SWA Engine Integration Notes,
+section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
+drop, and the SLVT share.
+
+4 Release 1.3: Speed Grade of 1.25 GHz
+======================================
+
+This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 3 gives the power
+revision of release 1.4, which replaces its views.
+
+The 1.25 GHz grade runs clk at 800 ps and drops into the chip's strip in place of the 1.125 GHz engine: it has
+release 1.2's function, SRAMs, outline, pin positions and pin order at both levels, and its abstracts equal
+release 1.2's below their banners. Its levels are tile_fast and engine_fast, configured in
+signoff/tile_fast.toml and signoff/engine_fast.toml on the locked limits of the grade, each with a [frozen]
+table on the released layout of its level (the tile's and the ECO engine's final DEF). engine_fast hardens
+eight copies of tile_fast. ``make final-fast`` builds both under build/fast from the tile's RTL and the ECO's
+patched sources with constraints/tile_fast.func.sdc, constraints/engine_fast.func.sdc and
+constraints/engine_fast.shift.sdc, the release outline held by flow/tile/settings_fast.tcl and
+flow/engine/settings_fast.tcl, and any release target runs for the grade as ``make fast-TARGET``.
+
+Timed at 800 ps, release 1.2's layouts missed by 58.5 ps in the tile (weight-times-value product and dot
+product) and by 61.8 ps in the engine (normalizer), with the output stream's ready input 23.1 ps short (run
+12). Synthesis at 800 ps with all three threshold flavours and the flow's own repair closed every class, so no
+region, pin-facing, tree change or RTL change was needed (Engine Specification, section 17). The tile is
+synthesized for area, which keeps it inside its utilization band, and the engine's grid has M7 straps at half
+the release pitch, which keeps the VSS drop at FF inside the engine's share. The record is Runs 12 and 13:
+Speed Grade of 1.25 GHz.
+
+The table below sets the grade's targets against the figures of run 13, which run 14 reproduced with the same
+final DEF, netlist and SPEF at both levels.
+
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Target                     | Limit                | Measured                                 | Source               |
++============================+======================+==========================================+======================+
+| Setup at SS, 800 ps,       | no violation         | tile +21.3 ps, engine +32.9 ps           | sign-off slack       |
+| extracted, 5% OCV          |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Hold at SS and FF, every   | no violation         | tile +8.8 ps, engine +10.3 ps (FF)       | sign-off slack       |
+| mode                       |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Throughput, block_cycles x | at most 1.05         | 1.000 (1,208 cycles, 8 lanes)            | bench workload run   |
+| lanes / (64 x 151)         |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Outline, pins, pin order   | those of release 1.2 | unchanged at both levels                 | sign-off frozen      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile utilization, routed   | 58% within one point | 58.88%                                   | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Top utilization over the   | 52% within one point | 52.42%                                   | check-targets        |
+| west region, routed        |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| SLVT cells per level       | at most 35%          | tile 5.2%, engine 5.6%                   | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile pin to any tile flop  | at most 350 ps       | 231.5 ps (SS), 133.7 ps (FF)             | check-targets        |
+|                            | (budget 240)         |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine root to any flop    | at most 600 ps       | clk 593.6 ps (SS), 369.5 ps (FF); pclk   | check-targets        |
+|                            | (budget 580)         | 128.2 ps (SS)                            |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Skew within a tile /       | 80 / 100 ps          | 29.9 / 44.6 ps (SS)                      | check-targets        |
+| across the engine          |                      |                                          |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Static IR drop per rail at | 3% (1.2% tile, 1.8%  | VDD 0.24% + 1.18%, VSS 0.25% + 1.34%     | sign-off ir,         |
+| TT                         | engine)              |                                          | check-targets        |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Static IR drop per rail at | 3% (1.2% tile, 1.8%  | worst VSS 0.27% + 1.45% at FF; VDD 0.24% | power corners of run |
+| SS and FF                  | engine)              | + 1.44% at SS                            | 14                   |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Tile models against flat   | within 10 ps         | 0.7 ps at most, 3,064 pins, SS, TT and   | check-flat-timing    |
+| timing                     |                      | FF, setup and hold                       |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Engine models against flat | within 10 ps         | 2.8 ps at most, 302 ports, SS, TT and    | check-engine-models  |
+| timing                     |                      | FF, setup and hold                       |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Power, workload, func      | none                 | tile 11.48 mW, engine 174.80 mW at TT;   | sign-off power,      |
+|                            |                      | engine 155.30 mW at SS, 206.14 mW at FF  | power corners of run |
+|                            |                      |                                          | 14                   |
++----------------------------+----------------------+------------------------------------------+----------------------+
+| Sign-off (``signoff run    | SIGNOFF PASS per     | tile_fast PASS (30 checks), engine_fast  | release run (run 14) |
+| --release``)               | level                | PASS (32 checks)                         |                      |
++----------------------------+----------------------+------------------------------------------+----------------------+
+
+Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-SWA Engine Integration Notes,
+section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
+and the SLVT share.
+
+5 Release 1.2: Error Clear ECO
+==============================
+
+A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
+pslverr. The clear crosses from pclk to clk by a four-phase handshake with a two-stage synchronizer each way,
+lands three to five clk edges after the write, and loses to a stream error at the same edge (Holyhead-SWA
+Interface Specification, section 4.5, and Engine Specification, section 3.3). The change was reviewed before
+its patch was written (Holyhead-SWA Design Review, section 4).
+
+The engine of release 1.1 was signed off, so the change is an ECO on its final database, and the RTL, bench
+and scripts of release 1.1 stay as they are. eco/rtl.patch and eco/tb.patch are applied to a copy under
+build/eco/src. ``make final-eco`` synthesizes the patched RTL, copies the fan-in cones of the registers in
+eco/registers.txt (100 gates and 7 new registers) into the frozen engine's final database, sweeps the 6 gates
+that then drive nothing, places the new cells with every frozen cell locked, connects each new flip-flop to
+the nearest clock leaf and scan chain of its own clock, routes the changed nets, and runs the engine's repair
+and final stages. The base has no spare cells, so this is an all-layer ECO. The tile is not touched.
+signoff/engine_eco.toml signs the result off with the engine's limits, a [frozen] table on the frozen final
+DEF and goals on the size of the change, and ``make check-own-eco`` runs the project's own checks on it. The
+figures of the change in run 11 are listed below.
+
++------------------------------------+----------------------+----------------------+------------------------------+
+| Figure                             | Frozen engine        | ECO engine           | Bound                        |
++====================================+======================+======================+==============================+
+| Setup at SS / hold at FF           | +25.7 / +8.5 ps      | +25.6 / +8.5 ps      | no violation                 |
++------------------------------------+----------------------+----------------------+------------------------------+
+| Cells added / removed / moved      |                      | 107 / 6 / 0          | at most 160 added, 0 moved   |
++------------------------------------+----------------------+----------------------+------------------------------+
+| Nets rerouted                      |                      | 241                  | at most 294                  |
++------------------------------------+----------------------+----------------------+------------------------------+
+| Top cells placed, cell area        | 22,496, 3,200.0 um2  | 22,597, 3,209.9 um2  |                              |
++------------------------------------+----------------------+----------------------+------------------------------+
+| Scan chains 8 and 9                | 3,397 and 60         | 3,399 and 63         | full scan                    |
++------------------------------------+----------------------+----------------------+------------------------------+
+| Ports, pins, pin order, outline,   |                      | unchanged            | [frozen]                     |
+| placement of frozen cells          |                      |                      |                              |
++------------------------------------+----------------------+----------------------+------------------------------+
+
+The abstract equals that of release 1.1 below its banner. The models keep their pins and arcs; the APB and
+pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The record of
+the stage is Run 10: Error Clear ECO on the Frozen Engine.
+
+6 Releases 1.0 and 1.1: Tile and Frozen Engine
+==============================================
+
+.. image:: images/tile_routed.png
+   :alt: Routed tile
+
+Release 1.0 signed off the tile (swa_tile) and the engine (swa_engine) at 1.125 GHz. Release 1.1 rebuilt the
+same layouts with the hand-off abstracts cut to the outline and to the shapes drawn beyond it, and its engine
+is the frozen engine on which the ECO of release 1.2 is made (section 5). The Holyhead-SWA Engine Integration
+Notes describe release 1.1.
+
+The picture shows the routed tile. It is drawn from the final DEF of run 4, the layout of release 1.1, by
+flow/lib/final_picture.tcl (0.2 um a pixel) and scaled down for the documents. The targets of the 1.125 GHz
+grade against the figures of run 11, for the tile, the frozen engine and the ECO engine, are tabled in the
+README.

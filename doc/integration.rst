@@ -1042,7 +1042,8 @@ u_tile_7    FN           109.080   0
 
 Tiles in a row stand 6.048 um apart, the rows 6.48 um apart, and the east margin is 8.856 um wide by the
 north row and 8.640 um by the south row. The 382 U-turn nets between u_tile_3 and u_tile_4 run through the
-east margin, where the repair after routing buffered those over their slew limit (section 15.7).
+east margin, where the repair after routing buffered every one of them: the 27 nets over their slew limit,
+and the others against crosstalk into and over the tiles, which no limit asks for (section 15.7).
 
 15.4 Clocks
 -----------

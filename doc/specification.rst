@@ -1238,9 +1238,10 @@ The 382 feed, drain and scan nets between tiles 3 and 4 turn in the east margin.
 transition limit at SS at about 42 fF. In a margin of 8.64 um, M3 and M5 give about 420 vertical tracks
 less the M5 supply straps, and M7 over tiles 3 and 4 carries the rest. Router detours in the margin can
 lengthen a net well beyond the straight run, so the repair after routing releases the U-turn nets, which
-the flow otherwise keeps out of every repair as it keeps the other nets between tiles. Where a routed U-turn
-net exceeds 320 ps at SS or the tile models' largest input slew index, that repair buffers it in the margin,
-and each repeater takes a place in the margin's rows and two of its tracks. Released at placement, the nets
+the flow otherwise keeps out of every repair as it keeps the other nets between tiles. That repair buffers a
+routed U-turn net that exceeds 320 ps at SS or the tile models' largest input slew index, and it also
+buffers every other U-turn net against crosstalk into and over the tiles, which no limit asks for (Runs 19
+and 20: Engine in Two Rows). Each repeater takes a place in the margin's rows and two of its tracks. Released at placement, the nets
 were buffered before the clock tree and spread the tile clock pins by 90 ps (Runs 19 and 20: Engine in Two
 Rows, trial B).
 

@@ -107,6 +107,81 @@ U-turn nets and added 1,213 cells in the margin; its lines were as follows.
 Its worst setup path at SS in the flow's own report runs inside the normalizer, from u_normalizer.row_recip
 to a partial product register, with 33.8 ps of slack.
 
+Buffers of the repair after routing
+-----------------------------------
+
+The 1,213 cells that the repair of trial E added are all new BUFx2 buffers (88.4 um2), and a comparison of
+the routed and the repaired database by net places every one of them in the east margin (x = 338.4 to 340.0
+um) on a U-turn net. Each of the 382 U-turn nets got buffers, 50 nets two, 217 three, 113 four and 2 five.
+The 28 slew misses lie on 27 of these nets, because u_tile_4/drain_out_data[17] and
+u_tile_3/drain_in_data[17] are the two ends of one net, and these 27 got three or four buffers each. The
+1,595 nets routed again are the 382 U-turn nets and the 1,213 new nets between buffers. No other net was
+buffered.
+
+The other 355 nets broke no limit before the repair, as the violation report on the routed database shows.
+
+::
+
+    class            corner    count      worst  unit
+    setup            SS            0       33.8  ps
+    hold             FF            0       11.2  ps
+    hold             SS            0       34.1  ps
+    max_slew         all          28      -61.6  ps
+    max_capacitance  all           0       18.1  fF
+    max_fanout       all           0       none  loads
+
+Their buffers come from the router's repair itself, which by default also buffers nets that enter or pass
+over a hardened block against crosstalk from switching neighbours. Its summary counted all 382 released nets
+as long wires, although the flow sets no wire length, and 355 of them as nets into or over blocks that need
+sharper edges. The repair of the routing stage had already named 382 tile pins as open to crosstalk, while
+the U-turn nets were still kept out of it. Neither the Holyhead-SWA Engine Specification nor the sign-off
+sets a limit on crosstalk, so these buffers serve no target of the fold.
+
+The fold was not built again. To size the saving, the repair was repeated outside the build on trial E's
+routed database, with the crosstalk buffering turned off and the flow's repair otherwise unchanged. It added
+one buffer on each of the 27 nets over the limit and met every limit after routing and extraction, with
+setup and hold as in trial E. Its lines were as follows.
+
+::
+
+    trial repair: 27 new or changed cells, 54 nets to route again
+    trial routing: 0 router markers, 0 antenna violations
+    trial design: 24165 cells, cell area 3336.1 um2, utilization 76.1%
+    trial violations after the fix: setup SS 0, hold FF 0, hold SS 0, max_slew 0, max_capacitance 0, ...
+
+The unbuffered U-turn nets keep their routed slew, and in the trial the worst of them
+(u_tile_3/drain_in_data[28], 319.7 ps) ended 0.1 ps inside its limit. The next revision should therefore
+repair the U-turn nets to a slew margin. At 10% of the limit, 96 U-turn nets of trial E's routed layout are
+over it and would take one buffer each. The expected saving is listed below. The power is taken from the power
+corner of run 20 at TT (161.68 mW), which lists every instance. The buffers take 0.580 mW there, of which
+0.463 mW is the switching of the wire that they drive. That wire still switches without them, driven from the
+tile pin, so a removed buffer saves only its own power, which is its internal power, its leakage and the
+switching of its input pin (0.53 fF, its share of each segment's extracted capacitance), 0.121 uW on average.
+The saving comes to about 1,190 cells, 86 um2 and 0.14 mW with no margin, and about 1,120 cells, 81 um2 and
+0.135 mW with it, less than 0.1% of the power at TT. The sign-off figure would fall by more, up to 0.57 mW,
+because the power run counts each tile at its own run's figure and so leaves out the wire that a tile pin
+drives.
+
+=====================================  ====================  ====================  ====================
+Figure                                 Trial E (run 20)      Slew misses only      10% slew margin
+                                                             (trial)               (estimate)
+=====================================  ====================  ====================  ====================
+Buffers in the east margin             1,213                 27                    about 96
+Cells placed, own                      25,351                24,165                about 24,234
+Cell area, own                         3,422.6 um2           3,336.1 um2           about 3,341.2 um2
+Buffers' own power at TT               0.147 mW              about 0.003 mW        about 0.012 mW
+=====================================  ====================  ====================  ====================
+
+The overflow of trial E's global route was located by repeating that route outside the build on the clock
+tree database, which gave the stage's overflow at every round. The third extra round ended with 5 tracks of
+overflow on 5 horizontal gcell edges in one column (x = 90.6 to 91.2 um, y = 181.8 to 190.4 um), at the east
+edge of u_kring_bank_3, where the read data of K ring banks 2 and 3 run east to the bank multiplexer cells.
+The east margin held one overflowed edge, by tile 3, after the first extra round only. The fourth round
+cleared the overflow, and the final congestion report gave none on any layer. The route after the stage's
+repair stops on any overflow and went through, so detailed routing started with none. The tightest area of
+the global route stood at the same bank, (87.8, 196.1) to (90.1, 198.4) um, at 117% of what detailed routing
+can fill.
+
 Sign-off (run 20)
 =================
 
@@ -139,7 +214,7 @@ Power at SS / FF, frozen engine's      142.85 / 188.23 mW    144.06 / 189.94 mW
 Worst drop, share, frozen engine's     1.70% VSS (FF)        1.60% VSS (FF)
 Cells placed, own                      22,597                25,351
 Cell area, own                         3,209.9 um2           3,422.6 um2
-Wire length, signal nets              245,927 um            357,253 um
+Wire length, signal nets               245,927 um            357,253 um
 =====================================  ====================  ====================
 
 Power and static drop at each corner, from the power corners of run 20, each engine run beside the tile's run

@@ -51,7 +51,10 @@ set ::turn_driver_centre 1
 
 # The U-turn nets between tiles 3 and 4 reached up to 347 ps of slew at SS
 # on the first routed layout, over the tile's 320 ps limit. They stay as
-# routed up to the repair after routing, which buffers those over the limit
-# in the east margin. Released earlier, they were buffered at placement
-# and spread the tile clock pins by 90 ps.
+# routed up to the repair after routing, which buffers every one of them in
+# the east margin, with two to five buffers a net. Only those over the limit
+# need one. The repair buffers the others as well because it also guards
+# nets into and over the tiles against crosstalk, which no limit asks for.
+# Released earlier, they were buffered at placement and spread the tile
+# clock pins by 90 ps.
 set ::buffer_row_turns 1

@@ -205,35 +205,59 @@ the blocks in turn, so no data is lost.
 
 The APB port is an APB3 completer with zero wait states. pready is high whenever the APB domain is out of
 reset, so each access completes in its first access cycle, and prdata and pslverr are valid in that cycle.
-While apb_rst is set, pready is low and no access completes. paddr[1:0] are ignored. The result of each kind
-of access is listed below.
+While apb_rst is set, pready is low and no access completes. paddr[1:0] are ignored.
 
-=============================================  ================================================
-Access                                         Result
-=============================================  ================================================
-read of ID, WINDOW, STATUS or LANES            register value, bits above the fields read 0
-write of WINDOW with pwdata from 1 to 128      WINDOW takes pwdata[7:0], and cfg_pending is set
-write of WINDOW with pwdata of 0 or above 128  pslverr, WINDOW and cfg_pending unchanged
-write of STATUS                                no pslverr, and pwdata[3] = 1 clears protocol_error (4.5)
-write of ID or LANES                           pslverr, no effect
-read of any other offset                       prdata of 0 and pslverr
-write of any other offset                      pslverr, no effect
-=============================================  ================================================
+The register file exists in two revisions, which ID[7:0] tells apart. Revision 1 (0x01) is that of every
+released level. Revision 2 (0x02) is made in metal only on the same layout and adds CAPS and
+STATUS.apb_error. The result of each kind of access is listed below, with the revisions in which it holds.
+In revision 1, offset 0x010 is one of the other offsets.
+
+=============================================  ========  ==================================================
+Access                                         Revision  Result
+=============================================  ========  ==================================================
+read of ID, WINDOW, STATUS or LANES            1, 2      register value, bits above the fields read 0
+read of CAPS                                   2         register value
+write of WINDOW with pwdata from 1 to 128      1, 2      WINDOW takes pwdata[7:0], and cfg_pending is set
+write of WINDOW with pwdata of 0 or above 128  1, 2      pslverr, WINDOW and cfg_pending unchanged
+write of STATUS                                1, 2      no pslverr, and pwdata[3] = 1 clears
+                                                         protocol_error (4.5)
+write of STATUS                                2         pwdata[4] = 1 also clears apb_error (4.7)
+write of ID or LANES                           1, 2      pslverr, no effect
+write of CAPS                                  2         pslverr, no effect
+read of any other offset                       1, 2      prdata of 0 and pslverr
+write of any other offset                      1, 2      pslverr, no effect
+=============================================  ========  ==================================================
+
+In revision 2, every access that answers pslverr also sets STATUS.apb_error (section 4.7).
 
 4.2 Register Map
 ----------------
 
 The registers are listed below. Bits outside the listed fields read 0.
 
-======  ======  ========  ===========  ================================================================
-Offset  Name    Access    Reset        Fields
-======  ======  ========  ===========  ================================================================
-0x000   ID      RO        0x5357_4101  [31:0] engine identifier
-0x004   WINDOW  RW        0x0000_0080  [7:0] window length W, 1 to 128
-0x008   STATUS  RO, bit   [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy,
-                3 W1C     see 4.3      [3] protocol_error
-0x00C   LANES   RO        0x0000_0008  [31:0] elements per tile and cycle
-======  ======  ========  ===========  ================================================================
+======  ======  ========  ===========  ===========  ==========================================================
+Offset  Name    Revision  Access       Reset        Fields
+======  ======  ========  ===========  ===========  ==========================================================
+0x000   ID      1, 2      RO           0x5357_41RR  [31:8] engine identifier, [7:0] revision RR
+0x004   WINDOW  1, 2      RW           0x0000_0080  [7:0] window length W, 1 to 128
+0x008   STATUS  1         RO, bit 3    [0] = 1,     [0] cfg_pending, [1] core_ready, [2] core_busy,
+                          W1C          see 4.3      [3] protocol_error
+0x008   STATUS  2         RO, bits 3   [0] = 1,     as revision 1, and [4] apb_error
+                          and 4 W1C    see 4.3
+0x00C   LANES   1, 2      RO           0x0000_0008  [31:0] elements per tile and cycle
+0x010   CAPS    2         RO           0x0840_1080  fixed parameters of the engine (4.6)
+======  ======  ========  ===========  ===========  ==========================================================
+
+The values that differ between the revisions are listed below.
+
+============  ===================================  =================================================
+Item          Revision 1                           Revision 2
+============  ===================================  =================================================
+ID            0x5357_4101                          0x5357_4102
+offset 0x010  unlisted, reads 0 with pslverr       CAPS, reads 0x0840_1080, a write answers pslverr
+STATUS[4]     reads 0, a write has no effect       apb_error, a write with pwdata[4] = 1 clears it
+pslverr       no other effect                      sets apb_error
+============  ===================================  =================================================
 
 WINDOW holds the window length of the sequences that start after it has reached the core. LANES is the
 number of elements that a tile handles per cycle, and a tile takes one key every 64/LANES cycles.
@@ -243,6 +267,7 @@ number of elements that a tile handles per cycle, and a tile takes one key every
 
 The fields of STATUS are listed below. Bits 1 to 3 come from the core through synchronizers, so they follow
 the core by up to three pclk cycles and one clk period, and they have no reset value. cfg_pending is 1 after an APB reset.
+apb_error is held in the pclk domain and is 0 after an APB reset.
 
 ===  ==============  =====================================================================
 Bit  Field           Meaning
@@ -257,6 +282,9 @@ Bit  Field           Meaning
 2    core_busy       A block is being loaded, waits to start, or is issuing its keys.
 3    protocol_error  Sticky. Set by a stream error (section 2.5), cleared by a taken START,
                      by a core reset and by a STATUS write with pwdata[3] = 1 (section 4.5).
+4    apb_error       Revision 2. Sticky. Set by every access that answers pslverr, cleared
+                     by a STATUS write with pwdata[4] = 1 and by an APB reset (section
+                     4.7). Reads 0 in revision 1.
 ===  ==============  =====================================================================
 
 4.4 Configuration Procedure
@@ -273,8 +301,8 @@ s_axis_tready stays low until it has.
 4.5 Clearing protocol_error
 ---------------------------
 
-A STATUS write with pwdata[3] = 1 clears protocol_error in the core. The other bits of pwdata have no effect,
-and a STATUS write with pwdata[3] = 0 does nothing. The clear crosses from pclk to clk by the four-phase
+A STATUS write with pwdata[3] = 1 clears protocol_error in the core. The other bits of pwdata have no effect
+on it, and a STATUS write with pwdata[3] = 0 leaves it. The clear crosses from pclk to clk by the four-phase
 handshake of the Engine Specification, section 3.3, so it lands in the core some cycles after the write, and
 STATUS shows it only after the status synchronizer. Its timing is listed below, in edges counted from the pclk
 edge P0 at which the write completes. The figures hold when no other clear is in flight and neither domain
@@ -309,6 +337,45 @@ has ended, so it lands after its own write. Further clears written before that h
 into it. In the ten pclk cycles after a core reset ends, a clear can wait behind the acknowledge of a
 handshake that the reset interrupted, and then lands at most ten pclk cycles later than the table gives.
 
+4.6 Capabilities
+----------------
+
+CAPS, in revision 2, holds the fixed parameters of the engine, so that software can find them without a table
+of revisions. It reads 0x0840_1080, and its fields are listed below. A write answers pslverr and has no effect.
+
+=======  =====================  =====
+Bits     Field                  Value
+=======  =====================  =====
+[7:0]    largest window length  128
+[15:8]   sink keys              16
+[23:16]  head dimension         64
+[31:24]  rows per query block   8
+=======  =====================  =====
+
+4.7 Refused Access Flag
+-----------------------
+
+STATUS.apb_error, in revision 2, records that the APB port has refused an access since the flag was last
+cleared. Its events are listed below, at pclk edges.
+
+========================================================  ================================================
+Event                                                     apb_error
+========================================================  ================================================
+an access completes with pslverr (section 4.1)            set at the edge at which the access completes
+a STATUS write with pwdata[4] = 1 completes               cleared at the edge at which the write completes
+a STATUS write with pwdata[4] = 0, or any other access    unchanged
+without pslverr
+apb_rst is set by an APB reset                            cleared at the next edge, and held at 0 while
+                                                          apb_rst is set
+core reset alone                                          unchanged
+========================================================  ================================================
+
+pwdata[3] and pwdata[4] of a STATUS write act independently, so one write can clear both flags, or either
+one. A STATUS write never answers pslverr, so a set and a clear never meet in one access. Because prdata is
+registered at the end of the setup phase, a STATUS read returns the flag as it stood then. The first access
+that shows a set or a clear is the access after the one that made it, also when that access starts in the
+next pclk cycle.
+
 5 Scan Ports
 ============
 
@@ -330,7 +397,7 @@ together has both effects.
 +===============+================================+================================+====================================+
 | rst_n falls   | s_axis_tready falls at the     | m_axis_tvalid falls at the     | No effect. The status bits of the  |
 |               | second clk edge after the      | same edge. The beats in the    | core follow after the synchronizer |
-|               | fall. A beat can still be      | output FIFO and the blocks in  | delay.                             |
+|               | fall. A beat can still be      | output FIFO and the blocks in  | delay, and apb_error is kept.      |
 |               | taken on the first two edges,  | the engine are lost, so a      |                                    |
 |               | and on no later one.           | block being sent ends without  |                                    |
 |               |                                | tlast. A beat can still be     |                                    |
@@ -430,6 +497,14 @@ The outcome wherever two requests meet on one address or resource is listed belo
 |                                      | core_rst clears, and a clear whose clear_req is still high then lands  |
 |                                      | as in the core reset row. The first clear written after both resets    |
 |                                      | lands at most ten pclk cycles later than section 4.5 gives.            |
++--------------------------------------+------------------------------------------------------------------------+
+| An APB reset meets a refused access  | An access that completes on the first or second pclk edge after        |
+| (revision 2).                        | presetn falls sets apb_error, and apb_rst then clears it. An access    |
+|                                      | that waits through the reset completes on the edge after apb_rst       |
+|                                      | clears and sets the flag by the rules of section 4.7.                  |
++--------------------------------------+------------------------------------------------------------------------+
+| A core reset meets apb_error         | The core reset has no effect on the flag, and a clear or a refused     |
+| (revision 2).                        | access during the core reset acts as at any other time.                |
 +--------------------------------------+------------------------------------------------------------------------+
 | The output stalls while blocks run.  | The output FIFO fills, drain requests stop, the last key of the next   |
 |                                      | block waits, and the ingress then holds beats. No data is lost.        |

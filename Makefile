@@ -50,6 +50,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/metal.mk
 include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
@@ -84,7 +85,7 @@ SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
-               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold
+               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold ci-spare ci-metal
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
@@ -158,18 +159,23 @@ define signoff_together
 	 for name in $(1); do cat $(BUILD)/signoff/$$name.log; done; [ $$failed -eq 0 ]
 endef
 
-signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold
+signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold \
+         final-spare handoff-spare final-metal handoff-metal
 	$(MAKE) --no-print-directory power-corners
 	$(MAKE) --no-print-directory power-corners-fast
 	$(MAKE) --no-print-directory power-corners-fold
+	$(MAKE) --no-print-directory power-corners-spare
+	$(MAKE) --no-print-directory power-corners-metal
 	$(call signoff_together,tile tile_fast)
 	$(call signoff_together,engine engine_eco engine_fast)
-	$(call signoff_together,engine_fold)
+	$(call signoff_together,engine_fold engine_spare engine_metal)
 	$(MAKE) --no-print-directory power-groups-fast
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory check-own-fast
 	$(MAKE) --no-print-directory check-own-fold
+	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-own-metal
 
 # Power and IR drop of both levels at each corner. Each corner has a folder
 # of its own, so that the engine counts each tile with the tile's run of the
@@ -257,22 +263,27 @@ final-fold: fold-final-engine fold-handoff-engine
 
 handoff-fold: final-fold
 
-# Power and IR drop of the fold at each corner, each beside the release
-# tile's run of the same corner, which power-corners leaves in that corner's
-# folder and which runs here where it is missing.
-power-corners-fold: final-fold
+# Power and IR drop of an engine on the release tile at each corner, each
+# beside the release tile's run of the same corner, which power-corners
+# leaves in that corner's folder and which runs here where it is missing.
+# $(1) engine configuration
+define power_corners_release_tile
 	@rm -rf $(BUILD)/signoff/tile
 	@mkdir -p $(BUILD)/signoff
 	@for corner in $(POWER_CORNERS); do \
 	    { { [ -f $(BUILD)/signoff/power_$${corner}/tile/report.json ] || \
 	        $(call power_run,tile,$${corner},power$(COMMA)ir$(COMMA)lvs); } && \
-	      $(call power_run,engine_fold,$${corner},power$(COMMA)ir); \
-	      echo $$? > $(BUILD)/signoff/power_$${corner}_engine_fold.status; } & \
+	      $(call power_run,$(1),$${corner},power$(COMMA)ir); \
+	      echo $$? > $(BUILD)/signoff/power_$${corner}_$(1).status; } & \
 	done; wait
 	@failed=0; for corner in $(POWER_CORNERS); do \
-	    tail -n 1 $(BUILD)/signoff/power_$${corner}_engine_fold.log; \
-	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_engine_fold.status)" = 0 ] || failed=1; \
+	    tail -n 1 $(BUILD)/signoff/power_$${corner}_$(1).log; \
+	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(1).status)" = 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
+endef
+
+power-corners-fold: final-fold
+	$(call power_corners_release_tile,engine_fold)
 
 FORCE:
 
@@ -290,4 +301,25 @@ check-own-fold: final-fold
 	@echo "check-own-fold: PASS"
 
 .PHONY: final-fold handoff-fold power-corners-fold ci-fold ci-early-fold check-own-fold
+
+# ---- Spare-cell base and metal-only change ---------------------------------
+
+# engine_spare is the ECO engine's final database with a pool of spare cells
+# in free sites, and engine_metal is revision 2 on it in metal alone. Both
+# read the release tile (flow/metal.mk).
+power-corners-spare: final-spare
+	$(call power_corners_release_tile,engine_spare)
+
+power-corners-metal: final-metal
+	$(call power_corners_release_tile,engine_metal)
+
+# The base has the ECO engine's RTL and bench, which ci-eco runs. Revision 2
+# runs its own bench.
+ci-spare: $(BUILD)/eco/sources.done
+	$(SIGNOFF) run signoff/engine_spare.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_spare
+
+ci-metal: $(BUILD)/metal/sources.done
+	$(SIGNOFF) run signoff/engine_metal.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_metal
+
+.PHONY: power-corners-spare power-corners-metal ci-spare ci-metal
 .PHONY: final-fast check-own-fast power-corners-fast power-groups-fast ci-fast ci-early-tile-fast ci-early-engine-fast

@@ -414,7 +414,8 @@ fault-engine-model:
 
 FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-reset fault-xprop-short-reset \
                  fault-timing-model fault-engine-model fault-abstract-overhang \
-                 fault-targets-pin fault-targets-utilization fault-floorplan-turn
+                 fault-targets-pin fault-targets-utilization fault-floorplan-turn fault-spare-cluster \
+                 fault-spare-content
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) check-faults-fold \
@@ -550,3 +551,67 @@ check-faults-fold:
 .PHONY: check-scan check-scan-tile check-scan-engine check-xprop $(XPROP_TARGETS)
 .PHONY: check-flat-timing check-engine-models check-abstract-route check-targets check-own
 .PHONY: check-faults $(FAULT_TARGETS) check-floorplan-engine
+
+# ---- Spare-cell base and metal-only change ---------------------------------
+
+# The pool's content, tie-off and reach on a level's final DEF. The reach is
+# the largest distance from a register of the top's logic in the west region
+# to a cluster with a free spare of each master (Holyhead-SWA Engine
+# Specification, section 19).
+SPARE_WEST_UM  := 222.912
+SPARE_REACH_UM := 45
+POOL_DEF_spare ?= $(BUILD)/spare/6_final.def
+POOL_DEF_metal ?= $(BUILD)/metal/6_final.def
+
+spare_pool_check = $(CHECK_PYTHON) scripts/checks/spare_pool.py --def $(1) --content flow/spare/content.tcl \
+                       --grid flow/spare/pool.tcl $(addprefix --lef ,$(ECO_CELL_LEFS)) \
+                       --west $(SPARE_WEST_UM) --reach $(SPARE_REACH_UM) \
+                       --near "APB registers=u_apb_regs." --near "sequencer=u_sequencer."
+
+check-spare-pool-spare check-spare-pool-metal: check-spare-pool-%:
+	@mkdir -p $(CHECK_DIR)/pool
+	@$(call spare_pool_check,$(POOL_DEF_$*)) > $(CHECK_DIR)/pool/$*.log 2>&1; status=$$?; \
+	 cat $(CHECK_DIR)/pool/$*.log; exit $$status
+
+# The strip's checks on each level, in a view of the build folder whose
+# engine/ is the level's folder and whose handoff/ is its hand-off
+# $(1) level, $(2) its RTL
+define metal_check_own
+	@rm -rf $(BUILD)/$(1)/check_view
+	@mkdir -p $(BUILD)/$(1)/check_view
+	@ln -s ../../tile $(BUILD)/$(1)/check_view/tile
+	@ln -s .. $(BUILD)/$(1)/check_view/engine
+	@ln -s ../handoff $(BUILD)/$(1)/check_view/handoff
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own BUILD=$(BUILD)/$(1)/check_view \
+	    CHECK_DIR=$(BUILD)/checks_$(1) XPROP_FILES_engine_rtl="$(2)" \
+	    TARGET_IR_tile=$(BUILD)/signoff/tile/report.json TARGET_IR_engine=$(BUILD)/signoff/engine_$(1)/report.json
+endef
+
+check-own-spare:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-content
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-pool-spare
+	$(call metal_check_own,spare,$(RTL_eco))
+	@echo "check-own-spare: PASS"
+
+check-own-metal:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-pool-metal
+	$(call metal_check_own,metal,$(RTL_metal))
+	@echo "check-own-metal: PASS"
+
+# A pool with one cluster taken out must fail on that cluster's content and
+# on the reach.
+fault-spare-cluster:
+	@rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@
+	@$(CHECK_PYTHON) tests/faults/spare_cluster.py $(POOL_DEF_spare) 4 $(FAULT_DIR)/$@/6_final.def
+	$(call expect_failure,$@,check-spare-pool-spare POOL_DEF_spare=$(FAULT_DIR)/$@/6_final.def,^FAIL  cluster 4 holds)
+
+# A committed content that no longer follows the pool's synthesis must fail
+# the content check.
+fault-spare-content:
+	@rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@
+	@sed 's/^\(  OR2x2_ASAP7_75t_R  *\)44$$/\143/' flow/spare/content.tcl > $(FAULT_DIR)/$@/content.tcl
+	@! cmp -s flow/spare/content.tcl $(FAULT_DIR)/$@/content.tcl
+	$(call expect_failure,$@,check-spare-content SPARE_CONTENT=$(FAULT_DIR)/$@/content.tcl,^check-spare-content: FAIL)
+
+.PHONY: check-spare-pool-spare check-spare-pool-metal check-own-spare check-own-metal fault-spare-cluster
+.PHONY: fault-spare-content

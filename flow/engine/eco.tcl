@@ -24,8 +24,9 @@ read_constraints_on_tree
 release_scan_enable
 
 # Where tiles stand in two rows, the nets that turn from one row to the
-# other are released to this stage's repair, which buffers those whose
-# routed slew breaks a tile's limit.
+# other are released to this stage's repair. It buffers every one of them,
+# also those within the tile's slew limit, because it guards nets into and
+# over the tiles against crosstalk as well.
 if {[info exists ::buffer_row_turns] && $::buffer_row_turns} {
   set turn_nets 0
   foreach net [[ord::get_db_block] getNets] {

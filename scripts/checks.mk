@@ -575,7 +575,7 @@ check-spare-pool-spare check-spare-pool-metal: check-spare-pool-%:
 
 # The strip's checks on each level, in a view of the build folder whose
 # engine/ is the level's folder and whose handoff/ is its hand-off
-# $(1) level, $(2) its RTL
+# $(1) level, $(2) its RTL, $(3) its synthesized netlist
 define metal_check_own
 	@rm -rf $(BUILD)/$(1)/check_view
 	@mkdir -p $(BUILD)/$(1)/check_view
@@ -584,18 +584,19 @@ define metal_check_own
 	@ln -s ../handoff $(BUILD)/$(1)/check_view/handoff
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own BUILD=$(BUILD)/$(1)/check_view \
 	    CHECK_DIR=$(BUILD)/checks_$(1) XPROP_FILES_engine_rtl="$(2)" \
+	    XPROP_FILES_engine_synth="$(BUILD)/tile/1_synth.v $(3)" \
 	    TARGET_IR_tile=$(BUILD)/signoff/tile/report.json TARGET_IR_engine=$(BUILD)/signoff/engine_$(1)/report.json
 endef
 
 check-own-spare:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-content
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-pool-spare
-	$(call metal_check_own,spare,$(RTL_eco))
+	$(call metal_check_own,spare,$(RTL_eco),$(BUILD)/eco/1_synth.v)
 	@echo "check-own-spare: PASS"
 
 check-own-metal:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-spare-pool-metal
-	$(call metal_check_own,metal,$(RTL_metal))
+	$(call metal_check_own,metal,$(RTL_metal),$(BUILD)/metal/1_synth.v)
 	@echo "check-own-metal: PASS"
 
 # A pool with one cluster taken out must fail on that cluster's content and

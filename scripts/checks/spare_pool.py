@@ -144,7 +144,8 @@ def main():
     parser.add_argument("--grid", required=True, help="cluster grid (flow/spare/pool.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for sizes")
     parser.add_argument("--west", type=float, required=True, help="east edge of the west region, um")
-    parser.add_argument("--reach", type=float, required=True, help="largest distance allowed, um")
+    parser.add_argument("--reach", type=float,
+                        help="largest distance allowed, um; without it the reach is only reported")
     parser.add_argument("--near", action="append", default=[],
                         help="NAME=PREFIX: give the free spares nearest to these registers")
     args = parser.parse_args()
@@ -282,8 +283,12 @@ def main():
                 worst, worst_name = best, name
         worst_all = max(worst_all, worst)
         print(f"  {master:24s} {worst:7.1f}  from {worst_name}")
-    report.item(worst_all <= args.reach, f"every register of the west region ({len(registers)}) lies within "
-                f"{worst_all:.1f} um of a cluster with each master (reach {args.reach:.0f} um)")
+    reach = f"every register of the west region ({len(registers)}) lies within {worst_all:.1f} um of a cluster " \
+            f"with a free spare of each master"
+    if args.reach is None:
+        report.info(f"{reach}, not judged after a change has taken spares")
+    else:
+        report.item(worst_all <= args.reach, f"{reach} (reach {args.reach:.0f} um)")
 
     # Spares left near named registers
     for entry in args.near:

@@ -327,9 +327,9 @@ foreach register $changed_registers {
 # Nets left without a load
 # ----------------------------------------------------------------------------
 
-# The old next-state logic stays in place. Its output nets that have lost
-# every load are taken off their drivers, as are tie nets that the taken
-# spares have left.
+# The old next-state logic stays in place, and so do tie cells that no
+# spare uses any more. A net that has lost every load keeps its driver and
+# loses its wires, so that no cell is left without a connection.
 proc net_loads {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -346,10 +346,7 @@ foreach net [lsort -unique $old_nets] {
     continue
   }
   lappend opened [$net getName]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
+  destroy_wires [list $net]
 }
 
 # ----------------------------------------------------------------------------
@@ -366,7 +363,7 @@ foreach entry $taken {
     [expr {double([distance $position [list $x $y]]) / $dbu}]]
 }
 puts $report ""
-puts $report "Nets taken off their drivers"
+puts $report "Nets left without a load"
 foreach name $opened {
   puts $report "  $name"
 }

@@ -286,3 +286,17 @@ pool-power-spare pool-power-metal: pool-power-%: $(BUILD)/%/6_final.odb
 	@cat $(BUILD)/$*/pool_power.txt
 
 .PHONY: pool-power-spare pool-power-metal
+
+# Slack into the change's registers at SS and FF, on the base and after the
+# change. The base's spare that carries a new register is named by the change.
+change_paths = $(call layout_run,$(1),flow/engine/change_paths.tcl,$(BUILD)/$(1)/change_paths.log,\
+                   CHANGE_DB=$(BUILD)/$(1)/6_final.odb CHANGE_SPEF=$(BUILD)/$(1)/6_final.spef \
+                   CHANGE_REGISTERS=$(METAL)/registers.txt CHANGE_REPORT=$(BUILD)/$(1)/change_paths.txt \
+                   CHANGE_EXTRA="$(shell sed -n 's/^\(spare_[0-9]*_SDFHx1_[0-9]*\) .*/\1/p' $(METAL)/5_metal.spares.rpt)")
+
+change-paths: $(SPARE)/6_final.odb $(METAL)/6_final.odb $(METAL)/registers.txt
+	$(call change_paths,spare)
+	$(call change_paths,metal)
+	@cat $(SPARE)/change_paths.txt $(METAL)/change_paths.txt
+
+.PHONY: change-paths

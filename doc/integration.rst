@@ -1136,3 +1136,68 @@ four orientations. The targets check met all 36 of its targets for the fold, amo
 0.18% + 1.48% on VDD and 0.17% + 1.48% on VSS. The worst U-turn slew at SS after the repair is 110.0 ps at
 u_tile_4/feed_in_didx[1], against the tile's 320 ps limit and the tile model's largest input slew index of
 319.9 ps. Each of the fold's seven planted faults was caught (make check-faults-fold).
+
+16 Spare-Cell Base and Revision 2
+=================================
+
+16.1 What an Integrator Sees
+----------------------------
+
+engine_spare is the ECO engine of release 1.2 with 1,456 spare and tie cells in free sites of its west region
+(Holyhead-SWA Engine Specification, section 19). Its function, ports, pins, pin order, outline and the place
+of every cell of the ECO engine are release 1.2's, so a chip that taped out the ECO engine takes it as a new
+base revision without a change at its own level. engine_metal is revision 2 of the register file made on that
+base in wires and vias alone: every cell, fill cell and tap keeps its master and its place. Their views stand
+in views/spare and views/metal under the release names, and make handoff-spare and make handoff-metal write
+their hand-offs. The figures below come from the sign-off runs of run 22 (Run 22: Spare-Cell Base and
+Metal-Only Change).
+
+==========================  ==========================================  ==========================================
+Item                        engine_spare                                engine_metal
+==========================  ==========================================  ==========================================
+registers (APB)             revision 1: ID 0x5357_4101                  revision 2: ID 0x5357_4102, CAPS at 0x010,
+                                                                        STATUS bit 4 apb_error (Interface
+                                                                        Specification, sections 4.6 and 4.7)
+ports, pins, outline        release 1.2's                               release 1.2's
+abstract                    equal to the ECO engine's below the banner  equal to the ECO engine's below the banner
+timing models               new values, same pins and arcs              new values, same pins and arcs
+clk insertion, mean at SS   502.9 ps (ECO engine 502.4 ps)              503.0 ps
+setup at SS, hold at FF     +25.4 ps, +5.6 ps                           +25.8 ps, +5.6 ps
+scan chains                 chain 8 grows by 35, chain 9 by 5           as engine_spare
+power at TT, workload       160.40 mW (ECO engine 160.30 mW)            160.40 mW
+==========================  ==========================================  ==========================================
+
+The worst hold at FF in both levels is a scan link between two spare flip-flops of cluster 2, 5.6 ps against
+the ECO engine's 8.5 ps. The tile is unchanged and carries no spares.
+
+16.2 Scan
+---------
+
+The spare scan flip-flops sit on chain 8 (35) and chain 9 (5), so test patterns of release 1.2 must be
+generated again for the base. A spare that a later change takes stays on its chain, so the chains of
+engine_metal are those of engine_spare, with spare_1_SDFHx1_3 carrying apb_error in chain 9. The spare
+first stages (DFFHQNx1) are on no chain, as a synchronizer's first stage is.
+
+16.3 Power
+----------
+
+The pool adds 0.17 uW of leakage and 0.082 mW of clock power in its 56 spare flip-flops at TT. Power at SS and
+FF and the static drop at each corner are in the release record of 1.6.
+
+16.4 A Later Metal-Only Change
+------------------------------
+
+A later change is made on engine_metal's or engine_spare's final database as revision 2 was:
+
+1. The change is written as a patch on the sources of the level it starts from, with its bench.
+2. Its synthesis is compared with the starting level's, register by register, which gives the registers
+   that differ and the new ones.
+3. The new RTL is synthesized onto the pool's masters, and each cone gate takes the nearest free spare of its
+   master. A new register takes a free spare scan flip-flop that is clocked in its domain.
+4. The changed nets are routed again with fill in place. No cell is added, removed, resized or moved, and the
+   sign-off frozen check holds base_layers against the starting database.
+
+A change that needs more spares of a master than the pool has left, or a constant (the pool holds no tie
+cell for logic), cannot be made in metal: the pool is resized in the base and both levels are built again.
+After revision 2, cluster 1 by the APB registers has no NAND2x1, AOI21x1 or AO21x1 left, so a change there
+takes them from cluster 2, 36 um further east.

@@ -1280,3 +1280,151 @@ pitch its first layout's static drop at FF reached 1.92% on VDD and 1.95% on VSS
 um in x and 30 um in y for each rail, with VDD and VSS alternating in x, and their feed points are written for
 the outline by the project's bump script. The static drop must stay within the engine's 1.8% share at SS, TT
 and FF.
+
+19 Spare Cells and Metal-Only Changes
+=====================================
+
+19.1 Levels
+-----------
+
+The level engine_spare is the ECO engine of release 1.2 with a pool of spare cells in free sites of its final
+database. Its function, ports, pins, pin order, outline and the place of every cell of the ECO engine are
+those of release 1.2, and it is the base revision from which a chip tapes out. The level engine_metal is
+revision 2 of the register file (Holyhead-SWA Interface Specification) made on engine_spare's final database
+in wires and vias alone: every cell, fill cell and tap keeps its master and its place, and the spares are
+its only logic. The tile carries no spare cells. Its utilization band (58% within one point) leaves about
+31 um2 over the routed 58.56% of its 6,944 um2 core, while clusters of the content below at the engine's
+reach (section 19.4) would need at least three over the tile, about 50 um2. A fix inside the tile therefore
+stays an all-layer change of the tile master.
+
+19.2 Masters
+------------
+
+The pool's masters are taken from the cell types of release 1.2's ECO cone and of the top's netlist, each at
+a small drive and in the regular threshold flavour, which holds 90% of the top's cells and leaks least. The
+kit has no multiplexer cell, so AO22 takes that role. The scan flip-flop is the design's own (SDFHx1). A
+synchronizer's first stage has no scan twin (section 14), so the pool also holds the plain DFFHQNx1 for it.
+Tie cells (TIELOx1) hold the spares' inputs.
+
+19.3 Cluster Content
+--------------------
+
+The count of each master comes from a synthesis of release 1.2's ECO onto the pool's masters alone. Its
+cones of the nine changed and new registers hold 146 gates. A cluster holds that count of each master, and
+at least two of every logic master, so that one change of release 1.2's size finds a spare of its own master
+for each gate in one cluster. Its seven new registers give five scan flip-flops and two first stages. The
+content below is generated from that synthesis, and the project's content check rebuilds it and compares.
+
+======================  ==========  =======
+Master                  Cone gates  Cluster
+======================  ==========  =======
+INVx1                   29          29
+BUFx2                   0           2
+NAND2x1                 3           3
+NOR2x1                  13          13
+AND2x2                  29          29
+OR2x2                   44          44
+AOI21x1                 1           2
+OAI21x1                 1           2
+AOI22x1                 1           2
+OAI22x1                 2           2
+AO21x1                  4           4
+OA21x2                  11          11
+AO22x1                  4           4
+OA22x2                  0           2
+XOR2x1                  3           3
+XNOR2x1                 1           2
+SDFHx1                  5           5
+DFFHQNx1                2           2
+======================  ==========  =======
+
+A cluster holds 161 spares with 323 inputs to tie. At 16 inputs on each tie cell, it takes 21 tie cells, 182
+cells and 16.74 um2 in all.
+
+19.4 Grid and Reach
+-------------------
+
+The registers of the top's logic in the west region lie in two zones: the south band under the ring SRAMs
+(y up to about 48 um, x from 0 to 192 um) and the logic zone between the ring SRAMs and tile 0 (x from 183
+to 222.9 um). Eight clusters stand on a grid over them, listed below. Along the band the pitch is 36 um at
+the band's middle height, and up the logic zone it is 38 um. The centres are clear of the tiles, the
+channels, the sink SRAMs' halos and the ring SRAMs' pin channels.
+
+=======  ===============  ==============================================
+Cluster  Centre (um)      Zone
+=======  ===============  ==============================================
+1        18, 32           south band, by the APB registers
+2        54, 32           south band
+3        90, 32           south band
+4        126, 32          south band
+5        162, 34          south band, over the sink SRAMs, by the sequencer
+6        203, 32          logic zone
+7        203, 70          logic zone
+8        203, 108         logic zone
+=======  ===============  ==============================================
+
+The reach is the largest Manhattan distance from a register of the top's logic in the west region to the
+centre of a cluster with a free spare of each master. A register lies at most half a pitch (18 um) along the
+band and about 19 um across it from the nearest centre, so the reach is about 37 um. The pool check holds it
+within 45 um, which leaves room for the spread of a legalized cluster. The eight turn registers in the east
+margin are chain elements outside the west region, about 464 um from any cluster, and the margin takes no
+spares. The pool check names them with that reason.
+
+19.5 Size, Leakage and Utilization
+----------------------------------
+
+The pool holds 8 x 161 = 1,288 spares and 168 tie cells, 1,456 cells and about 134 um2. That is 0.46 point
+of the west region (29,371 um2), against about 279 um2 of room between the ECO engine's routed 52.05% and 53%,
+so the top stays at 52% within one point. The gates' inputs are held low, so they only leak. The spare
+flip-flops' clock pins toggle with their leaf nets, and that clock power is reported beside the pool's
+leakage.
+
+19.6 Tie-Off, Clocks and Scan
+-----------------------------
+
+Every input of a spare gate and the data input of every spare flip-flop is tied low through a tie cell, 16
+inputs to a tie cell at most, and no input is left floating. Gate outputs stay open. The structure check of
+the sign-off command sees no undriven input and no constant output in the pool, so it needs no listed
+entry.
+
+Each spare flip-flop takes the clock that most of its eight nearest registers have, and the leaf net of one
+of the three nearest registers of that clock in turn, so that no leaf takes a whole cluster. The five spare
+scan flip-flops of a cluster form one run of chain 9 (pclk) in cluster 1 and of chain 8 (clk) in the others,
+cut in after the nearest register of that chain whose output feeds the next scan input, with scan_en on their
+scan enable and only their data input tied. Chain 8 grows by 35 and chain 9 by 5. A flip-flop taken by a
+later change then needs no clock or chain wiring in metal, and scan stays full. The two spare first stages
+of a cluster are clocked the same way and stay off the chains, as a synchronizer's first stage does.
+
+19.7 Placement
+--------------
+
+The spares of a cluster start on a square of 9 um about its centre. Fill is taken out, every cell of the ECO
+engine is locked, and the legalizer moves only the spares into free sites. The tie cells are then placed at
+the centre of their inputs and legalized the same way, the changed nets are routed again, and fill is put
+back. No cell of the ECO engine moves or goes. The engine's repair after routing then runs as on the ECO
+engine.
+
+19.8 Metal-Only Change
+----------------------
+
+A metal-only change is a stage of its own on the base's final database, in these steps:
+
+1. The new RTL is synthesized, and its netlist is compared with the ECO engine's synthesis register by
+   register. Each register whose next state differs, and each new register, is carried by the change.
+2. The new RTL is synthesized again onto the pool's masters alone, and the fan-in cones of those registers
+   are taken from it, up to registers, ports and macros.
+3. Each cone cell takes the free spare of its own master nearest to the mean of the pins that it meets, and
+   a new register takes a free spare scan flip-flop that is clocked in its domain. A taken spare keeps its
+   name. Its inputs leave their tie net, and its pins join the cone's nets.
+4. The changed registers' data inputs move to the new cones. The old next-state logic stays in place, and
+   each net that has lost every load is taken off its driver, as is a tie net that no spare uses any more.
+   Tie cells stay in place.
+5. The changed nets are routed again. Fill stays in, no cell is added, removed, resized or moved, and an
+   antenna violation stops the stage, because a diode would be a new cell. There is no repair after it.
+
+Revision 2 changes eight registers (prdata bits 0, 1, 4, 7, 12, 22 and 27, and pslverr) and adds apb_error.
+Its cones hold 78 gates on 78 new nets. They meet 55 nets of the base at registers and ports, take inputs off
+20 tie nets and open 8 nets (seven old next-state nets and one tie net), 161 nets in all. The sign-off bound
+on rerouted nets is half as much again, 240, for neighbours' wires that the router moves. If a change finds
+no free spare of a master within the pool, the pool is resized in the base and both levels are built again.
+A change is never made with an added cell.

@@ -60,6 +60,8 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 21   release_1_5.rst      tile_f  release    0.0 (+25.2)  0.0       +7.9 (TT)   0         0        4,040.0
 21   release_1_5.rst      eng_f   release    0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
 21   release_1_5.rst      fold    release    0.0 (+39.9)  0.0       +10.9 (FF)  5         0        3,422.6 own
+22   spare_metal.rst      spare   sign-off   0.0 (+25.4)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
+22   spare_metal.rst      metal   sign-off   0.0 (+25.8)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -67,7 +69,9 @@ reports of the kept trial of the engine in two rows (fold, engine_fold), whose g
 tracks of overflow and whose detailed routing with no marker, and run 20 its sign-off run with --record. Run
 15 lists the kept trial of each level of the power revision, run 16 the flow's final reports of both levels
 built together, and run 17 their sign-off runs with --record after the engine's clock tree was changed. tile_f
-and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Synthesis reports slack only as its
+and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Run 22 built the spare-cell base
+(spare, engine_spare) and revision 2 on it in metal (metal, engine_metal) on the ECO engine's final database,
+with incremental routing only, whose overflow the flow does not report. Synthesis reports slack only as its
 own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the tiles and the ten
 SRAMs (11,958 um2).
 

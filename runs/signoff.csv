@@ -63,6 +63,38 @@ engine_fold,setup_slack_ns,0.039914
 engine_fold,synth_cells,14209
 engine_fold,timed_endpoints,22554
 engine_fold,wire_length_um,357253
+engine_metal,bench_block_cycles,1208
+engine_metal,bench_lanes,8
+engine_metal,block_cycles_ratio,1
+engine_metal,cell_area_um2,3343.84
+engine_metal,core_area_um2,91300.2
+engine_metal,die_area_um2,91300.2
+engine_metal,excepted_endpoints,68
+engine_metal,exceptions,12
+engine_metal,hold_slack_ns,0.005639
+engine_metal,max_delays_ns,0.8889
+engine_metal,period_ns,0.8889
+engine_metal,power_mw,160.401
+engine_metal,setup_slack_ns,0.025311
+engine_metal,synth_cells,14210
+engine_metal,timed_endpoints,22640
+engine_metal,wire_length_um,249642
+engine_spare,bench_block_cycles,1208
+engine_spare,bench_lanes,8
+engine_spare,block_cycles_ratio,1
+engine_spare,cell_area_um2,3343.84
+engine_spare,core_area_um2,91300.2
+engine_spare,die_area_um2,91300.2
+engine_spare,excepted_endpoints,68
+engine_spare,exceptions,12
+engine_spare,hold_slack_ns,0.005593
+engine_spare,max_delays_ns,0.8889
+engine_spare,period_ns,0.8889
+engine_spare,power_mw,160.401
+engine_spare,setup_slack_ns,0.025376
+engine_spare,synth_cells,14209
+engine_spare,timed_endpoints,22634
+engine_spare,wire_length_um,247806
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5

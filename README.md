@@ -67,8 +67,8 @@ Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) 
 
 ## 3 Levels
 
-The levels of release 1.5 are listed below, one for each grade and derivative, with the section of the release
-notes that describes it.
+The levels are listed below, one for each grade and derivative, with the document that describes it. The last
+two are built and signed off in run 22 and are not yet released.
 
 | Level | Clock | Configuration | Views | Release notes |
 |---|---|---|---|---|
@@ -77,6 +77,8 @@ notes that describes it.
 | ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 5](doc/release_notes.rst#release-1-2-error-clear-eco) |
 | 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 3](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 4](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
 | Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 2](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
+| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [Run 22](runs/spare_metal.rst), Engine Specification section 19 |
+| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [Run 22](runs/spare_metal.rst), Integration Notes section 16 |
 
 ## 4 Tools
 
@@ -93,9 +95,9 @@ The make targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, the lock and design of both fast levels' configurations, both release levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both release levels and both fast levels; for the engine in two rows, the lock and design checks of its configuration, its placement with its own floorplan check, and its early sign-off. The fast engine and the engine in two rows run the ECO engine's RTL, whose bench CI runs once, in the ECO engine's configuration. |
-| `make signoff` | every level of both grades and the engine in two rows (tile, frozen engine, ECO engine, tile_fast, engine_fast, engine_fold) from its sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on all six configurations, and the project's own checks on each engine, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-own-eco`, `make check-own-fast`, `make check-own-fold`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of the frozen, the ECO, the fast engine and the engine in two rows, with the fold's own floorplan check and targets, and the planted faults that each must catch |
+| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, the lock and design of both fast levels' configurations, both release levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both release levels and both fast levels; for the engine in two rows, the lock and design checks of its configuration, its placement with its own floorplan check, and its early sign-off; the lock and design checks of the spare-cell base, and the lock, design and bench checks of revision 2. The fast engine, the engine in two rows and the spare-cell base run the ECO engine's RTL, whose bench CI runs once, in the ECO engine's configuration. |
+| `make signoff` | every level of both grades, the engine in two rows, the spare-cell base and revision 2 in metal (tile, frozen engine, ECO engine, tile_fast, engine_fast, engine_fold, engine_spare, engine_metal) from its sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on all eight configurations, and the project's own checks on each engine, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
+| `make check-own`, `make check-own-eco`, `make check-own-fast`, `make check-own-fold`, `make check-own-spare`, `make check-own-metal`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of every engine, with the fold's own floorplan check and targets, the spare pool's content, tie-off and reach, and the planted faults that each must catch |
 | `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
@@ -105,8 +107,10 @@ The make targets are listed below.
 | `make power-corners`, `make power-corners-fast` | power and IR drop of both levels of a grade at SS, TT and FF, one folder for each corner |
 | `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast ([Release Notes, section 3](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade) and [section 4](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz)), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
 | `make final-fold`, `make handoff-fold`, `make power-corners-fold`, `make fold-TARGET` | the engine in two rows with every hand-off view in build/fold ([Release Notes, section 2](doc/release_notes.rst#release-1-5-engine-in-two-rows)), its power and IR drop at SS, TT and FF, and any engine target, such as `fold-place-engine` or `fold-views-commit-engine`, run for it |
+| `make final-spare`, `make handoff-spare`, `make final-metal`, `make handoff-metal`, `make power-corners-spare`, `make power-corners-metal` | the spare-cell base on the ECO engine's final database, and revision 2 made on it in metal ([Run 22](runs/spare_metal.rst)), with their hand-off views in build/spare/handoff and build/metal/handoff and their power and IR drop at SS, TT and FF; `make views-commit-spare` and `make views-commit-metal` copy their abstracts and models into views/spare and views/metal |
+| `make synth-pool`, `make change-paths`, `make pool-power-spare` | the ECO of release 1.2 synthesized onto the pool's masters, the slack into revision 2's registers before and after the change, and the pool's power at TT |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
-| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench |
+| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench, and `make sim-metal` and `make sim-random-metal` on revision 2 |
 | `make model-test` | unit tests of the reference model |
 
 build/ is where every result goes. It can be a link to a folder outside the checkout, to keep results between
@@ -155,7 +159,7 @@ The folders of the repository are listed below.
 | tests/ | test inputs (cases) and the planted faults of the project's own checks (faults) |
 | constraints/ | constraints of each level by mode |
 | flow/ | floorplan, pin order, power grid, placement, clock tree, routing, ECO, GDS merge and hand-off scripts |
-| eco/ | the RTL and bench patches of release 1.2 with the list of the registers that they change or add, the bench patch of release 1.3, and the grade's clock gates of release 1.4 |
+| eco/ | the RTL and bench patches of release 1.2 with the list of the registers that they change or add, the bench patch of release 1.3, the grade's clock gates of release 1.4, and the RTL and bench patches of revision 2 |
 | signoff/ | sign-off configurations and limits of every level |
 | scripts/ | the project's own checks and the steps of continuous integration |
 | tools/ | all that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |

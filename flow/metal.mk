@@ -300,3 +300,16 @@ change-paths: $(SPARE)/6_final.odb $(METAL)/6_final.odb $(METAL)/registers.txt
 	@cat $(SPARE)/change_paths.txt $(METAL)/change_paths.txt
 
 .PHONY: change-paths
+
+# The west region of engine_metal with its free spares and those that
+# revision 2 took marked, for the documents
+$(METAL)/spare_west.png: $(METAL)/6_final.def $(METAL)/5_eco.odb flow/lib/spare_picture.tcl
+	@$(call layout_env,metal) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    PICTURE_TAKEN="$$(sed -n 's/^\(spare_[0-9]*_[A-Za-z0-9]*_[0-9]*\) .*/\1/p' $(METAL)/5_metal.spares.rpt | tr '\n' ' ')" \
+	    $(OPENROAD) -gui -no_splash flow/lib/spare_picture.tcl > $(METAL)/spare_picture.log 2>&1 \
+	    || { tail -n 5 $(METAL)/spare_picture.log; exit 1; }
+	@test -f $@
+
+picture-metal: $(METAL)/spare_west.png
+
+.PHONY: picture-metal

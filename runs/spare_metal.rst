@@ -69,6 +69,11 @@ The spare flip-flops' clock power, 0.082 mW at TT, is the pool's main cost, and 
 3 Revision 2 in Metal
 =====================
 
+Revision 2's bench keeps the ECO engine's twelve runs, with the new cases in config_race, reset_core and
+reset_apb (Holyhead-SWA Engine Testbench, section 6). Its twelve runs took 8.6 s of RTL simulation in the
+sign-off's bench check of engine_metal (rtl_simulation_s), against the bound of 40 s, and the ECO engine's
+took 7.0 s in run 21.
+
 The comparison of the ECO engine's synthesis with revision 2's, register by register, took 6 s and named
 the registers below. The checker's verdict was "not equivalent", with no undecided or open point.
 

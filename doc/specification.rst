@@ -897,8 +897,8 @@ takes 4 mW for each 256x128 SRAM and 2 mW for each 128x64 SRAM. These budgets al
 
 Scan is full. Every flip-flop is a scan flip-flop except the first stage of each swa_sync and the two cells
 of each swa_reset_sync, which have no scan twin, and the eight turn registers, which are chain elements
-themselves and stay plain flip-flops outside chain 8. The ten chains are listed below. No chain crosses
-between clock domains.
+themselves and stay plain flip-flops outside chain 8. The spare first stages of engine_spare and engine_metal
+are plain too (section 19.6). The ten chains are listed below. No chain crosses between clock domains.
 
 ======  =====  ==================================  ============================================================
 Chain   Clock  Flip-flops                          Path
@@ -1300,9 +1300,9 @@ stays an all-layer change of the tile master.
 19.2 Masters
 ------------
 
-The pool's masters are taken from the cell types of release 1.2's ECO cone and of the top's netlist, each at
-a small drive and in the regular threshold flavour, which holds 90% of the top's cells and leaks least. The
-kit has no multiplexer cell, so AO22 takes that role. The scan flip-flop is the design's own (SDFHx1). A
+The pool's masters are taken from the cell types of release 1.2's ECO cone and of the top's netlist, each at a
+small drive and in the regular threshold flavour, which holds 89% of the top's placed cells and leaks least.
+The kit has no multiplexer cell, so AO22 takes that role. The scan flip-flop is the design's own (SDFHx1). A
 synchronizer's first stage has no scan twin (section 14), so the pool also holds the plain DFFHQNx1 for it.
 Tie cells (TIELOx1) hold the spares' inputs.
 

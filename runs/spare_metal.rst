@@ -211,3 +211,94 @@ the west region at 52.50% (target 52% within one point).
 Power at SS and FF and the static drop at those corners come from the power corners of the release run of
 1.6. The scan shift and four-state checks of both levels ran in check-own-spare and check-own-metal (section
 7 of the release record).
+
+7 Spares Taken by Revision 2
+============================
+
+Every spare that the metal stage took is listed below, from build/metal/5_metal.spares.rpt of run 22, with
+the cone cell of revision 2's restricted synthesis that it carries, its place and its Manhattan distance
+from the mean of the pins that its cone cell meets.
+
+====================  ==========  ======================  =========  =========  =========
+Spare                 Master      Cone cell               x (um)     y (um)     Distance
+====================  ==========  ======================  =========  =========  =========
+spare_1_SDFHx1_3      SDFHx1      u_apb_regs.apb_error    14.175     36.045     15.870
+spare_1_INVx1_27      INVx1       _23577_                 13.581     29.025     17.881
+spare_1_OR2x2_3       OR2x2       _24703_                 13.662     31.725     28.408
+spare_1_OR2x2_4       OR2x2       _24704_                 14.364     31.725     28.917
+spare_1_OR2x2_16      OR2x2       _24705_                 13.662     32.535     26.990
+spare_1_NOR2x1_6      NOR2x1      _24706_                 13.662     29.835     25.308
+spare_1_NOR2x1_7      NOR2x1      _24707_                 14.364     29.835     26.851
+spare_1_AND2x2_6      AND2x2      _24708_                 13.662     30.375     23.041
+spare_1_AND2x2_7      AND2x2      _24735_                 14.364     30.375     23.937
+spare_1_NOR2x1_8      NOR2x1      _24736_                 15.066     29.835     24.730
+spare_1_AND2x2_19     AND2x2      _24737_                 13.662     31.185     22.391
+spare_1_AND2x2_8      AND2x2      _24738_                 15.066     30.375     22.633
+spare_1_AND2x2_20     AND2x2      _24765_                 14.364     31.185     24.826
+spare_1_NAND2x1_1     NAND2x1     _24766_                 17.118     29.025     26.230
+spare_1_NAND2x1_2     NAND2x1     _24767_                 17.820     29.025     26.374
+spare_1_OR2x2_29      OR2x2       _24768_                 13.662     33.075     25.424
+spare_1_INVx1_1       INVx1       _24769_                 13.581     27.675     18.871
+spare_1_NOR2x1_9      NOR2x1      _24770_                 15.714     29.835     20.770
+spare_1_INVx1_14      INVx1       _24771_                 13.581     28.215     14.919
+spare_1_INVx1_2       INVx1       _24772_                 14.283     27.675     17.855
+spare_1_AO22x1_1      AO22x1      _24773_                 13.743     35.235     22.206
+spare_1_NOR2x1_10     NOR2x1      _24774_                 16.416     29.835     22.241
+spare_1_NOR2x1_11     NOR2x1      _24775_                 17.118     29.835     27.121
+spare_1_NAND2x1_3     NAND2x1     _24776_                 18.522     29.025     27.277
+spare_1_OR2x2_5       OR2x2       _24777_                 15.066     31.725     27.921
+spare_1_OR2x2_17      OR2x2       _24778_                 14.364     32.535     25.036
+spare_1_NOR2x1_12     NOR2x1      _24779_                 17.820     29.835     22.105
+spare_1_AND2x2_9      AND2x2      _24780_                 15.714     30.375     20.430
+spare_1_INVx1_15      INVx1       _24781_                 14.283     28.215     17.887
+spare_1_AO21x1_3      AO21x1      _24782_                 13.662     34.425     21.569
+spare_1_AO21x1_4      AO21x1      _24783_                 14.364     34.425     19.934
+spare_1_OR2x2_6       OR2x2       _24787_                 15.714     31.725     27.301
+spare_1_INVx1_28      INVx1       _24792_                 14.283     29.025     7.207
+spare_1_INVx1_3       INVx1       _24793_                 14.985     27.675     15.516
+spare_1_AO22x1_2      AO22x1      _24794_                 14.445     35.235     21.364
+spare_1_OR2x2_30      OR2x2       _24799_                 14.364     33.075     24.156
+spare_1_AO21x1_1      AO21x1      _24800_                 21.276     33.885     32.328
+spare_1_AOI21x1_1     AOI21x1     _24801_                 15.768     33.885     24.672
+spare_1_NOR2x1_1      NOR2x1      _24802_                 19.224     29.025     20.525
+spare_1_OR2x2_42      OR2x2       _24803_                 13.662     33.885     20.514
+spare_1_OR2x2_18      OR2x2       _24804_                 15.066     32.535     20.259
+spare_1_OR2x2_7       OR2x2       _24805_                 16.416     31.725     21.043
+spare_1_OR2x2_31      OR2x2       _24806_                 15.066     33.075     22.402
+spare_1_OR2x2_19      OR2x2       _24807_                 15.714     32.535     22.195
+spare_1_OR2x2_43      OR2x2       _24808_                 14.364     33.885     22.011
+spare_1_OR2x2_32      OR2x2       _24809_                 15.714     33.075     22.022
+spare_1_OR2x2_8       OR2x2       _24810_                 17.118     31.725     18.474
+spare_1_OR2x2_20      OR2x2       _24811_                 16.416     32.535     18.312
+spare_1_OR2x2_44      OR2x2       _24812_                 15.066     33.885     19.027
+spare_1_OR2x2_33      OR2x2       _24813_                 16.416     33.075     20.557
+spare_1_OR2x2_9       OR2x2       _24814_                 17.820     31.725     20.379
+spare_1_OR2x2_21      OR2x2       _24815_                 17.118     32.535     20.697
+spare_1_OR2x2_34      OR2x2       _24816_                 17.118     33.075     21.578
+spare_1_OR2x2_10      OR2x2       _24817_                 18.522     31.725     23.463
+spare_1_OR2x2_22      OR2x2       _24818_                 17.820     32.535     26.577
+spare_1_OR2x2_35      OR2x2       _24819_                 17.820     33.075     26.924
+spare_1_OR2x2_11      OR2x2       _24820_                 19.224     31.725     27.152
+spare_1_OR2x2_23      OR2x2       _24821_                 18.522     32.535     27.813
+spare_1_OR2x2_12      OR2x2       _24822_                 19.872     31.725     27.950
+spare_1_OR2x2_36      OR2x2       _24826_                 18.522     33.075     26.774
+spare_1_OR2x2_24      OR2x2       _24827_                 19.224     32.535     27.856
+spare_1_OR2x2_13      OR2x2       _24828_                 20.574     31.725     28.788
+spare_1_OR2x2_37      OR2x2       _24829_                 19.224     33.075     30.462
+spare_1_OR2x2_25      OR2x2       _24830_                 19.872     32.535     29.073
+spare_1_OR2x2_1       OR2x2       _24831_                 21.276     31.185     29.712
+spare_1_OR2x2_38      OR2x2       _24832_                 19.872     33.075     29.429
+spare_1_OR2x2_14      OR2x2       _24833_                 21.276     31.725     30.030
+spare_1_AND2x2_21     AND2x2      _24834_                 15.066     31.185     25.746
+spare_1_AND2x2_10     AND2x2      _24835_                 16.416     30.375     26.549
+spare_1_OR2x2_26      OR2x2       _24837_                 20.574     32.535     30.061
+spare_1_XNOR2x1_1     XNOR2x1     _24838_                 20.034     35.505     32.147
+spare_1_OR2x2_2       OR2x2       _24839_                 21.978     31.185     30.429
+spare_1_AND2x2_22     AND2x2      _27079_                 15.714     31.185     22.724
+spare_1_AO21x1_2      AO21x1      _27150_                 21.978     33.885     24.512
+spare_1_AOI21x1_2     AOI21x1     _39014_                 16.470     33.885     15.924
+spare_2_AO21x1_3      AO21x1      _39264_                 49.680     34.425     63.180
+spare_1_AND2x2_11     AND2x2      _39265_                 17.118     30.375     24.645
+spare_2_AO21x1_4      AO21x1      _39266_                 50.328     34.425     63.533
+spare_1_AND2x2_23     AND2x2      _39267_                 16.416     31.185     24.057
+====================  ==========  ======================  =========  =========  =========

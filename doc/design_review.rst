@@ -286,28 +286,30 @@ room in the utilization band, the APB port budgets and the length of the release
 +=====+================================================+==========+================================================+================================+
 | M1  | Allow entries that name the spares match no    | serious  | No entry is listed for the pool. Its inputs    | Passing: the structure check   |
 |     | finding of the structure check, because a tied |          | are tied through tie cells and its outputs     | of engine_spare and            |
-|     | input is driven and an open output has no net, |          | stay open (section 19.6). An entry is added    | engine_metal (run 22), with no |
-|     | and an entry that matches nothing fails.       |          | only for a finding that the check reports.     | entry beyond the ECO engine's. |
+|     | input is driven and an open output has no net, |          | stay open (section 19.6). An entry is added    | engine_metal (runs 22 and 23), |
+|     | and an entry that matches nothing fails.       |          | only for a finding that the check reports.     | with no entry beyond the ECO   |
+|     |                                                |          |                                                | engine's.                      |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | M2  | Tied spare scan flip-flops on no chain fail    | serious  | Spare flip-flops are clocked from the leaf net | Passing: check-scan of check-  |
 |     | the scan check, and a taken one would need its |          | of their nearest registers' clock and stitched | own-spare and check-own-metal  |
-|     | clock and scan link made in metal, with a new  |          | into chain 9 (cluster 1) or chain 8, with only | (run 22), and the pool check's |
-|     | shift hold path that no buffer may repair.     |          | the data input tied (section 19.6).            | item on clocked and chained    |
-|     |                                                |          |                                                | spares.                        |
+|     | clock and scan link made in metal, with a new  |          | into chain 9 (cluster 1) or chain 8, with only | (runs 22 and 23), and the pool |
+|     | shift hold path that no buffer may repair.     |          | the data input tied (section 19.6).            | check's item on clocked and    |
+|     |                                                |          |                                                | chained spares.                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | M3  | Synthesis with the full library maps revision  | serious  | The metal stage synthesizes the changed cones  | Passing: the content check     |
 |     | 2's cones onto about 50 functions that a pool  |          | onto the pool's masters alone, and the pool's  | rebuilds the cluster content   |
 |     | of about ten cannot stand in for.              |          | mix comes from the same restricted synthesis   | from that synthesis, and the   |
 |     |                                                |          | of release 1.2's cone (sections 19.3 and       | metal stage maps all 78 cone   |
-|     |                                                |          | 19.8).                                         | gates onto spares (run 22).    |
+|     |                                                |          | 19.8).                                         | gates onto spares (runs 22 and |
+|     |                                                |          |                                                | 23).                           |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | M4  | No cluster can reach the eight turn registers  | minor    | The reach is taken over the top's registers in | Passing: the pool check names  |
 |     | in the east margin, so a reach over all the    |          | the west region, and the turn registers are    | the eight turn registers with  |
 |     | top's registers reads over 464 um at any       |          | named as chain elements outside it (section    | that reason and holds the      |
-|     | pitch.                                         |          | 19.4).                                         | reach within 45 um.            |
+|     | pitch.                                         |          | 19.4).                                         | reach within 45 um (37.3 um).  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | M5  | The ECO engine's bench already has twelve      | minor    | Revision 2's cases go into the existing runs:  | Passing: the bench check of    |
-|     | runs, the sign-off command's limit, so new     |          | the register cases with the register vectors,  | engine_metal, twelve runs      |
-|     | runs for revision 2 fail the design check.     |          | the reset cases into the APB and core reset    | within 40 seconds (run 22).    |
-|     |                                                |          | runs (Engine Testbench).                       |                                |
+|     | runs, the sign-off command's limit, so new     |          | the register cases with the register vectors,  | engine_metal, twelve runs in   |
+|     | runs for revision 2 fail the design check.     |          | the reset cases into the APB and core reset    | 8.6 s of the 40 s bound (runs  |
+|     |                                                |          | runs (Engine Testbench).                       | 22 and 23).                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -1181,8 +1181,19 @@ first stages (DFFHQNx1) are on no chain, as a synchronizer's first stage is.
 16.3 Power
 ----------
 
-The pool adds 0.17 uW of leakage and 0.082 mW of clock power in its 56 spare flip-flops at TT. Power at SS and
-FF and the static drop at each corner are in the release record of 1.6.
+The pool adds 0.17 uW of leakage and 0.082 mW of clock power in its 56 spare flip-flops at TT. Power and the
+worst static drop at each corner are listed below from the power corners of run 23 (Run 23: Release 1.6),
+beside the frozen engine's of the same run. Revision 2 moves neither.
+
+==========  ==========================  ==========================  ==========================
+Corner      engine_spare                engine_metal                frozen engine
+==========  ==========================  ==========================  ==========================
+SS          142.95 mW, VSS 1.58%        142.95 mW, VSS 1.58%        142.85 mW, VSS 1.58%
+TT          160.40 mW, VSS 1.58%        160.40 mW, VSS 1.58%        160.29 mW, VSS 1.58%
+FF          188.37 mW, VSS 1.70%        188.37 mW, VSS 1.70%        188.23 mW, VSS 1.70%
+==========  ==========================  ==========================  ==========================
+
+Each drop is the engine's own, within its 1.8% share, and the tile's (0.16% to 0.20%) comes on top.
 
 16.4 A Later Metal-Only Change
 ------------------------------

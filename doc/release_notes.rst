@@ -7,27 +7,30 @@ Holyhead-SWA Release Notes
 
 Holyhead-SWA is a sliding-window attention engine with sink tokens, hardened as an ASAP7 macro for a 1.125 GHz
 core clock, with a second speed grade of 1.25 GHz on the same outline and pins. Release 1.0 signed off the
-tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade and an engine in two rows
-beside them.
+tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade, an engine in two rows and
+a spare-cell base with a metal-only revision beside them.
 
-Release 1.5 holds:
+Release 1.6 holds:
 
 * the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with the
   error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11;
-* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 3), rebuilt unchanged with the final
-  DEF, netlist and SPEF of run 17; and
-* engine_fold (section 2), a drop-in for the ECO engine by its port list in another outline, with the release
-  tile in orientations N and FN.
+* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 4), rebuilt unchanged with the final
+  DEF, netlist and SPEF of run 17;
+* engine_fold (section 3), a drop-in for the ECO engine by its port list in another outline, with the release
+  tile in orientations N and FN, rebuilt unchanged with the final DEF, netlist and SPEF of run 20; and
+* engine_spare and engine_metal (section 2), the ECO engine with a pool of spare cells, and revision 2 of the
+  register file made on it in metal alone.
 
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
 release 1.2 as a further patch (Engine Testbench, section 5.7), which the configurations of the ECO engine and
 of both fast levels run, and which release 1.4 locks. The grade's clock gates are two further patches,
 eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. engine_fold is built from the ECO
-engine's patched sources without them.
+engine's patched sources without them. Revision 2 is a further pair of patches on the ECO engine's sources,
+eco/metal_rtl.patch and eco/metal_tb.patch, from which engine_metal is built.
 
 Release 1.4 (tag v1.4) signed off the power revision of the 1.25 GHz grade in its release run (run 18, commit
-3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 4), is kept at tag v1.3. The
+3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 5), is kept at tag v1.3. The
 release table in Runs is the record of each release's run and commits, and the record of each release run is
 listed below.
 
@@ -40,9 +43,63 @@ Release  Record of the release run
 1.3      Run 14: Release 1.3
 1.4      Run 18: Release 1.4
 1.5      Run 21: Release 1.5
+1.6      Run 23: Release 1.6
 =======  ======================================================
 
-2 Release 1.5: Engine in Two Rows
+2 Release 1.6: Spare-Cell Base and Revision 2 in Metal
+======================================================
+
+.. image:: images/engine_metal_west.png
+   :alt: West region of engine_metal with its spare cells
+
+engine_spare is the ECO engine of release 1.2 with a pool of spare cells in free sites of its west region, the
+base revision from which a chip tapes out from now on. engine_metal is revision 2 of the register file made
+on that base in wires and vias alone. The picture shows the west region of engine_metal, drawn from the final
+DEF of run 22 by flow/lib/spare_picture.tcl (0.2 um a pixel, make picture-metal), with the ring SRAMs along its
+north side, the eight spare clusters in green, and the 79 spares that revision 2 took in red, in cluster 1 by
+the APB registers and two in cluster 2.
+
+* The pool's masters are 16 logic cells at a small drive in the regular flavour, the design's scan flip-flop
+  and the plain flip-flop for a synchronizer's first stage. Each of the eight clusters holds 161 spares, the
+  count of each master from a synthesis of release 1.2's ECO onto those masters alone, so that one change of
+  release 1.2's size finds a spare of its own master for each gate in one cluster (Holyhead-SWA Engine
+  Specification, section 19). 168 tie cells hold every spare input low, and gate outputs stay open.
+* The clusters stand on a grid of 36 um along the south band and 38 um up the logic zone. Every register of
+  the top's logic in the west region lies within 37.3 um of a cluster with each master. The eight turn
+  registers in the east margin are outside that reach.
+* The spare flip-flops take the leaf net of their nearest registers' clock, and the scan ones sit on chain 9
+  (cluster 1, pclk) or chain 8, so scan stays full and a taken flip-flop needs no clock or chain wiring.
+* No cell of the ECO engine moved or went. The pool adds 1,456 cells and 133.9 um2, and the west region is at
+  52.50%. Its leakage at TT is 0.17 uW, and its 56 flip-flops take 0.082 mW of clock power.
+* Revision 2 reads ID 0x5357_4102, adds CAPS at 0x010 (0x0840_1080) and the sticky STATUS.apb_error, set by
+  every refused access (Holyhead-SWA Interface Specification, sections 4.6 and 4.7). The registers that
+  differ were found by comparing both syntheses register by register, and the 78 gates of their cones took
+  79 spares with the new register, 161 nets routed again, no cell added, removed, resized or moved.
+* The ECO engine's abstract stands for both levels, and their models have the same pins and arcs with new
+  values. The bench keeps its twelve runs with revision 2's cases in three of them, in 8.6 s.
+
+The figures of both levels are listed below against the ECO engine's, from the sign-off runs of run 23 and
+its power corners (Run 23: Release 1.6), which rebuilt the databases of run 22.
+
+==================================  ===================  ===================  ===================
+Figure                              ECO engine           engine_spare         engine_metal
+==================================  ===================  ===================  ===================
+Setup at SS, func                   +25.6 ps             +25.4 ps             +25.3 ps
+Hold at FF, func and shift          +8.5 ps              +5.6 ps              +5.6 ps
+Power at SS, TT, FF                 160.30 mW at TT      142.95, 160.40,      142.95, 160.40,
+                                                         188.37 mW            188.37 mW
+Worst static drop (VSS)             1.58% at TT          1.70% at FF          1.70% at FF
+Cells placed, own                   22,597               24,053               24,053
+Cells added, removed, moved         107, 6, 0            1,456, 0, 0          0, 0, 0, none resized
+Nets rerouted                       241                  301                  161
+Sign-off                            PASS                 PASS, 32 checks      PASS, 33 checks
+==================================  ===================  ===================  ===================
+
+The records are Run 22: Spare-Cell Base and Metal-Only Change, and Run 23: Release 1.6. The derivation is in
+the Holyhead-SWA Engine Specification, section 19, the plan's review in the Holyhead-SWA Design Review, section
+6, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 16.
+
+3 Release 1.5: Engine in Two Rows
 =================================
 
 .. image:: images/engine_fold_routed.png
@@ -153,7 +210,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 |                            |                      | tile PASS, 29 checks                     |                      |
 +----------------------------+----------------------+------------------------------------------+----------------------+
 
-3 Release 1.4: Power Revision of the 1.25 GHz Grade
+4 Release 1.4: Power Revision of the 1.25 GHz Grade
 ===================================================
 
 .. image:: images/engine_fast_routed.png
@@ -164,7 +221,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 
 The 1.25 GHz grade's engine (engine_fast, first picture) has the same floorplan, with its own placement and
 its M7 straps at half the release pitch. Its tile is in the second picture. Both are drawn by
-flow/lib/final_picture.tcl, as in section 6, from the final DEF of run 17 (commit adc9506), the layout of
+flow/lib/final_picture.tcl, as in section 7, from the final DEF of run 17 (commit adc9506), the layout of
 release 1.4's grade, and scaled down for the documents.
 
 Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
@@ -257,7 +314,7 @@ The grade's views stand in views/fast under the release names. The Holyhead-SWA 
 section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
 drop, and the SLVT share.
 
-4 Release 1.3: Speed Grade of 1.25 GHz
+5 Release 1.3: Speed Grade of 1.25 GHz
 ======================================
 
 This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 3 gives the power
@@ -338,7 +395,7 @@ Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-S
 section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
 and the SLVT share.
 
-5 Release 1.2: Error Clear ECO
+6 Release 1.2: Error Clear ECO
 ==============================
 
 A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
@@ -379,7 +436,7 @@ The abstract equals that of release 1.1 below its banner. The models keep their 
 pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The record of
 the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
-6 Releases 1.0 and 1.1: Tile and Frozen Engine
+7 Releases 1.0 and 1.1: Tile and Frozen Engine
 ==============================================
 
 .. image:: images/tile_routed.png
@@ -387,7 +444,7 @@ the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
 Release 1.0 signed off the tile (swa_tile) and the engine (swa_engine) at 1.125 GHz. Release 1.1 rebuilt the
 same layouts with the hand-off abstracts cut to the outline and to the shapes drawn beyond it, and its engine
-is the frozen engine on which the ECO of release 1.2 is made (section 5). The Holyhead-SWA Engine Integration
+is the frozen engine on which the ECO of release 1.2 is made (section 6). The Holyhead-SWA Engine Integration
 Notes describe release 1.1.
 
 The picture shows the routed tile. It is drawn from the final DEF of run 4, the layout of release 1.1, by

@@ -61,7 +61,15 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 21   release_1_5.rst      eng_f   release    0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
 21   release_1_5.rst      fold    release    0.0 (+39.9)  0.0       +10.9 (FF)  5         0        3,422.6 own
 22   spare_metal.rst      spare   sign-off   0.0 (+25.4)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
-22   spare_metal.rst      metal   sign-off   0.0 (+25.8)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
+22   spare_metal.rst      metal   sign-off   0.0 (+25.3)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
+23   release_1_6.rst      tile    release    0.0 (+35.7)  0.0       +8.1 (FF)   0         0        4,023.5
+23   release_1_6.rst      engine  release    0.0 (+25.7)  0.0       +8.5 (FF)   0         0        3,200.0 own
+23   release_1_6.rst      ECO     release    0.0 (+25.6)  0.0       +8.5 (FF)   0         0        3,209.9 own
+23   release_1_6.rst      tile_f  release    0.0 (+25.2)  0.0       +7.9 (TT)   0         0        4,040.0
+23   release_1_6.rst      eng_f   release    0.0 (+27.7)  0.0       +10.7 (FF)  0         0        3,130.2 own
+23   release_1_6.rst      fold    release    0.0 (+39.9)  0.0       +10.9 (FF)  5         0        3,422.6 own
+23   release_1_6.rst      spare   release    0.0 (+25.4)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
+23   release_1_6.rst      metal   release    0.0 (+25.3)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -89,13 +97,18 @@ Release  Configurations signed off    Release run            Commit of the run  
          tile_fast, engine_fast                                                 14d42d4
 1.4      tile, engine, engine_eco,    18, release_1_4.rst    3812302            5a3f03f, 9e38d01
          tile_fast, engine_fast
-1.5      tile, engine, engine_eco,    21, release_1_5.rst    38f2a05            the commit that
-         tile_fast, engine_fast,                                                adds this row
+1.5      tile, engine, engine_eco,    21, release_1_5.rst    38f2a05            f438657
+         tile_fast, engine_fast,
          engine_fold
+1.6      tile, engine, engine_eco,    23, release_1_6.rst    455ac4a            the commit that
+         tile_fast, engine_fast,                                                adds this row
+         engine_fold, engine_spare,
+         engine_metal
 =======  ===========================  =====================  =================  ==================
 
 Release 1.0 had a first release run, run 5, made from commit cd6d8bd and recorded in b719600. The later record
 commits of releases 1.3 and 1.4 mend the records of the release's runs or add to them, and the tag is placed
 at the last one (v1.3 at 14d42d4, v1.4 at 9e38d01). Release 1.5 had a first start of run 21 from commit
 b73809b, whose four engine sign-off runs side by side ran out of memory; tag v1.5 is placed at the commit that
-adds its row. Where tags v1.0 to v1.2 were placed is not recorded.
+adds its row, f438657. Release 1.6 had one start of run 23; tag v1.6 is placed at the commit that adds its
+row. Where tags v1.0 to v1.2 were placed is not recorded.

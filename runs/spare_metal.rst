@@ -208,9 +208,9 @@ the west region at 52.50% (target 52% within one point).
 6 Not Run
 =========
 
-Power at SS and FF and the static drop at those corners come from the power corners of the release run of
-1.6. The scan shift and four-state checks of both levels ran in check-own-spare and check-own-metal (section
-7 of the release record).
+Power at SS and FF and the static drop at those corners come from the power corners of run 23 (Run 23:
+Release 1.6), which rebuilt the same databases: 142.95 and 188.37 mW at SS and FF for both levels, with the
+worst drop on VSS at 1.70% at FF.
 
 7 Spares Taken by Revision 2
 ============================

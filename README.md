@@ -17,17 +17,18 @@ abstracts. It is drawn from the final DEF of run 4, the layout of release 1.1, b
 
 ## 1 Status
 
-Release 1.5 (tag v1.5) is **signed off**. It adds engine_fold, the 1.125 GHz engine in two rows of four tiles
-for a near-square slot
-([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-5-engine-in-two-rows)): release 1.2's
-function, ports and tile in an outline of 346.68 x 270.0 um (1.28:1, 93,604 um2), with the released levels
-unchanged. Its release run (run 21, commit 38f2a05) was made from a fresh clone with an empty build folder by
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`, followed by `make check-faults`, and took 140.7
-minutes. It gave SIGNOFF PASS on all six configurations: the tile (29 checks), the frozen engine (31), the ECO
-engine (32), tile_fast (30), engine_fast (32) and engine_fold (32), with the locked limits compared, the goals
-met, the views in views/, views/eco/, views/fast/ and views/fold/ equal to a fresh build, and the recorded
-figures matched. The project's own checks passed on all four engines, and each of the eighteen planted faults
-was caught. The record is [Run 21: Release 1.5](runs/release_1_5.rst).
+Release 1.6 (tag v1.6) is **signed off**. It adds engine_spare, the ECO engine of release 1.2 with a pool of
+1,288 spare cells in eight clusters over its west region, and engine_metal, revision 2 of the register file
+(ID 0x5357_4102, CAPS at 0x010, STATUS.apb_error) made on that base in wires and vias alone
+([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal)).
+The released levels are unchanged. Its release run (run 23, commit 455ac4a) was made from a fresh clone with an
+empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`, followed by `make check-faults`,
+and took 141.9 minutes. It gave SIGNOFF PASS on all eight configurations: the tile (29 checks), the
+frozen engine (31), the ECO engine (32), tile_fast (30), engine_fast (32), engine_fold (32), engine_spare (32)
+and engine_metal (33, its six planted faults of revision 2 caught), with the locked limits compared, the goals
+met, the views in views/ and its five subfolders equal to a fresh build, and the recorded figures matched. The
+project's own checks passed on all six engines, and each of the twenty planted faults of `make check-faults`
+was caught. The record is [Run 23: Release 1.6](runs/release_1_6.rst).
 
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
@@ -67,18 +68,18 @@ Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) 
 
 ## 3 Levels
 
-The levels are listed below, one for each grade and derivative, with the document that describes it. The last
-two are built and signed off in run 22 and are not yet released.
+The levels of release 1.6 are listed below, one for each grade and derivative, with the section of the release
+notes that describes it.
 
 | Level | Clock | Configuration | Views | Release notes |
 |---|---|---|---|---|
-| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 6](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 6](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 5](doc/release_notes.rst#release-1-2-error-clear-eco) |
-| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 3](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 4](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
-| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 2](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
-| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [Run 22](runs/spare_metal.rst), Engine Specification section 19 |
-| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [Run 22](runs/spare_metal.rst), Integration Notes section 16 |
+| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 7](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 7](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 6](doc/release_notes.rst#release-1-2-error-clear-eco) |
+| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 4](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 5](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
+| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 3](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
+| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
 
 ## 4 Tools
 
@@ -102,12 +103,12 @@ The make targets are listed below.
 | `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
 | `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
 | `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
-| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff ([Release Notes, section 5](doc/release_notes.rst#release-1-2-error-clear-eco)) |
+| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff ([Release Notes, section 6](doc/release_notes.rst#release-1-2-error-clear-eco)) |
 | `make views-commit-eco` | copies the ECO engine's abstract and models into views/eco |
 | `make power-corners`, `make power-corners-fast` | power and IR drop of both levels of a grade at SS, TT and FF, one folder for each corner |
-| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast ([Release Notes, section 3](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade) and [section 4](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz)), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
-| `make final-fold`, `make handoff-fold`, `make power-corners-fold`, `make fold-TARGET` | the engine in two rows with every hand-off view in build/fold ([Release Notes, section 2](doc/release_notes.rst#release-1-5-engine-in-two-rows)), its power and IR drop at SS, TT and FF, and any engine target, such as `fold-place-engine` or `fold-views-commit-engine`, run for it |
-| `make final-spare`, `make handoff-spare`, `make final-metal`, `make handoff-metal`, `make power-corners-spare`, `make power-corners-metal` | the spare-cell base on the ECO engine's final database, and revision 2 made on it in metal ([Run 22](runs/spare_metal.rst)), with their hand-off views in build/spare/handoff and build/metal/handoff and their power and IR drop at SS, TT and FF; `make views-commit-spare` and `make views-commit-metal` copy their abstracts and models into views/spare and views/metal |
+| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast ([Release Notes, section 4](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade) and [section 5](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz)), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
+| `make final-fold`, `make handoff-fold`, `make power-corners-fold`, `make fold-TARGET` | the engine in two rows with every hand-off view in build/fold ([Release Notes, section 3](doc/release_notes.rst#release-1-5-engine-in-two-rows)), its power and IR drop at SS, TT and FF, and any engine target, such as `fold-place-engine` or `fold-views-commit-engine`, run for it |
+| `make final-spare`, `make handoff-spare`, `make final-metal`, `make handoff-metal`, `make power-corners-spare`, `make power-corners-metal` | the spare-cell base on the ECO engine's final database, and revision 2 made on it in metal ([Release Notes, section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal)), with their hand-off views in build/spare/handoff and build/metal/handoff and their power and IR drop at SS, TT and FF; `make views-commit-spare` and `make views-commit-metal` copy their abstracts and models into views/spare and views/metal |
 | `make synth-pool`, `make change-paths`, `make pool-power-spare` | the ECO of release 1.2 synthesized onto the pool's masters, the slack into revision 2's registers before and after the change, and the pool's power at TT |
 | `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
 | `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench, and `make sim-metal` and `make sim-random-metal` on revision 2 |
@@ -118,11 +119,11 @@ checkouts. Continuous integration runs .ci/run, which calls `make ci`.
 
 ## 6 Closed and Open Items
 
-Release 1.5 closes the items below.
+Release 1.6 closes the items below.
 
-- All six configurations gave SIGNOFF PASS under the release bars in run 21, which admit no open item.
-- The project's own checks passed on all four engines, and each of the eighteen planted faults was caught.
-- tb/pending is empty at tag v1.5.
+- All eight configurations gave SIGNOFF PASS under the release bars in run 23, which admit no open item.
+- The project's own checks passed on all six engines, and each of the twenty planted faults was caught.
+- tb/pending is empty at tag v1.6.
 
 The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 14.
 
@@ -141,6 +142,10 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
   that wait is checked only through a queued clear.
 - Three mutants survive in release 1.1's draw (one in the tile, two in the engine), and two in the ECO and
   fast engines' draws. The Engine Testbench, sections 4, 5.5 and 5.10, gives the reasons.
+- The spare-cell base's worst hold at FF is a scan link between two spare flip-flops, 5.6 ps against the ECO
+  engine's 8.5 ps, and its longer chains 8 and 9 have no test patterns. A second metal change on engine_metal,
+  from the spares that revision 2 left, has not been tried, and cluster 1 by the APB registers has no NAND2x1,
+  AOI21x1 or AO21x1 left (Holyhead-SWA Engine Integration Notes, section 16).
 - In the 1.25 GHz grade the tile's drain buffer (0.76 mW of the tile's 10.695 mW in release 1.4) keeps the
   power of its registers' data pins, which follow the accumulators' sum on every cycle, since a gate on each
   data bit does not fit the tile's utilization band. The tile's latest flop stands 238.1 ps from its pin at

@@ -137,6 +137,6 @@ were.
 * The metal-only change was made once, for revision 2. A second change on engine_metal, from the spares that
   revision 2 left, has not been tried.
 * The open items of the Holyhead-SWA Engine Integration Notes, section 14, stay open.
-* Continuous integration (.ci/run) passed all 20 steps in 974 s on a fresh clone of commit cf43140 with an
-  empty HOME, its lock checks comparing the locked limits. The commits after cf43140 change records and
-  documents only, and CI was not run on them.
+* Continuous integration (.ci/run) passed all 20 steps in 974 s on a fresh clone of commit cf43140 and in
+  1,045 s on one of 6d1bd63, the record's commit, each with an empty HOME and its lock checks comparing the
+  locked limits. The commits after 6d1bd63 change documents only.

@@ -411,6 +411,9 @@ START has these effects:
 * protocol_error is cleared,
 * the core copy of the configuration becomes the active copy.
 
+In engine_wide the ring controllers also take the sequence start, and each empties its one-beat buffer in
+the cycle after START is taken (section 20.3).
+
 The drain and output of the previous sequence's last block may still be running. They are not disturbed,
 because the first block of the new sequence issues its last key only after the previous block's drain
 requests (section 5).
@@ -431,6 +434,9 @@ held beat, so a block never waits for a beat that sits behind a held one:
   and all of its beats precede the held one.
 * A K or V beat waits for a full write buffer until its memory has a cycle without a read. That takes at
   most one cycle for a ring and at most 128 cycles for a sink memory.
+* In engine_wide, the second beat of a ring word waits at most one cycle for a cycle without a read of its
+  bank. A first beat held in the ring's buffer is never a pending write, so it cannot hold START, and a
+  taken START or a core reset discards it (section 20.3).
 * A START waits until the sequencer is idle. Any block that can still start already has all its beats.
 * After a core reset, a beat waits only for the configuration, which needs no beat of the stream.
 
@@ -1428,3 +1434,158 @@ Its cones hold 78 gates on 78 new nets. They meet 55 nets of the base at registe
 on rerouted nets is half as much again, 240, for neighbours' wires that the router moves. If a change finds
 no free spare of a master within the pool, the pool is resized in the base and both levels are built again.
 A change is never made with an added cell.
+
+20 Ring Buffers in 256x256 SRAMs
+================================
+
+20.1 Derivative
+---------------
+
+The level engine_wide is the strip engine with each ring buffer in two 256x256 SRAMs (fakeram7_256x256,
+33.25 x 84 um, 523 signal pins on the west edge at a pitch of 0.144 um on M4, no write mask) in place of four
+256x128 SRAMs. It is a drop-in for the ECO engine: the same outline (692.928 x 131.76 um), ports, pins and pin
+order, the release tile as it is in orientation N, and the function of revision 2 of the register file
+(Holyhead-SWA Interface Specification), whose registers software reads unchanged. Every target of this
+specification applies. Only the ring memories, their controller and the floorplan of the west region change.
+The level is synthesized and laid out afresh at 888.9 ps.
+
+20.2 Memories
+-------------
+
+The engine has the six SRAM macros listed below.
+
+===================  ================  ==================  ===========================================
+Instance             Macro             Holds               Organization
+===================  ================  ==================  ===========================================
+u_kring_bank_0, 1    fakeram7_256x256  K ring, 256 slots   address s of bank c holds elements 32c to
+                                                           32c + 31 of the key in slot s
+u_vring_bank_0, 1    fakeram7_256x256  V ring, 256 slots   as the K ring
+u_ksink              fakeram7_128x64   K of sinks 0 to 15  as section 6.1
+u_vsink              fakeram7_128x64   V of sinks 0 to 15  as section 6.1
+===================  ================  ==================  ===========================================
+
+Beats 2c and 2c + 1 of a KEY or VALUE packet make one word of bank c, beat 2c in bits 0 to 127. The macro's
+views are those of the 256x128 macro (218 ps from clock to read data, 50 ps setup and hold, 1.345 pJ on every
+clock edge whatever the chip enable does, and 128.9 uW of leakage), so the analysis budget grows with the
+word width to 8 mW a macro, and the four ring macros keep the ring row's 32 mW. The views give no access
+energy, so no power figure can show a saving from fewer reads.
+
+20.3 Writes
+-----------
+
+The macro has no write mask, so a word is always written whole, never by a read-modify-write. Each ring has
+a one-beat buffer that takes beat 2c of a key. Beat 2c + 1 is not buffered: the ring takes it only in a cycle
+in which bank c is not read, and then writes it with the held beat as one word at the key's slot. Until then
+the beat waits at the ingress, as a beat waits for a full write buffer in section 6.3. Reads take precedence
+as before.
+
+Ring reads come only on even phases of the key read stage (section 20.4), so a bank is never read in two
+consecutive cycles, and beat 2c + 1 waits at most one cycle with either read plan of section 20.4. The
+ingress is busy with ring beats for 64 of the 96 beats of a block, about 96 of the 1,208 cycles that a block
+takes in steady state with the queries counted, so the wait costs no throughput.
+
+The rules of the buffer are these:
+
+* Beat 2c is taken when the buffer is empty. In a legal stream the buffer is always empty then, because
+  beat 2c - 1 emptied it or beat 2c is the first ring beat of the key.
+* The word is written in the cycle in which beat 2c + 1 is taken, and that empties the buffer.
+* A key counts as written in the cycle after its second word is written, so the written-key counts and the
+  slot rule of section 6.4 move by whole keys as before.
+* A held beat is never a pending write, so it does not hold back START (section 6.5).
+* A taken START empties the buffer in the following cycle, as a core reset does. A new sequence's first ring
+  beat follows its 32 query beats and its sinks, so it always finds the buffer empty.
+
+Without the last two rules, a sequence dropped after beat 0 or beat 2 of a ring packet (START is always
+expected, Holyhead-SWA Interface Specification, section 2.5) would leave a lone beat that waits for a
+partner that never comes. Counted as busy, it would hold START for ever, with s_axis_tready low until rst_n.
+Kept but not counted, it would block or pair with the next sequence's beat 0.
+
+20.4 Reads
+----------
+
+Bank 0 holds key chunks 0 to 3 and bank 1 chunks 4 to 7. Two read plans keep the feed schedule:
+
+* one read of each bank per key period into a 256-bit read register, which halves the ring reads and adds
+  128 flip-flops to each ring,
+* two reads of each bank per key period into today's 128-bit read register, at the phases and with the read
+  count of today.
+
+The views charge the same energy on every clock edge, so the choice rests on area and on the read cycle's
+path. The derivative takes the second plan. It adds no flip-flop, and its read path is today's: the macro's
+output through a four-way multiplexer (bank and half word) into the 128-bit read register, within the read
+cycle. The first plan shortens the multiplexer to two ways but doubles the register and its clock load. With
+the second plan the sequencer keeps its two-bit bank index, whose upper bit selects the macro and whose
+lower bit the half word. The feed register sees every chunk in the cycle in which it sees it in the strip, so
+the tiles' schedule, the value gap and the throughput do not change (1,208 cycles for a block in the bench).
+
+20.5 Area
+---------
+
+The area figures below start from the strip's routed west region (section 18.2).
+
+======================================  ====================================================  ============
+Item                                    Basis                                                 Result
+======================================  ====================================================  ============
+SRAM area, strip                        8 x 16.72 x 84 + 2 x 16.72 x 21.6 um                  11,958.1 um2
+SRAM area, derivative                   4 x 33.25 x 84 + 2 x 16.72 x 21.6 um                  11,894.3 um2
+West region                             222.912 x 131.76 um, 52.05% routed in the strip       29,371 um2
+Macros                                  63.8 um2 less over 29,371 um2                         -0.22 points
+256-bit read register in each ring      2 x 128 x 0.3645 um2 x 1.38 over 29,371 um2           +0.44 points
+West region, two 128-bit reads          52.05 - 0.22                                          about 51.8%
+West region, one 256-bit read           52.05 - 0.22 + 0.44                                   about 52.3%
+======================================  ====================================================  ============
+
+Both plans lie within the band of 52% within one point, and the outline is kept.
+
+20.6 Floorplan
+--------------
+
+The four ring macros stand upright along the north side of the west region as two facing pairs, the K banks
+at the west and the V banks east of them. The west macro of a pair is mirrored about the y axis (FN), so that
+its pin edge faces its partner's across the pair's channel. A channel now meets 2 x 523 pins in place of
+2 x 267, and about 790 nets leave it (2 x 256 read data, 256 write data shared by both banks, 16 address, 4
+enables and 2 clock nets) against 406 in the strip.
+
+The channel's width is derived below from the vertical tracks that these nets need at its south end, with
+the supply straps' tracks taken off, and from the strip's routed ECO engine (release 1.6 build), whose
+busiest channel (K banks 2 and 3) carried 409 nets across its south end in 12.0 um.
+
+=====================================  =============================================================  =============
+Item                                   Basis                                                          Result
+=====================================  =============================================================  =============
+M3 tracks                              pitch 0.036 um, no straps                                      27.8 per um
+M5 tracks                              pitch 0.048 um, less a pair of 0.12 um straps every 4.32 um    18.9 per um
+M7 tracks                              pitch 0.064 um, less a pair of 0.544 um straps every 10.8 um   13.8 per um
+Vertical tracks                        M3, M5 and M7                                                  60.5 per um
+Strip, busiest channel                 409 nets (193 on M3, 140 on M5, 76 on M7) over 12.0 um         56% of tracks
+Derivative                             790 nets at the strip's 34.1 nets per um                       23.2 um
+Channel                                on the pair's step                                             24.0 um
+Pair                                   2 x 33.25 + 24.0 + 0.432 um gap, on the 0.054 um grid          90.936 um
+Ring row                               two pairs                                                      181.872 um
+=====================================  =============================================================  =============
+
+The row is 1.728 um narrower than the strip's 183.6 um, and the logic zone between the row and tile 0 is
+41.04 um wide. The read registers and the write buffer stand at the south end of their pair's channel, by
+the data they meet.
+
+The strip's floorplan spreads the north and south pins over spans taken from its ring row and places the
+sink pair from the ring macro's width, so a narrower row would move all 67 north and 133 south pins. The
+derivative keeps the strip's pin spans (north pins from 184.6 um, south pins up to 135.7 um) and the sink
+pair's place (x from 137.7 um, with its own 12 um channel), and the floorplan check holds the ring pairs
+and the sink pair each to its own channel width. Everything else stays as the strip has it: the ingress in
+the south band, the logic zone by tile 0, the clock root on the west edge, the tiles, channels, east margin
+and turn registers.
+
+20.7 Clock Tree, Power Grid and Scan
+------------------------------------
+
+The ring macros' four clock pins, in place of eight, are hung on the register tree after the tree is built,
+as in section 12, and the budgets of section 12 stand: 340 ps from the root to any tile clock pin, tile pins
+within 20 ps of each other, and 580 ps from the root to any flip-flop at SS under the 600 ps limit.
+
+The power grid is the strip's (section 13), with the macro grids over the wide macros' M4 supply stripes and
+the strip's bumps. The analysis takes 8 mW for each 256x256 SRAM and 2 mW for each 128x64 SRAM, the strip's
+36 mW in all, and the static drop must stay within the 1.8% share at SS, TT and FF.
+
+The top's core flip-flops stay on chain 8, whose length and shift time against the other chains are given
+in the run record of the derivative.

@@ -135,11 +135,14 @@ $(BUILD)/%/equiv_place.pass: $(BUILD)/%/3_place.v $(BUILD)/%/1_synth.v tools/equ
 SIM_THREADS ?= 2
 SIM_DESIGN  ?= design.json
 SIM_DIR      = $(BUILD)/sim
-SIM_MODELS   = $(SIM_DIR)/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# A derivative with other ring macros names them in SIM_RAMS.
+SIM_RAMS    ?= fakeram_256x128
+SIM_RAM_COPIES = $(SIM_RAMS:%=$(SIM_DIR)/%.v)
+SIM_MODELS   = $(SIM_RAM_COPIES) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The kit's fakeram model ORs each write into the old word. The copy that
 # the bench uses stores the written word, as the macro does.
-$(SIM_DIR)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+$(SIM_DIR)/fakeram%.v: $(PLATFORM_DIR)/verilog/fakeram%.v
 	@mkdir -p $(@D)
 	@sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
 	@grep -q '<= wd_in;' $@
@@ -148,7 +151,7 @@ $(SIM_DIR)/sim.stamp: FORCE
 	+@scripts/stamp.sh $@ "$(shell $(SIM) --version)" $(SIM_SOURCES)
 
 # Two-state runs, built as sign-off builds the bench
-$(SIM_DIR)/verilate/V$(BENCH_TOP): $(SIM_DIR)/sim.stamp $(SIM_DIR)/fakeram_256x128.v
+$(SIM_DIR)/verilate/V$(BENCH_TOP): $(SIM_DIR)/sim.stamp $(SIM_RAM_COPIES)
 	@echo "building $(BENCH_TOP) in two states"
 	@rm -rf $(@D)
 	@$(SIM) verilate --binary --timing --top-module $(BENCH_TOP) -j $(SIM_THREADS) \
@@ -160,7 +163,7 @@ sim-verilate: $(SIM_DIR)/verilate/V$(BENCH_TOP)
 	     +period_ns=$(CORE_PERIOD_NS) $(SIM_DIR)/verilate/V$(BENCH_TOP)
 
 # Four-state runs
-sim-four-state: $(SIM_DIR)/fakeram_256x128.v
+sim-four-state: $(SIM_RAM_COPIES)
 	@scripts/design_files.py $(SIM_DESIGN) plusargs | scripts/bench_runs.sh $(SIM_DIR)/four_state \
 	     +period_ns=$(CORE_PERIOD_NS) $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) \
 	     $(SIM_MODELS) $(SIM_SOURCES)
@@ -170,7 +173,7 @@ sim-four-state: $(SIM_DIR)/fakeram_256x128.v
 SIM_RANDOM_SEEDS ?= 1 2 3
 SIM_RESET_RUNS   := +test=reset_core +test=reset_apb +test=reset_both
 
-sim-random: $(SIM_DIR)/fakeram_256x128.v
+sim-random: $(SIM_RAM_COPIES)
 	@failed=0; \
 	 for seed in $(SIM_RANDOM_SEEDS); do \
 	     echo "random start, seed $$seed"; \

@@ -1,0 +1,332 @@
+============================
+Holyhead-SWA Build Commands
+============================
+
+1 Build
+=======
+
+Holyhead-SWA is built by make from the root of the checkout. Each level is built in a folder of its own under
+build/, and each stage waits on a stamp of the content of its inputs, so a stage is redone only when that
+content changes. build/ can be a link to a folder outside the checkout, to keep results between checkouts.
+
+The folders of each level are listed below.
+
+==========================  ==================================  ===================  ===============
+Level                       Build folder                        Hand-off views       Committed views
+==========================  ==================================  ===================  ===============
+Tile (swa_tile)             build/tile                          build/handoff        views/
+Frozen engine (swa_engine)  build/engine                        build/handoff        views/
+ECO engine                  build/eco                           build/eco/handoff    views/eco/
+tile_fast, engine_fast      build/fast/tile, build/fast/engine  build/fast/handoff   views/fast/
+engine_fold                 build/fold/engine                   build/fold/handoff   views/fold/
+engine_spare                build/spare                         build/spare/handoff  views/spare/
+engine_metal                build/metal                         build/metal/handoff  views/metal/
+==========================  ==================================  ===================  ===============
+
+Every level after the frozen engine is built from patched copies of the RTL and bench (build/eco/src,
+build/grade/src and build/metal/src), so that rtl/ and tb/ stay as the frozen engine's. Every engine outside
+the 1.25 GHz grade reads the release tile from build/tile.
+
+2 Continuous Integration
+========================
+
+``make ci`` is the test command of continuous integration, which .ci/run calls on every landing. It runs the
+steps of CI_STEPS in the Makefile one after another, goes on past a failed step, and ends with the list of
+failed steps and the count of passed and failed ones. It fails when any step fails. The sign-off checks of a
+step are runs of the sign-off command with ``--only`` or ``--early`` on the configuration named.
+
+The steps are listed below in the order in which they run.
+
+==  ========================  ====================================================================================
+#   Step                      What it does
+==  ========================  ====================================================================================
+1   ``tables-check``          compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
+2   ``model-test``            runs the unit tests of the reference model
+3   ``ci-engine``             runs the lock, design, bench, coverage and mutants checks on signoff/engine.toml
+4   ``ci-eco``                runs the lock, design and bench checks on signoff/engine_eco.toml, on the patched
+                              RTL and bench
+5   ``ci-tile``               runs the lock and design checks on signoff/tile.toml
+6   ``ci-fast``               runs the lock and design checks on signoff/tile_fast.toml and signoff/engine_fast.toml
+7   ``layout``                synthesizes and places the tile and the engine, writes the placed tile's abstract and
+                              models, and runs the floorplan check of both levels
+8   ``check-tile``            floorplan check of the placed tile
+9   ``check-engine``          floorplan check of the placed engine
+10  ``equiv-place-tile``      proves the placed tile's netlist equal to its RTL, with scan_en held at 0
+11  ``equiv-place-engine``    proves the placed engine's netlist equal to its RTL, with scan_en held at 0
+12  ``ci-early-tile``         early sign-off of signoff/tile.toml on the placed tile's DEF
+13  ``ci-early-engine``       early sign-off of signoff/engine.toml on the placed engine's DEF, with the placed
+                              tile's abstract and models in place of its final views
+14  ``ci-early-tile-fast``    places tile_fast in build/fast and runs its early sign-off
+15  ``ci-early-engine-fast``  places engine_fast and writes the abstract of tile_fast, then runs the early sign-off
+                              of engine_fast
+16  ``ci-fold``               runs the lock and design checks on signoff/engine_fold.toml
+17  ``fold-check-engine``     places engine_fold in build/fold and runs its own floorplan check
+18  ``ci-early-fold``         early sign-off of engine_fold on its placed DEF, with the placed release tile's
+                              abstract and models
+19  ``ci-spare``              runs the lock and design checks on signoff/engine_spare.toml
+20  ``ci-metal``              runs the lock, design and bench checks on signoff/engine_metal.toml, on revision 2's
+                              patched RTL and bench
+==  ========================  ====================================================================================
+
+The checks of step 3 are those of CI_CHECKS, which can be given on the command line. engine_fast, engine_fold
+and engine_spare have no bench step. They are built from the ECO engine's patched sources, whose bench CI runs
+once, in step 4. Step 7 already includes the floorplan checks of steps 8 and 9.
+
+3 Sign-off
+==========
+
+``make signoff`` builds every level of both grades, the engine in two rows, the spare-cell base and revision 2
+in metal from its sources to GDS, and runs the sign-off command on all eight configurations and the project's
+own checks on each engine. Each sign-off run writes its results to build/signoff/NAME and its log to
+build/signoff/NAME.log. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off command after a change
+that moves the recorded figures, and ``SIGNOFF_FLAGS=--release`` passes ``--release`` for a release run.
+
+The steps of ``make signoff`` are listed below in the order in which they run.
+
+==  ==================================================  ==========================================================
+#   Targets                                             What they do
+==  ==================================================  ==========================================================
+1   ``final-tile``, ``views-tile``, ``final-engine``,   every level to GDS with its hand-off views
+    ``handoff``, ``final-eco``, ``handoff-eco``,
+    ``final-fast``, ``final-fold``, ``final-spare``,
+    ``handoff-spare``, ``final-metal``,
+    ``handoff-metal``
+2   ``power-corners``, ``power-corners-fast``,          power and IR drop of every level at SS, TT and FF
+    ``power-corners-fold``, ``power-corners-spare``,
+    ``power-corners-metal``
+3   sign-off command on tile and tile_fast              both tiles side by side, ahead of the engines, whose
+                                                        levels check reads the tiles' reports
+4   sign-off command on engine, engine_eco and          three engines side by side
+    engine_fast
+5   sign-off command on engine_fold, engine_spare and   three engines side by side
+    engine_metal
+6   ``power-groups-fast``                               power of both levels of the 1.25 GHz grade by group and
+                                                        by unit
+7   ``check-own``, ``check-own-eco``,                   the project's own checks on each engine (section 5)
+    ``check-own-fast``, ``check-own-fold``,
+    ``check-own-spare``, ``check-own-metal``
+==  ==================================================  ==========================================================
+
+``make check-faults`` is not part of ``make signoff``. It is run after it, on the databases that it builds.
+
+4 Release Levels
+================
+
+The tile and the frozen engine are built from rtl/ by the targets below, in the order of the flow. The
+engine's placement reads the placed tile's abstract, and its later stages the tile's final views.
+
+===========================================  =======================================================================
+Target                                       What it does
+===========================================  =======================================================================
+``synth-tile``, ``synth-engine``             synthesis into build/LEVEL/1_synth.v
+``equiv-tile``, ``equiv-engine``             proves the synthesized netlist equal to the RTL
+``floorplan-tile``, ``floorplan-engine``     floorplan, pins and power grid (2_floorplan.odb)
+``place-tile``, ``place-engine``             placement (3_place.odb)
+``abstract-tile``                            abstract and models of the placed tile at SS, TT and FF
+``check-tile``, ``check-engine``             floorplan check of the placed level
+``layout``                                   placement of both levels, the tile's abstract and both floorplan checks
+``all``                                      synthesis of both levels and ``layout``, the default goal
+``pictures``                                 pictures of both placed levels (3_place.png)
+``cts-tile``, ``cts-engine``                 clock tree (4_cts.odb)
+``route-tile``, ``route-engine``             routing (5_route.odb)
+``eco-tile``, ``eco-engine``                 repair after routing (5_eco.odb), which keeps the routed database when
+                                             it finds nothing to fix
+``final-tile``, ``final-engine``             final database, GDS and picture (6_final.*)
+``views-tile``, ``views-engine``             abstract and Liberty models at SS, TT and FF from the final database
+``handoff``                                  every hand-off view of both levels in build/handoff (section 4.1)
+``handoff-engine``                           the engine's hand-off views and the pin-order file only
+``views-commit``                             copies the abstracts and models of build/handoff into views/, which
+                                             sign-off compares with every fresh build
+``views-commit-engine``                      copies only the engine's abstract and models, for a derivative that
+                                             reads the release tile
+``power-corners``                            power and IR drop of both levels at SS, TT and FF, one folder for
+                                             each corner
+===========================================  =======================================================================
+
+4.1 Hand-off Views
+------------------
+
+``make handoff`` writes the files below for each level into build/handoff, with the pin-order file pins.cfg
+and NOTES.txt, which describes how each view is built. LEVEL stands for swa_tile or swa_engine.
+
+========================  ==============================================================
+File                      Contents
+========================  ==============================================================
+LEVEL.gds                 final layout merged with the standard cells' layout
+LEVEL.lef                 abstract
+LEVEL.v                   netlist
+LEVEL.spef                parasitics of the final routing
+LEVEL.func.sdc            constraints of the functional mode
+LEVEL.shift.sdc           constraints of the scan shift mode
+LEVEL.func.resolved.sdc   functional constraints with every port budget resolved
+LEVEL.shift.resolved.sdc  shift constraints with every port budget resolved
+LEVEL_SS.lib and others   Liberty models at SS, TT and FF
+========================  ==============================================================
+
+5 Project's Own Checks
+======================
+
+The project's own checks cover what the sign-off command does not measure. ``make check-own`` runs the checks
+below on the tile and the frozen engine, on their routed databases where they exist and on their placed ones
+before, and fails when any of them fails.
+
+===========================  ====================================================================================
+Target                       What it checks
+===========================  ====================================================================================
+``check-scan``               a shift simulation through every scan chain of the tile and the engine
+``check-xprop``              a four-state simulation of reset on the RTL, synthesized and laid-out netlists of both
+                             levels, with every reset four edges beyond its minimum length, and on the RTL and
+                             laid-out netlists again at the minimum
+``check-flat-timing``        the tile models against flat timing at every tile port pin, at SS, TT and FF
+``check-engine-models``      the engine models against flat timing of the routed engine at every engine port, at
+                             SS, TT and FF
+``check-abstract-route``     routing from outside to every signal pin of the engine's hand-off abstract, placed in
+                             a block in four orientations
+``check-targets``            the targets of utilization, channels, SLVT share, clock latency and skew, tile pin
+                             partners and IR drop
+===========================  ====================================================================================
+
+The same checks run on each engine by the targets below, with the faults that each check must catch.
+
+=====================  ==========================================================================================
+Target                 What it does
+=====================  ==========================================================================================
+``check-own``          the checks above on the tile and the frozen engine
+``check-own-eco``      the checks on the ECO engine, with the patched RTL in the four-state check
+``check-own-fast``     the checks on both levels of the 1.25 GHz grade, with the IR drop of their sign-off runs
+``check-own-fold``     the floorplan check of engine_fold, then the checks against its own outline, IR drop
+                       shares and clock budgets
+``check-own-spare``    the spare pool's content against its derivation, the pool's content, tie-off and reach,
+                       then the checks on engine_spare
+``check-own-metal``    the pool's content and tie-off on engine_metal, with its reach reported and not judged,
+                       then the checks on engine_metal
+``check-faults``       twenty planted faults, seven of them on engine_fold, each passing only when its check
+                       fails on the item that the fault damages
+=====================  ==========================================================================================
+
+6 ECO Engine
+============
+
+The ECO engine is the error clear of release 1.2, made as a change on the frozen engine's final database
+(Holyhead-SWA Release Notes, section 6). Its targets are listed below in the order of the flow.
+
+======================  ===========================================================================================
+Target                  What it does
+======================  ===========================================================================================
+``eco-sources``         copies the RTL and bench into build/eco/src and applies the ECO's patches from eco/
+``synth-eco``           synthesis of the patched RTL
+``change-eco``          copies the fan-in cones of the changed registers into the frozen engine's final database
+``repair-eco``          the engine's repair stage on the changed database
+``final-eco``           final database, GDS and picture
+``views-eco``           abstract and Liberty models at SS, TT and FF
+``handoff-eco``         the hand-off views in build/eco/handoff, with a comparison of its abstract with the
+                        frozen engine's
+``views-commit-eco``    copies the abstract and models into views/eco
+``sim-eco``             the runs of ``make sim`` on the patched RTL and bench
+``sim-random-eco``      the runs of ``make sim-random`` on the patched RTL and bench
+======================  ===========================================================================================
+
+7 1.25 GHz Grade
+================
+
+The 1.25 GHz grade builds both levels in build/fast, from the ECO engine's patched sources with the grade's
+own patches, and with its own constraints and settings (Holyhead-SWA Release Notes, sections 4 and 5). Its
+targets are listed below.
+
+==========================  =======================================================================================
+Target                      What it does
+==========================  =======================================================================================
+``final-fast``              both levels of the grade to GDS, with every hand-off view in build/fast/handoff
+``fast-TARGET``             any target of the release levels run for the grade, such as ``fast-place-tile`` or
+                            ``fast-views-commit``, which copies the grade's views into views/fast
+``power-corners-fast``      power and IR drop of both levels of the grade at SS, TT and FF
+``power-groups-fast``       power of both levels by group and by unit, from their sign-off power runs
+``check-own-fast``          the project's own checks on both levels of the grade (section 5)
+==========================  =======================================================================================
+
+8 Engine in Two Rows
+====================
+
+engine_fold has the ECO engine's function and ports and the release tile as it is, laid out in two rows of
+four tiles in build/fold (Holyhead-SWA Release Notes, section 3). Its targets are listed below.
+
+==========================  =======================================================================================
+Target                      What it does
+==========================  =======================================================================================
+``final-fold``              the engine to GDS, with its hand-off views in build/fold/handoff
+``handoff-fold``            the same as ``final-fold``
+``fold-TARGET``             any engine target run for engine_fold, such as ``fold-place-engine`` or
+                            ``fold-views-commit-engine``, which copies its views into views/fold
+``power-corners-fold``      power and IR drop at SS, TT and FF, beside the release tile's run of each corner
+``check-own-fold``          the project's own checks on engine_fold (section 5)
+==========================  =======================================================================================
+
+9 Spare-Cell Base and Revision 2 in Metal
+=========================================
+
+engine_spare is the ECO engine's final database with a pool of spare cells in free sites, and engine_metal is
+revision 2 of the register file made on it in wires and vias alone (Holyhead-SWA Release Notes, section 2).
+Their targets are listed below.
+
+==========================  =======================================================================================
+Target                      What it does
+==========================  =======================================================================================
+``synth-pool``              synthesis of the ECO of release 1.2 onto the pool's masters, which sizes the pool
+``check-spare-content``     derives the pool's content from that synthesis and compares it with flow/spare/content.tcl
+``change-spare``            adds the pool to the ECO engine's final database
+``repair-spare``            the engine's repair stage on the base
+``final-spare``             final database, GDS and picture of engine_spare
+``handoff-spare``           the hand-off views in build/spare/handoff
+``views-commit-spare``      copies the abstract and models into views/spare
+``power-corners-spare``     power and IR drop at SS, TT and FF, beside the release tile's run of each corner
+``metal-sources``           applies the patches of revision 2 to a copy of the ECO engine's patched sources
+``synth-metal``             synthesis of revision 2
+``change-metal``            the metal-only change, which maps the cones of revision 2's changed registers onto
+                            free spares, without a repair stage
+``final-metal``             final database, GDS and picture of engine_metal
+``handoff-metal``           the hand-off views in build/metal/handoff
+``views-commit-metal``      copies the abstract and models into views/metal
+``power-corners-metal``     power and IR drop at SS, TT and FF, beside the release tile's run of each corner
+``change-paths``            slack into revision 2's registers at SS and FF, on the base and after the change
+``pool-power-spare``        leakage and clock power of the pool at TT (``pool-power-metal`` on engine_metal)
+``picture-metal``           picture of the west region of engine_metal with its free and taken spares
+``sim-metal``               the runs of ``make sim`` on revision 2's RTL and bench
+``sim-random-metal``        the runs of ``make sim-random`` on revision 2's RTL and bench
+==========================  =======================================================================================
+
+10 Simulation and Reference Model
+=================================
+
+The bench and the reference model are run by the targets below. Every bench run is listed in design.json.
+
+====================  =============================================================================================
+Target                What it does
+====================  =============================================================================================
+``sim``               every bench run in two states and in four states
+``sim-verilate``      every bench run in two states, built as sign-off builds the bench
+``sim-four-state``    every bench run in four states
+``sim-random``        the reset runs of the core, the APB and both together, from random start states of the
+                      engine for each seed, with the RTL's assertions left out
+``model-test``        the unit tests of the reference model
+``tables-check``      compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
+====================  =============================================================================================
+
+11 Settings
+===========
+
+The settings below can be given on the make command line.
+
+==================  ==================================  ============================================================
+Setting             Default                             Use
+==================  ==================================  ============================================================
+SIGNOFF_FLAGS       empty                               options passed to the sign-off command by ``make signoff``
+SIGNOFF_JOBS        4                                   jobs of each sign-off run
+CI_CHECKS           lock,design,bench,coverage,mutants  checks of step 3 of ``make ci``
+POWER_CORNERS       SS TT FF                            corners of the power targets
+SIM_RANDOM_SEEDS    1 2 3                               seeds of ``make sim-random``
+SYNTH_THREADS       3                                   threads of synthesis
+PNR_THREADS         3                                   threads of each layout stage
+EQUIV_THREADS       3                                   threads of the equivalence checker
+SIM_THREADS         2                                   threads of the simulator in the bench runs
+CHECK_THREADS       3                                   threads of the project's own checks
+==================  ==================================  ============================================================

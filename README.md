@@ -92,30 +92,16 @@ but `make model-test`, `make tables-check` and `make power-groups-fast`.
 
 ## 5 Building and Testing
 
-The make targets are listed below.
+The commands that a new user runs are listed below. Every make target, with the steps of continuous
+integration and of sign-off, is described in [Holyhead-SWA Build Commands](doc/commands.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, which runs the model tests, table check, sign-off lock, design, bench, coverage and mutants, the lock, design and bench of the ECO engine's configuration, the lock and design of both fast levels' configurations, both release levels through placement with the floorplan check, equivalence of the placed netlists, and the early sign-off of both release levels and both fast levels; for the engine in two rows, the lock and design checks of its configuration, its placement with its own floorplan check, and its early sign-off; the lock and design checks of the spare-cell base, and the lock, design and bench checks of revision 2. The fast engine, the engine in two rows and the spare-cell base run the ECO engine's RTL, whose bench CI runs once, in the ECO engine's configuration. |
-| `make signoff` | every level of both grades, the engine in two rows, the spare-cell base and revision 2 in metal (tile, frozen engine, ECO engine, tile_fast, engine_fast, engine_fold, engine_spare, engine_metal) from its sources to GDS, the hand-off views, power and IR drop at SS, TT and FF, the sign-off command on all eight configurations, and the project's own checks on each engine, with `SIGNOFF_FLAGS=--record` or `--release` passed to the sign-off command |
-| `make check-own`, `make check-own-eco`, `make check-own-fast`, `make check-own-fold`, `make check-own-spare`, `make check-own-metal`, `make check-faults` | the project's own checks (scan shift, four-state reset, flat timing of the tile models, the engine models against flat timing, routing to the engine's abstract, targets) on the routed databases of every engine, with the fold's own floorplan check and targets, the spare pool's content, tie-off and reach, and the planted faults that each must catch |
-| `make synth-tile`, `make synth-engine` | synthesis into build/LEVEL/1_synth.v |
-| `make layout` | floorplan and placement of both levels, tile abstract, floorplan checks |
-| `make final-tile`, `make views-tile`, `make final-engine` | clock tree, routing, ECO stage, GDS, and the tile's LEF and Liberty views |
-| `make handoff` | every hand-off view of both levels in build/handoff: GDS, abstract, netlist, SPEF, func and shift constraints, Liberty models at SS, TT and FF, the pin-order file and notes on each view |
-| `make final-eco`, `make handoff-eco` | the ECO engine: synthesis of the patched RTL, the change on the frozen engine's final database, repair, final database, GDS, and its hand-off views in build/eco/handoff ([Release Notes, section 6](doc/release_notes.rst#release-1-2-error-clear-eco)) |
-| `make views-commit-eco` | copies the ECO engine's abstract and models into views/eco |
-| `make power-corners`, `make power-corners-fast` | power and IR drop of both levels of a grade at SS, TT and FF, one folder for each corner |
-| `make final-fast`, `make fast-TARGET` | both levels of the 1.25 GHz grade with every hand-off view in build/fast ([Release Notes, section 4](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade) and [section 5](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz)), and any release target, such as `fast-place-tile` or `fast-views-commit`, run for the grade |
-| `make final-fold`, `make handoff-fold`, `make power-corners-fold`, `make fold-TARGET` | the engine in two rows with every hand-off view in build/fold ([Release Notes, section 3](doc/release_notes.rst#release-1-5-engine-in-two-rows)), its power and IR drop at SS, TT and FF, and any engine target, such as `fold-place-engine` or `fold-views-commit-engine`, run for it |
-| `make final-spare`, `make handoff-spare`, `make final-metal`, `make handoff-metal`, `make power-corners-spare`, `make power-corners-metal` | the spare-cell base on the ECO engine's final database, and revision 2 made on it in metal ([Release Notes, section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal)), with their hand-off views in build/spare/handoff and build/metal/handoff and their power and IR drop at SS, TT and FF; `make views-commit-spare` and `make views-commit-metal` copy their abstracts and models into views/spare and views/metal |
-| `make synth-pool`, `make change-paths`, `make pool-power-spare` | the ECO of release 1.2 synthesized onto the pool's masters, the slack into revision 2's registers before and after the change, and the pool's power at TT |
-| `make views-commit` | copies the abstracts and models of build/handoff into views/, which sign-off compares with every fresh build |
-| `make sim`, `make sim-random` | every bench run in two and four states, and the reset runs from random start states; `make sim-eco` and `make sim-random-eco` do the same on the patched RTL and bench, and `make sim-metal` and `make sim-random-metal` on revision 2 |
-| `make model-test` | unit tests of the reference model |
-
-build/ is where every result goes. It can be a link to a folder outside the checkout, to keep results between
-checkouts. Continuous integration runs .ci/run, which calls `make ci`.
+| `make ci` | Runs the steps of continuous integration, which .ci/run calls on every landing. |
+| `make signoff` | Builds every level to GDS and runs sign-off on all eight configurations and the project's own checks on each engine. |
+| `make handoff` | Writes the hand-off views of the tile and the frozen engine into build/handoff. |
+| `make check-own` | Runs the project's own checks on the tile and the frozen engine. |
+| `make sim` | Runs every bench run of the engine's RTL in two states and in four states. |
 
 ## 6 Closed and Open Items
 

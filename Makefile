@@ -51,6 +51,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/wide.mk
 include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
@@ -85,7 +86,8 @@ SIGNOFF_JOBS ?= 4
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
-               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold ci-spare ci-metal
+               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold ci-spare ci-metal \
+               ci-wide wide-check-engine wide-equiv-place-engine ci-early-wide
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
@@ -130,6 +132,17 @@ ci-early-engine-fast: fast-place-engine fast-abstract-tile
 # run, so its own configuration needs only the lock and design checks.
 ci-fold: $(BUILD)/eco/sources.done
 	$(SIGNOFF) run signoff/engine_fold.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_fold
+
+# The derivative with 256x256 ring SRAMs runs revision 2's bench with its own
+# cases on its own RTL.
+ci-wide: $(BUILD)/wide/sources.done
+	$(SIGNOFF) run signoff/engine_wide.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_wide
+
+ci-early-wide: wide-place-engine $(TILE_ABSTRACT)
+	$(SIGNOFF) run signoff/engine_wide.toml --early $(BUILD)/wide/engine/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_wide -D tile_lef=$(BUILD)/tile/swa_tile.lef \
+	    -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib \
+	    -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
 
 ci-early-fold: fold-place-engine $(TILE_ABSTRACT)
 	$(SIGNOFF) run signoff/engine_fold.toml --early $(FOLD_BUILD)/engine/3_place.def -j $(SIGNOFF_JOBS) \

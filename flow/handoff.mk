@@ -9,6 +9,7 @@ VIEW_CORNERS := SS TT FF
 # A grade other than the release one names itself in the views' banners.
 HANDOFF_GRADE ?=
 HANDOFF_GOAL  ?= handoff
+HANDOFF_SRAMS ?= fakeram_256x128 and fakeram7_128x64
 ENGINE_VIEWS := $(BUILD)/engine/views/swa_engine.lef \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/engine/views/swa_engine_$(corner).lib)
 
@@ -169,7 +170,7 @@ the SRAMs' views.
 
 2 Known inaccuracies
 
-The SRAMs (fakeram_256x128 and fakeram7_128x64) have typical views only,
+The SRAMs ($(HANDOFF_SRAMS)) have typical views only,
 which serve every corner with 10% derate each way. Every arc of the engine
 that passes an SRAM is therefore an estimate at SS and FF.
 

@@ -34,7 +34,7 @@ $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
 	+@scripts/stamp.sh $@ "$(shell $(PNR) -version)" $< $(SDC_$*) $(LAYOUT_LIB) $(LAYOUT_PINS) \
 	    flow/$*/settings.tcl flow/$*/setup.tcl $(call stage_script,$*,floorplan) $(call stage_script,$*,power) \
 	    $(call grade_settings,$*) \
-	    $(if $(filter engine,$*),$(TILE_ABSTRACT))
+	    $(if $(filter engine,$*),$(TILE_ABSTRACT) $(STRIP_FLOORPLAN_DEF))
 
 $(BUILD)/engine/floorplan.stamp: $(TILE_ABSTRACT)
 

@@ -8,6 +8,7 @@ source $::flow_dir/lib/common.tcl
 set level $::env(LEVEL)
 if {$level eq "engine"} {
   lappend ::extra_lefs $::platform_dir/lef/fakeram_256x128.lef
+  lappend ::extra_lefs $::platform_dir/lef/fakeram7_256x256.lef
   lappend ::extra_lefs $::platform_dir/lef/fakeram7_128x64.lef
   lappend ::extra_lefs $::env(TILE_RESULTS_DIR)/swa_tile.lef
 }

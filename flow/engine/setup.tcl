@@ -15,8 +15,11 @@ set tile_dir $::env(TILE_RESULTS_DIR)
 # Macros
 # ----------------------------------------------------------------------------
 
-# The SRAMs have typical views only, which serve every corner.
-set ::sram_masters {fakeram_256x128 fakeram7_128x64}
+# The SRAMs have typical views only, which serve every corner. A derivative
+# with other macros names them in its settings.
+if {![info exists ::sram_masters]} {
+  set ::sram_masters {fakeram_256x128 fakeram7_128x64}
+}
 foreach master $::sram_masters {
   lappend ::extra_lefs $::platform_dir/lef/$master.lef
   foreach lib_corner {SS TT FF} {

@@ -78,7 +78,9 @@ proc write_constraints_without_drivers {input output} {
 # SRAMs have a typical view only, which serves every corner. Tiles come
 # with a timing model of each corner from the tile's own views.
 proc read_engine_macro_views {corners} {
-  set ::sram_masters {fakeram_256x128 fakeram7_128x64}
+  if {![info exists ::sram_masters]} {
+    set ::sram_masters {fakeram_256x128 fakeram7_128x64}
+  }
   foreach corner $corners {
     foreach master $::sram_masters {
       dict lappend ::extra_libs $corner $::platform_dir/lib/NLDM/$master.lib

@@ -12,6 +12,7 @@ proc check_read_design {level input} {
   } else {
     if {$level eq "engine"} {
       lappend ::extra_lefs $::platform_dir/lef/fakeram_256x128.lef
+      lappend ::extra_lefs $::platform_dir/lef/fakeram7_256x256.lef
       lappend ::extra_lefs $::platform_dir/lef/fakeram7_128x64.lef
       lappend ::extra_lefs $::env(TILE_RESULTS_DIR)/swa_tile.lef
     }
@@ -238,9 +239,12 @@ proc pin_order_faults {file level} {
 # Banks listed west, east, west, east: the western bank of each pair is
 # mirrored so that both pin edges face the pair's channel, and each bank
 # stands on the given edge (none for no edge).
-proc sram_pair_faults {banks edge} {
+proc sram_pair_faults {banks edge {channel_um ""}} {
   set faults {}
-  set channel [expr {round($::pin_channel * $::dbu)}]
+  if {$channel_um eq ""} {
+    set channel_um $::pin_channel
+  }
+  set channel [expr {round($channel_um * $::dbu)}]
   foreach {west east} $banks {
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
       lappend faults "[$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) do not face each other"

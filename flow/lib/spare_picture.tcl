@@ -6,6 +6,7 @@ set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $::flow_dir/lib/common.tcl
 
 lappend ::extra_lefs $::platform_dir/lef/fakeram_256x128.lef
+lappend ::extra_lefs $::platform_dir/lef/fakeram7_256x256.lef
 lappend ::extra_lefs $::platform_dir/lef/fakeram7_128x64.lef
 lappend ::extra_lefs $::env(TILE_RESULTS_DIR)/views/swa_tile.lef
 read_physical

@@ -1212,3 +1212,48 @@ A change that needs more spares of a master than the pool has left, or a constan
 cell for logic), cannot be made in metal: the pool is resized in the base and both levels are built again.
 After revision 2, cluster 1 by the APB registers has no NAND2x1, AOI21x1 or AO21x1 left, so a change there
 takes them from cluster 2, 36 um further east.
+
+16.5 A Second Metal-Only Change
+-------------------------------
+
+Every cluster holds the count of each master that release 1.2's change mapped to (Holyhead-SWA Engine
+Specification, section 19.3), and the metal stage takes a spare by its master's name alone. After revision 2
+the cluster by the APB registers holds few of the masters that revision 2 used, so a second change is mapped
+onto what the clusters near it have left, in these steps on the starting level:
+
+1. The free spares are read per cluster and per master from the starting level's final DEF, for a second
+   change engine_metal's. A spare is free while every input but its clock and scan pins sits on a tie net and,
+   for a gate, its output is open, as the pool check reads it.
+2. The clusters that the change may use are chosen, starting with the one nearest to the registers that it
+   changes.
+3. The change is synthesized onto the pool's masters. Every master that the chosen clusters no longer hold, or
+   hold fewer of than this first mapping needs, is then barred, and the change is synthesized again onto the
+   rest. Synthesis cannot map without an inverter, a buffer and a two-input NAND or NOR, so the one of these
+   with the most free spares stays allowed even when it is short.
+4. The cones of the second synthesis are counted per master against the free spares of the chosen clusters,
+   and each cone gate is given the nearest free spare of its master, as the metal stage gives it. The stage
+   searches the whole pool, so this mapping shows from which cluster each spare would come and how far it
+   lies from the mean of the pins that its gate meets.
+5. If every gate finds its spare in the chosen clusters, the metal stage of section 16.4 runs on the cones of
+   the second synthesis. Otherwise the next cluster along the band is added and steps 3 and 4 are repeated.
+   Barring more masters is no way out, because the cones grow onto the masters that are left.
+
+A new register takes a spare scan flip-flop of its own clock. Cluster 1 is the only cluster on pclk and has
+four of them left after revision 2, and the other clusters hold clk flip-flops only.
+
+make metal-dry-run makes steps 1 to 4 on engine_metal's final DEF with revision 2's cones standing in for a
+second change, first with cluster 1 alone and then with clusters 1 and 2, and writes its reports to
+build/metal_dry. Its results (Run 24: Second Metal-Only Change, Dry Run) are listed below by the clusters
+allowed, with distances from each gate's spare to the mean of its pins.
+
+=======  ===============================  ==========  =================================  =============
+Allowed  Masters barred                   Cone gates  Result                             Mean, largest
+=======  ===============================  ==========  =================================  =============
+1        NAND2x1, OR2x2, AOI21x1, AO21x1  78          short of AND2x2 by 15, NOR2x1 by   36.2, 88.7 um
+                                                      19 and AO22x1 by 1
+1 and 2  AO21x1                           77          fits                               33.8, 57.8 um
+=======  ===============================  ==========  =================================  =============
+
+With cluster 1 alone, 35 of the gates would take spares in clusters 2 and 3, and the distances include
+them. With clusters 1 and 2 every gate finds its spare there, at most 57.8 um from its pins, where revision 2
+on engine_spare took spares up to 63.5 um away (Run 22: Spare-Cell Base and Metal-Only Change).

@@ -313,3 +313,70 @@ $(METAL)/spare_west.png: $(METAL)/6_final.def $(METAL)/5_eco.odb flow/lib/spare_
 picture-metal: $(METAL)/spare_west.png
 
 .PHONY: picture-metal
+
+# ---- Second metal-only change, dry run -------------------------------------
+
+# A second change on engine_metal, with revision 2's cones standing in for
+# it, mapped onto cluster 1 alone and then onto clusters 1 and 2. The
+# masters that those clusters no longer hold, or hold fewer of than the
+# first mapping needs, are barred from a new synthesis onto the pool.
+# Nothing is written to a level's database.
+METAL_DRY       := $(BUILD)/metal_dry
+METAL_DRY_CASES := 1 1_2
+METAL_DRY_FIRST := $(METAL)/metal_cones.tcl
+METAL_DRY_LEFS  := $(ECO_CELL_LEFS) $(MACROS_engine:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_BUILD)/views/swa_tile.lef
+
+metal_dry_layout = $(PYTHON) flow/spare/second_change.py $(1) --def $(2) $(addprefix --lef ,$(METAL_DRY_LEFS)) \
+                       --pool flow/spare/pool.tcl
+
+# The script's mapping must first give revision 2's spares on the base
+# exactly as the metal stage took them.
+$(METAL_DRY)/replay.rpt: $(SPARE)/6_final.def $(METAL)/5_eco.odb $(METAL)/metal_cones.tcl flow/spare/second_change.py
+	@mkdir -p $(@D)
+	@$(call metal_dry_layout,map,$(SPARE)/6_final.def) --clusters 1 2 3 4 5 6 7 8 --cones $(METAL)/metal_cones.tcl \
+	    --expect $(METAL)/5_metal.spares.rpt --out $@ > $(METAL_DRY)/replay.log || { cat $(METAL_DRY)/replay.log; exit 1; }
+	@tail -n 1 $(METAL_DRY)/replay.log
+
+# $(1) allowed clusters joined by _
+define metal_dry_case
+$(call pool_level,metal_dry/clusters_$(1),$(RTL_metal))
+SYNTH_ONLY_metal_dry/clusters_$(1) = $$(filter-out $$(shell cat $(METAL_DRY)/clusters_$(1)/barred.txt 2>/dev/null),$(POOL_MASTERS))
+
+$(METAL_DRY)/clusters_$(1)/barred.txt: $(METAL)/6_final.def $(METAL_DRY_FIRST) flow/spare/second_change.py \
+                                        flow/spare/pool.tcl flow/spare/masters.txt
+	@mkdir -p $$(@D)
+	@$$(call metal_dry_layout,bar,$(METAL)/6_final.def) --clusters $(subst _, ,$(1)) \
+	    --masters flow/spare/masters.txt --demand $(METAL_DRY_FIRST) --out $$@ > $$(@D)/free.txt \
+	    || { cat $$(@D)/free.txt; exit 1; }
+	@cat $$(@D)/free.txt
+
+$(METAL_DRY)/clusters_$(1)/synth.stamp: $(METAL)/sources.done $(METAL_DRY)/clusters_$(1)/barred.txt
+
+$(METAL_DRY)/clusters_$(1)/cones.tcl: $(METAL_DRY)/clusters_$(1)/1_synth.v $(METAL)/6_final.v $(METAL)/registers.txt \
+                                       flow/eco_cones.py
+	@$(PYTHON) flow/eco_cones.py --netlist $$< --base $(METAL)/6_final.v --registers $(METAL)/registers.txt \
+	    $$(addprefix --lef ,$$(ECO_CELL_LEFS)) --out $$@
+
+$(METAL_DRY)/clusters_$(1)/map.rpt: $(METAL_DRY)/clusters_$(1)/cones.tcl $(METAL_DRY)/replay.rpt
+	@$$(call metal_dry_layout,map,$(METAL)/6_final.def) --clusters $(subst _, ,$(1)) --cones $$< \
+	    --barred $(METAL_DRY)/clusters_$(1)/barred.txt --out $$@ > $$(@D)/map.log || { cat $$(@D)/map.log; exit 1; }
+	@cat $$(@D)/map.log
+endef
+
+$(foreach case,$(METAL_DRY_CASES),$(eval $(call metal_dry_case,$(case))))
+
+metal-dry-run: $(foreach case,$(METAL_DRY_CASES),$(METAL_DRY)/clusters_$(case)/map.rpt)
+	@grep -h '^second change on' $^
+
+# A base with cluster 2 taken out must stop the dry run.
+metal-dry-fault: $(METAL)/6_final.def
+	@mkdir -p $(METAL_DRY)/fault
+	@$(PYTHON) tests/faults/spare_cluster.py $< 2 $(METAL_DRY)/fault/6_final.def
+	@if $(call metal_dry_layout,bar,$(METAL_DRY)/fault/6_final.def) --clusters 1 2 --masters flow/spare/masters.txt \
+	    --demand $(METAL_DRY_FIRST) --out $(METAL_DRY)/fault/barred.txt > $(METAL_DRY)/fault/bar.log; then \
+	    echo "metal-dry-fault: not caught, the dry run goes on"; exit 1; \
+	elif grep '^SPARE-FAIL: cluster 2 ' $(METAL_DRY)/fault/bar.log; then \
+	    echo "metal-dry-fault: caught"; \
+	else cat $(METAL_DRY)/fault/bar.log; echo "metal-dry-fault: not caught, the run stops elsewhere"; exit 1; fi
+
+.PHONY: metal-dry-run metal-dry-fault

@@ -70,6 +70,7 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 23   release_1_6.rst      fold    release    0.0 (+39.9)  0.0       +10.9 (FF)  5         0        3,422.6 own
 23   release_1_6.rst      spare   release    0.0 (+25.4)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
 23   release_1_6.rst      metal   release    0.0 (+25.3)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
+24   metal_dry_run.rst    metal   dry run    n/a          n/a       n/a         n/a       n/a      n/a
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -79,9 +80,10 @@ tracks of overflow and whose detailed routing with no marker, and run 20 its sig
 built together, and run 17 their sign-off runs with --record after the engine's clock tree was changed. tile_f
 and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Run 22 built the spare-cell base
 (spare, engine_spare) and revision 2 on it in metal (metal, engine_metal) on the ECO engine's final database,
-with incremental routing only, whose overflow the flow does not report. Synthesis reports slack only as its
-own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the tiles and the ten
-SRAMs (11,958 um2).
+with incremental routing only, whose overflow the flow does not report. Run 24 maps a second metal-only
+change onto engine_metal's spares without building a level, so it has no layout figures. Synthesis reports
+slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the
+tiles and the ten SRAMs (11,958 um2).
 
 Each release is listed below with the configurations that its release run signed off, the commit that the run
 was cloned from and the commit that landed its records. Git tags do not travel with a clone, so this table is

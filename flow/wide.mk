@@ -43,6 +43,20 @@ sim-wide: $(WIDE)/sources.done
 sim-random-wide: $(WIDE)/sources.done
 	@$(MAKE) --no-print-directory sim-random $(WIDE_SIM)
 
+# The two benches crossed: revision 2's bench on the derivative, and the
+# derivative's bench on revision 2 with the released memories
+WIDE_RTL_FILES = $(WIDE_SRC)/rtl/swa_pkg.sv $(WIDE_SRC)/rtl/swa_tables_pkg.sv $(wildcard $(WIDE_SRC)/rtl/lib/*.sv) \
+                 $(wildcard $(WIDE_SRC)/rtl/tile/*.sv) $(wildcard $(WIDE_SRC)/rtl/engine/*.sv)
+
+sim-wide-cross: $(WIDE)/sources.done
+	@echo "revision 2's bench on the derivative"
+	@$(MAKE) --no-print-directory sim-verilate SIM_DIR=$(WIDE)/sim_rev2_bench SIM_DESIGN=eco/wide_design.json \
+	    SIM_RAMS=fakeram7_256x256 SIM_SOURCES="$(WIDE_RTL_FILES) $(wildcard models/*.sv) \
+	    $(METAL_SRC)/tb/swa_tb_model_pkg.sv $(METAL_SRC)/tb/swa_engine_tb.sv"
+	@echo "the derivative's bench on revision 2"
+	@$(MAKE) --no-print-directory sim-verilate SIM_DIR=$(WIDE)/sim_rev2_rtl SIM_DESIGN=eco/metal_design.json \
+	    SIM_SOURCES="$(RTL_metal) $(wildcard models/*.sv) $(WIDE_SRC)/tb/swa_tb_model_pkg.sv $(WIDE_SRC)/tb/swa_engine_tb.sv"
+
 # ---- Layout ----------------------------------------------------------------
 
 # The layout reads the release tile from its own folder, as an abstract at
@@ -66,4 +80,4 @@ final-wide: wide-final-engine wide-handoff-engine
 
 handoff-wide: final-wide
 
-.PHONY: wide-sources sim-wide sim-random-wide final-wide handoff-wide
+.PHONY: wide-sources sim-wide sim-random-wide sim-wide-cross final-wide handoff-wide

@@ -173,15 +173,17 @@ define signoff_together
 endef
 
 signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold \
-         final-spare handoff-spare final-metal handoff-metal
+         final-spare handoff-spare final-metal handoff-metal final-wide handoff-wide
 	$(MAKE) --no-print-directory power-corners
 	$(MAKE) --no-print-directory power-corners-fast
 	$(MAKE) --no-print-directory power-corners-fold
 	$(MAKE) --no-print-directory power-corners-spare
 	$(MAKE) --no-print-directory power-corners-metal
+	$(MAKE) --no-print-directory power-corners-wide
 	$(call signoff_together,tile tile_fast)
 	$(call signoff_together,engine engine_eco engine_fast)
 	$(call signoff_together,engine_fold engine_spare engine_metal)
+	$(call signoff_together,engine_wide)
 	$(MAKE) --no-print-directory power-groups-fast
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-own-eco
@@ -189,6 +191,7 @@ signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-
 	$(MAKE) --no-print-directory check-own-fold
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-metal
+	$(MAKE) --no-print-directory check-own-wide
 
 # Power and IR drop of both levels at each corner. Each corner has a folder
 # of its own, so that the engine counts each tile with the tile's run of the
@@ -315,6 +318,17 @@ check-own-fold: final-fold
 
 .PHONY: final-fold handoff-fold power-corners-fold ci-fold ci-early-fold check-own-fold
 
+# The project's own checks on engine_wide: its floorplan check on the placed
+# database, then the checks of the strip in a view of the build folder with
+# the wide's engine and hand-off and the release tile, against the strip's
+# targets (Holyhead-SWA Engine Specification, section 20).
+check-own-wide: final-wide
+	+@$(MAKE) --no-print-directory check-floorplan-wide
+	+@$(MAKE) --no-print-directory check-own-wide-view
+	@echo "check-own-wide: PASS"
+
+.PHONY: check-own-wide
+
 # ---- Spare-cell base and metal-only change ---------------------------------
 
 # engine_spare is the ECO engine's final database with a pool of spare cells
@@ -326,6 +340,9 @@ power-corners-spare: final-spare
 power-corners-metal: final-metal
 	$(call power_corners_release_tile,engine_metal)
 
+power-corners-wide: final-wide
+	$(call power_corners_release_tile,engine_wide)
+
 # The base has the ECO engine's RTL and bench, which ci-eco runs. Revision 2
 # runs its own bench.
 ci-spare: $(BUILD)/eco/sources.done
@@ -334,5 +351,5 @@ ci-spare: $(BUILD)/eco/sources.done
 ci-metal: $(BUILD)/metal/sources.done
 	$(SIGNOFF) run signoff/engine_metal.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_metal
 
-.PHONY: power-corners-spare power-corners-metal ci-spare ci-metal
+.PHONY: power-corners-spare power-corners-metal power-corners-wide ci-spare ci-metal ci-wide ci-early-wide
 .PHONY: final-fast check-own-fast power-corners-fast power-groups-fast ci-fast ci-early-tile-fast ci-early-engine-fast

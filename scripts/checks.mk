@@ -6,8 +6,11 @@ CHECK_DIR          := $(BUILD)/checks
 CHECK_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS      ?= 3
 CHECK_PYTHON       := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
-CHECK_MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeram7_128x64.sv
 
+# The engine's SRAM masters, and the simulation model of each: the project's
+# own where it has one, else the kit's
+CHECK_SRAMS        ?= $(MACROS_engine)
+CHECK_MACRO_MODELS  = $(foreach master,$(CHECK_SRAMS),$(or $(wildcard models/$(master).sv),$(PLATFORM_DIR)/verilog/$(master).v))
 
 # Each level is checked on its routed database where that exists, and on
 # its placed one before.
@@ -114,7 +117,7 @@ TIMING_TILE_LIB_TT     ?= $(call timing_tile_lib,TT)
 TIMING_TILE_LIB_FF     ?= $(call timing_tile_lib,FF)
 
 timing_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TIMING_DIR) NUM_CORES=$(CHECK_THREADS) \
-             TIMING_SDC=$(SDC_engine) TIMING_CLOCKS=$(TIMING_CLOCKS)
+             TIMING_SDC=$(SDC_engine) TIMING_CLOCKS=$(TIMING_CLOCKS) CHECK_SRAMS="$(CHECK_SRAMS)"
 
 # The model view writes the registers that anchor the engine's port
 # budgets, and the flat view of the same corner reads them.
@@ -168,7 +171,7 @@ MODELS_ENGINE_LIB_TT   ?= $(BUILD)/engine/views/swa_engine_TT.lib
 MODELS_ENGINE_LIB_FF   ?= $(BUILD)/engine/views/swa_engine_FF.lib
 
 models_env    = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(MODELS_DIR) NUM_CORES=$(CHECK_THREADS) \
-                MODELS_SDC=$(SDC_engine)
+                MODELS_SDC=$(SDC_engine) CHECK_SRAMS="$(CHECK_SRAMS)"
 models_flat   = MODELS_TILE_NETLIST=$(BUILD)/tile/6_final.v MODELS_ENGINE_NETLIST=$(BUILD)/engine/6_final.v \
                 MODELS_TILE_SPEF=$(call final_spef,tile,$(1)) MODELS_ENGINE_SPEF=$(call final_spef,engine,$(1))
 models_model  = MODELS_ENGINE_LIB=$(MODELS_ENGINE_LIB_$(1)) MODELS_WRAPPER=$(MODELS_DIR)/swa_engine_model_top.v
@@ -234,7 +237,8 @@ target_clocks   = $(if $(call target_routed,$(1)),propagated,ideal)
 target_spef     = $(if $(call target_routed,$(1)),$(call final_spef,$(1),$(2)))
 target_tile_lib = $(or $(wildcard $(BUILD)/tile/views/swa_tile_$(1).lib),$(call timing_tile_lib,$(1)))
 
-target_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TARGET_DIR) NUM_CORES=$(CHECK_THREADS)
+target_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TARGET_DIR) NUM_CORES=$(CHECK_THREADS) \
+             CHECK_SRAMS="$(CHECK_SRAMS)"
 
 # A session that cannot run leaves no figures, and the judge reports why.
 # $(1) view, $(2) corner, $(3) more of the environment
@@ -418,7 +422,7 @@ FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-rese
                  fault-spare-content
 
 check-faults:
-	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) check-faults-fold \
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) check-faults-fold check-faults-wide \
 	    && echo "check-faults: PASS" || { echo "check-faults: FAIL"; exit 1; }
 
 # ---- All checks ------------------------------------------------------------
@@ -621,3 +625,96 @@ fault-spare-content:
 
 .PHONY: check-spare-pool-spare check-spare-pool-metal check-own-spare check-own-metal fault-spare-cluster
 .PHONY: fault-spare-content
+
+# ---- Ring buffers in 256x256 SRAMs -----------------------------------------
+
+# The floorplan check of engine_wide, run on any of its placed databases
+FLOORPLAN_DB_wide ?= $(BUILD)/wide/engine/3_place.odb
+
+check-floorplan-wide:
+	@mkdir -p $(CHECK_DIR)
+	@$(call layout_env,engine) GRADE=wide LEVEL=engine CHECK_INPUT=$(FLOORPLAN_DB_wide) $(PNR_RUN) \
+	    flow/wide/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan_wide.log 2>&1; status=$$?; \
+	    grep -h '^check\|^  ' $(CHECK_DIR)/check_floorplan_wide.log || tail -n 5 $(CHECK_DIR)/check_floorplan_wide.log; \
+	    exit $$status
+
+# The strip's checks and targets on engine_wide, in a view of the build
+# folder whose tile/ is the release tile's folder and whose engine/ and
+# handoff/ are the wide's, with its SRAMs, constraints and RTL
+WIDE_CHECK_VIEW := $(BUILD)/wide/check_view
+WIDE_CHECK_DIR  := $(BUILD)/wide/checks
+WIDE_TARGET_IR  ?= $(BUILD)/signoff/engine_wide/report.json
+RTL_wide         = $(call design_list,eco/wide_design.json,files)
+WIDE_CHECK_VARS  = BUILD=$(WIDE_CHECK_VIEW) CHECK_SRAMS="$(WIDE_MACROS)" SDC_engine=constraints/engine_wide.func.sdc \
+                   XPROP_FILES_engine_rtl="$(RTL_wide)" TARGET_IR_tile=$(BUILD)/signoff/tile/report.json \
+                   TARGET_IR_engine=$(WIDE_TARGET_IR)
+
+check-view-wide:
+	@rm -rf $(WIDE_CHECK_VIEW)
+	@mkdir -p $(WIDE_CHECK_VIEW)
+	@ln -s ../../tile $(WIDE_CHECK_VIEW)/tile
+	@ln -s ../engine $(WIDE_CHECK_VIEW)/engine
+	@ln -s ../handoff $(WIDE_CHECK_VIEW)/handoff
+
+check-own-wide-view: check-view-wide
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own $(WIDE_CHECK_VARS) CHECK_DIR=$(WIDE_CHECK_DIR) \
+	    && echo "check-own-wide-view: PASS" || { echo "check-own-wide-view: FAIL"; exit 1; }
+
+# Faults of the wide's own checks. Each SRAM fault runs a check on the wide
+# with the strip's SRAM masters and constraints, under which the wide's ring
+# macros have no timing view or simulation model.
+WIDE_AS_STRIP = CHECK_SRAMS="$(MACROS_engine)" SDC_engine=$(SDC_engine)
+
+# The western K bank turned upright faces away from its partner.
+fault-floorplan-wide-turn:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_wide) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_MACRO=u_kring_bank_0.u_macro \
+	    FAULT_ORIENT=R0 $(PNR_RUN) tests/faults/macro_turn.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-wide FLOORPLAN_DB_wide=$(FAULT_DIR)/$@/swa_engine.odb,^  u_kring_bank_0.u_macro (R0) and u_kring_bank_1.u_macro (R0) do not face each other)
+
+# The eastern V bank 12 um further west leaves its pair the strip's channel.
+fault-floorplan-wide-channel:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_wide) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_MACROS=u_vring_bank_1.u_macro \
+	    FAULT_SHIFT=-12.0 $(PNR_RUN) tests/faults/macro_shift.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-wide FLOORPLAN_DB_wide=$(FAULT_DIR)/$@/swa_engine.odb,^  u_vring_bank_0.u_macro and u_vring_bank_1.u_macro are 12.044 um apart)
+
+# The sink pair 1.08 um further east keeps its own channel.
+fault-floorplan-wide-sink:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_wide) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb \
+	    FAULT_MACROS="u_ksink.u_macro u_vsink.u_macro" FAULT_SHIFT=1.08 \
+	    $(PNR_RUN) tests/faults/macro_shift.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-wide FLOORPLAN_DB_wide=$(FAULT_DIR)/$@/swa_engine.odb,^  the sink pair does not start at the strip.s 137.700 um)
+
+# The ring macros linked as empty boxes would leave their clock pins out.
+fault-targets-wide-srams: check-view-wide
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-targets $(WIDE_CHECK_VARS) $(WIDE_AS_STRIP),^FAIL  engine 6_final: 4 of 6 SRAMs have no timing view)
+
+# The ring macros linked as empty boxes would leave their paths untimed.
+fault-timing-wide-srams: check-view-wide
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-flat-timing $(WIDE_CHECK_VARS) $(WIDE_AS_STRIP),^FAIL  check-flat-timing: 4 of 6 SRAMs have no timing view)
+
+# The model view holds no SRAM, so the flat view is the one to stop on them.
+fault-models-wide-srams: check-view-wide
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-engine-models $(WIDE_CHECK_VARS) $(WIDE_AS_STRIP),^FAIL  check-engine-models: 4 of 6 SRAMs have no timing view)
+
+# The routed netlist's ring macros have no simulation model.
+fault-xprop-wide-model: check-view-wide
+	@mkdir -p $(FAULT_DIR)/$@
+	$(call expect_failure,$@,check-xprop-engine-layout $(WIDE_CHECK_VARS) $(WIDE_AS_STRIP),^FAIL  check-xprop engine layout: no model for cell fakeram7_256x256)
+
+WIDE_FAULT_TARGETS := fault-floorplan-wide-turn fault-floorplan-wide-channel fault-floorplan-wide-sink \
+                      fault-targets-wide-srams fault-timing-wide-srams fault-models-wide-srams fault-xprop-wide-model
+
+check-faults-wide:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(WIDE_FAULT_TARGETS) CHECK_DIR=$(WIDE_CHECK_DIR) \
+	    && echo "check-faults-wide: PASS" || { echo "check-faults-wide: FAIL"; exit 1; }
+
+.PHONY: check-floorplan-wide check-view-wide check-own-wide-view check-faults-wide $(WIDE_FAULT_TARGETS)

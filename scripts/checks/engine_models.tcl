@@ -10,6 +10,7 @@
 
 set flow_lib [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lib]
 source $flow_lib/common.tcl
+source [file join [file dirname [file normalize [info script]]] srams.tcl]
 
 set view   $::env(MODELS_VIEW)
 set corner $::env(MODELS_CORNER)
@@ -33,9 +34,7 @@ proc need_file {path} {
 # ----------------------------------------------------------------------------
 
 # The SRAM views are read in both views, since the constraints derate them.
-foreach master {fakeram_256x128 fakeram7_128x64} {
-  dict lappend ::extra_libs $corner $::platform_dir/lib/NLDM/$master.lib
-}
+add_sram_libraries $corner
 if {$view eq "model"} {
   need_file $::env(MODELS_ENGINE_LIB)
   dict lappend ::extra_libs $corner $::env(MODELS_ENGINE_LIB)
@@ -50,6 +49,7 @@ if {$view eq "flat"} {
   need_file $::env(MODELS_ENGINE_NETLIST)
   read_verilog $::env(MODELS_ENGINE_NETLIST)
   link_design swa_engine
+  check_sram_models
   need_file $::env(MODELS_ENGINE_SPEF)
   read_spef $::env(MODELS_ENGINE_SPEF)
   need_file $::env(MODELS_TILE_SPEF)

@@ -4,6 +4,7 @@
 
 set flow_lib [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lib]
 source $flow_lib/common.tcl
+source [file join [file dirname [file normalize [info script]]] srams.tcl]
 
 set view        $::env(TIMING_VIEW)
 set corner      $::env(TIMING_CORNER)
@@ -61,9 +62,7 @@ if {$view eq "layout"} {
 # ----------------------------------------------------------------------------
 
 if {$view eq "estimate"} {
-  foreach master {fakeram_256x128 fakeram7_128x64} {
-    dict lappend ::extra_libs $corner $::platform_dir/lib/NLDM/$master.lib
-  }
+  add_sram_libraries $corner
   if {[info exists ::env(TIMING_TILE_LIB)]} {
     need_file $::env(TIMING_TILE_LIB)
     dict lappend ::extra_libs $corner $::env(TIMING_TILE_LIB)
@@ -71,6 +70,7 @@ if {$view eq "estimate"} {
   read_libraries $corner
   need_file $::env(TIMING_DB)
   read_db $::env(TIMING_DB)
+  check_sram_models
   set_layer_parasitics
   estimate_parasitics -placement -spef_file $output
   write_verilog $::env(TIMING_NETLIST_OUT)
@@ -81,9 +81,7 @@ if {$view eq "estimate"} {
 # Design
 # ----------------------------------------------------------------------------
 
-foreach master {fakeram_256x128 fakeram7_128x64} {
-  dict lappend ::extra_libs $corner $::platform_dir/lib/NLDM/$master.lib
-}
+add_sram_libraries $corner
 if {$view eq "model"} {
   need_file $::env(TIMING_TILE_LIB)
   dict lappend ::extra_libs $corner $::env(TIMING_TILE_LIB)
@@ -97,6 +95,7 @@ if {$view eq "flat"} {
 need_file $::env(TIMING_ENGINE_NETLIST)
 read_verilog $::env(TIMING_ENGINE_NETLIST)
 link_design swa_engine
+check_sram_models
 
 need_file $::env(TIMING_ENGINE_SPEF)
 read_spef $::env(TIMING_ENGINE_SPEF)

@@ -4,6 +4,7 @@
 
 set flow_lib [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lib]
 source $flow_lib/common.tcl
+source [file join [file dirname [file normalize [info script]]] srams.tcl]
 
 set view   $::env(TARGET_VIEW)
 set corner $::env(TARGET_CORNER)
@@ -77,9 +78,7 @@ proc spread {name arrivals} {
 # Design
 # ----------------------------------------------------------------------------
 
-foreach master {fakeram_256x128 fakeram7_128x64} {
-  dict lappend ::extra_libs $corner $::platform_dir/lib/NLDM/$master.lib
-}
+add_sram_libraries $corner
 if {$view eq "engine"} {
   need_file $::env(TARGET_TILE_LIB)
   dict lappend ::extra_libs $corner $::env(TARGET_TILE_LIB)
@@ -92,6 +91,7 @@ if {$view eq "flat"} {
   read_verilog $::env(TARGET_TILE_NETLIST)
   read_verilog $::env(TARGET_ENGINE_NETLIST)
   link_design swa_engine
+  check_sram_models
   need_file $::env(TARGET_ENGINE_SPEF)
   need_file $::env(TARGET_TILE_SPEF)
   read_spef $::env(TARGET_ENGINE_SPEF)
@@ -101,6 +101,7 @@ if {$view eq "flat"} {
 } else {
   need_file $::env(TARGET_DB)
   read_db $::env(TARGET_DB)
+  check_sram_models
   if {[info exists ::env(TARGET_SPEF)] && $::env(TARGET_SPEF) ne ""} {
     need_file $::env(TARGET_SPEF)
     read_spef $::env(TARGET_SPEF)

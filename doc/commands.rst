@@ -21,10 +21,11 @@ tile_fast, engine_fast      build/fast/tile, build/fast/engine  build/fast/hando
 engine_fold                 build/fold/engine                   build/fold/handoff   views/fold/
 engine_spare                build/spare                         build/spare/handoff  views/spare/
 engine_metal                build/metal                         build/metal/handoff  views/metal/
+engine_wide                 build/wide/engine                   build/wide/handoff   views/wide/
 ==========================  ==================================  ===================  ===============
 
 Every level after the frozen engine is built from patched copies of the RTL and bench (build/eco/src,
-build/grade/src and build/metal/src), so that rtl/ and tb/ stay as the frozen engine's. Every engine outside
+build/grade/src, build/metal/src and build/wide/src), so that rtl/ and tb/ stay as the frozen engine's. Every engine outside
 the 1.25 GHz grade reads the release tile from build/tile.
 
 2 Continuous Integration
@@ -66,6 +67,12 @@ The steps are listed below in the order in which they run.
 19  ``ci-spare``              runs the lock and design checks on signoff/engine_spare.toml
 20  ``ci-metal``              runs the lock, design and bench checks on signoff/engine_metal.toml, on revision 2's
                               patched RTL and bench
+21  ``ci-wide``               runs the lock, design and bench checks on signoff/engine_wide.toml, on the
+                              derivative's patched RTL and bench
+22  ``wide-check-engine``     synthesizes and places engine_wide in build/wide and runs its own floorplan check
+23  ``wide-equiv-place-engine``  proves engine_wide's placed netlist equal to its RTL, with scan_en held at 0
+24  ``ci-early-wide``         early sign-off of engine_wide on its placed DEF, with the placed release tile's
+                              abstract and models
 ==  ========================  ====================================================================================
 
 The checks of step 3 are those of CI_CHECKS, which can be given on the command line. engine_fast, engine_fold
@@ -75,8 +82,9 @@ once, in step 4. Step 7 already includes the floorplan checks of steps 8 and 9.
 3 Sign-off
 ==========
 
-``make signoff`` builds every level of both grades, the engine in two rows, the spare-cell base and revision 2
-in metal from its sources to GDS, and runs the sign-off command on all eight configurations and the project's
+``make signoff`` builds every level of both grades, the engine in two rows, the spare-cell base, revision 2
+in metal and the derivative with 256x256 ring SRAMs from its sources to GDS, and runs the sign-off command on
+all nine configurations and the project's
 own checks on each engine. Each sign-off run writes its results to build/signoff/NAME and its log to
 build/signoff/NAME.log. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off command after a change
 that moves the recorded figures, and ``SIGNOFF_FLAGS=--release`` passes ``--release`` for a release run.
@@ -90,21 +98,23 @@ The steps of ``make signoff`` are listed below in the order in which they run.
     ``handoff``, ``final-eco``, ``handoff-eco``,
     ``final-fast``, ``final-fold``, ``final-spare``,
     ``handoff-spare``, ``final-metal``,
-    ``handoff-metal``
+    ``handoff-metal``, ``final-wide``, ``handoff-wide``
 2   ``power-corners``, ``power-corners-fast``,          power and IR drop of every level at SS, TT and FF
     ``power-corners-fold``, ``power-corners-spare``,
-    ``power-corners-metal``
+    ``power-corners-metal``, ``power-corners-wide``
 3   sign-off command on tile and tile_fast              both tiles side by side, ahead of the engines, whose
                                                         levels check reads the tiles' reports
 4   sign-off command on engine, engine_eco and          three engines side by side
     engine_fast
 5   sign-off command on engine_fold, engine_spare and   three engines side by side
     engine_metal
-6   ``power-groups-fast``                               power of both levels of the 1.25 GHz grade by group and
+6   sign-off command on engine_wide                     alone, since at most three engines fit the memory
+7   ``power-groups-fast``                               power of both levels of the 1.25 GHz grade by group and
                                                         by unit
-7   ``check-own``, ``check-own-eco``,                   the project's own checks on each engine (section 5)
+8   ``check-own``, ``check-own-eco``,                   the project's own checks on each engine (section 5)
     ``check-own-fast``, ``check-own-fold``,
-    ``check-own-spare``, ``check-own-metal``
+    ``check-own-spare``, ``check-own-metal``,
+    ``check-own-wide``
 ==  ==================================================  ==========================================================
 
 ``make check-faults`` is not part of ``make signoff``. It is run after it, on the databases that it builds.
@@ -200,8 +210,10 @@ Target                 What it does
                        then the checks on engine_spare
 ``check-own-metal``    the pool's content and tie-off on engine_metal, with its reach reported and not judged,
                        then the checks on engine_metal
-``check-faults``       twenty planted faults, seven of them on engine_fold, each passing only when its check
-                       fails on the item that the fault damages
+``check-own-wide``     the floorplan check of engine_wide on its placed database, then the checks on engine_wide
+                       with its SRAMs, constraints and RTL, against the strip's targets and budgets
+``check-faults``       twenty-seven planted faults, seven of them on engine_fold and seven on engine_wide, each
+                       passing only when its check fails on the item that the fault damages
 =====================  ==========================================================================================
 
 6 ECO Engine
@@ -292,9 +304,35 @@ Target                      What it does
 ``picture-metal``           picture of the west region of engine_metal with its free and taken spares
 ``sim-metal``               the runs of ``make sim`` on revision 2's RTL and bench
 ``sim-random-metal``        the runs of ``make sim-random`` on revision 2's RTL and bench
+``metal-dry-run``           a second metal-only change mapped onto engine_metal's free spares as a dry run, with
+                            revision 2's cones standing in for it, onto cluster 1 and onto clusters 1 and 2
+``metal-dry-fault``         the dry run on a base with cluster 2 taken out, which must stop it
 ==========================  =======================================================================================
 
-10 Simulation and Reference Model
+10 Ring Buffers in 256x256 SRAMs
+================================
+
+engine_wide has revision 2's function with each ring buffer in two 256x256 SRAMs, on the strip's outline and
+pins with the release tile as it is, laid out in build/wide (Holyhead-SWA Release Notes, section 2). Its
+targets are listed below.
+
+==========================  =======================================================================================
+Target                      What it does
+==========================  =======================================================================================
+``wide-sources``            applies eco/wide_rtl.patch and eco/wide_tb.patch to a copy of revision 2's sources
+``sim-wide``                the runs of ``make sim`` on the derivative's RTL and bench
+``sim-random-wide``         the runs of ``make sim-random`` on the derivative's RTL and bench
+``sim-wide-cross``          revision 2's bench on the derivative, and the derivative's bench on revision 2
+``final-wide``              the engine to GDS, with its hand-off views in build/wide/handoff
+``handoff-wide``            the same as ``final-wide``
+``wide-TARGET``             any engine target run for engine_wide, such as ``wide-place-engine`` or
+                            ``wide-views-commit-engine``, which copies its views into views/wide
+``power-corners-wide``      power and IR drop at SS, TT and FF, beside the release tile's run of each corner
+``check-own-wide``          the project's own checks on engine_wide (section 5)
+``check-faults-wide``       the planted faults of engine_wide's own checks
+==========================  =======================================================================================
+
+11 Simulation and Reference Model
 =================================
 
 The bench and the reference model are run by the targets below. Every bench run is listed in design.json.
@@ -311,7 +349,7 @@ Target                What it does
 ``tables-check``      compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
 ====================  =============================================================================================
 
-11 Settings
+12 Settings
 ===========
 
 The settings below can be given on the make command line.

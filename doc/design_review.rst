@@ -313,3 +313,46 @@ room in the utilization band, the APB port budgets and the length of the release
 |     | runs for revision 2 fail the design check.     |          | the reset cases into the APB and core reset    | 8.6 s of the 40 s bound (runs  |
 |     |                                                |          | runs (Engine Testbench).                       | 22 and 23).                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+7 Review of the Derivative with 256x256 Ring SRAMs
+==================================================
+
+The plan of engine_wide (Holyhead-SWA Engine Specification, section 20) was reviewed before its RTL was
+changed, from the requirements, the released specification and interface, the ring controller, the ingress,
+the floorplan script, the locked engine limits and the kit's 256x256 and 256x128 views. The review found one
+serious and four minor faults, listed below. It checked the macro area, the pins on the macro's M4 tracks,
+the nets that leave a pair's channel, the second beat's wait, the feed schedule, the value gap, the 1,208-cycle
+block, the ring budget of 32 mW, the outline under the die-area goal and the length of chain 8, and found
+them sound.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
++=====+================================================+==========+================================================+================================+
+| W1  | A START after beats 0 to 2 of a ring packet    | serious  | A held beat is never a pending write, and a    | Passing: the bench's cut       |
+|     | leaves a lone beat in the ring's one-beat      |          | taken START empties the buffer as a core       | sequences after beats 0, 1 and |
+|     | buffer. Counted as busy it holds START until   |          | reset does. The ring controller takes the      | 2 of ring KEY and VALUE        |
+|     | rst_n, and kept without being counted it       |          | sequence start (sections 6.5, 6.6 and 20.3).   | packets (Engine Testbench,     |
+|     | blocks or pairs with the next sequence's beat  |          |                                                | section 7), and the planted    |
+|     | 0. The bench's cut sequence stops inside a     |          |                                                | faults wide_start_keeps_beat   |
+|     | QUERY packet and misses it.                    |          |                                                | and wide_held_beat_busy.       |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W2  | The strip's floorplan spreads the north and    | minor    | The derivative takes every pin's place from    | Passing: the frozen pins and   |
+|     | south pins over spans taken from the ring row  |          | the strip's floorplan and keeps the sink       | pin_order items of             |
+|     | and places the sinks from the ring macro's     |          | pair's place, and its floorplan check holds    | engine_wide's sign-off, and    |
+|     | width, so a narrower row moves all of them and |          | each pair to its own channel (section 20.6).   | the floorplan check of         |
+|     | fails the frozen pins. The check also holds    |          |                                                | check-own-wide.                |
+|     | the sinks to the ring channel's width.         |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W3  | The views charge the same energy on every      | minor    | The read plan is chosen on area and on the     | Stated in section 20.4; the    |
+|     | clock edge whatever ce_in does, so no power    |          | read path, and the specification says that     | power runs report the SRAMs as |
+|     | run can show a saving from fewer reads.        |          | the views give no access energy (sections 20.2 | a group of estimates.          |
+|     |                                                |          | and 20.4).                                     |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W4  | The plan quoted the fold's 560 ps from the     | minor    | The strip's budgets stand: 580 ps at SS under  | check-targets of               |
+|     | root to any flip-flop as the strip's budget.   |          | the 600 ps limit (section 20.7).               | check-own-wide.                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W5  | The plan's area and row figures were off: 128  | minor    | Corrected in section 20.5 (about 51.8% and     | The utilization of             |
+|     | flip-flops in one ring are 0.22 points of the  |          | 52.3%) and section 20.6 (181.872 um against    | check-targets and the floorplan|
+|     | west region, not 0.43, and the released row is |          | 183.6 um).                                     | check of check-own-wide.       |
+|     | 183.6 um.                                      |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

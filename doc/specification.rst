@@ -1464,7 +1464,8 @@ u_ksink              fakeram7_128x64   K of sinks 0 to 15  as section 6.1
 u_vsink              fakeram7_128x64   V of sinks 0 to 15  as section 6.1
 ===================  ================  ==================  ===========================================
 
-Beats 2c and 2c + 1 of a KEY or VALUE packet make one word of bank c, beat 2c in bits 0 to 127. The macro's
+Each ring macro stands behind the wrapper swa_sram_256x256 as u_macro, which holds its chip enable off while
+scan_en is high, as swa_sram_256x128 does in the strip. Beats 2c and 2c + 1 of a KEY or VALUE packet make one word of bank c, beat 2c in bits 0 to 127. The macro's
 views are those of the 256x128 macro (218 ps from clock to read data, 50 ps setup and hold, 1.345 pJ on every
 clock edge whatever the chip enable does, and 128.9 uW of leakage), so the analysis budget grows with the
 word width to 8 mW a macro, and the four ring macros keep the ring row's 32 mW. The views give no access
@@ -1569,10 +1570,12 @@ The row is 1.728 um narrower than the strip's 183.6 um, and the logic zone betwe
 the data they meet.
 
 The strip's floorplan spreads the north and south pins over spans taken from its ring row and places the
-sink pair from the ring macro's width, so a narrower row would move all 67 north and 133 south pins. The
-derivative keeps the strip's pin spans (north pins from 184.6 um, south pins up to 135.7 um) and the sink
-pair's place (x from 137.7 um, with its own 12 um channel), and the floorplan check holds the ring pairs
-and the sink pair each to its own channel width. Everything else stays as the strip has it: the ingress in
+sink pair from the ring macro's width, so a narrower row would move all 67 north and 133 south pins. Within
+a span the pins take the M5 tracks that no supply strap blocks, and the macro grid's straps over the ring
+macros lie elsewhere in the narrower row, so the strip's spans alone still moved 128 south pins (Run 25:
+Ring Buffers in 256x256 SRAMs). The derivative therefore takes every signal pin's layer, edge and offset from
+the strip's floorplan, and keeps the sink pair's place (x from 137.7 um, with its own 12 um channel). The
+floorplan check holds the ring pairs and the sink pair each to its own channel width. Everything else stays as the strip has it: the ingress in
 the south band, the logic zone by tile 0, the clock root on the west edge, the tiles, channels, east margin
 and turn registers.
 
@@ -1581,7 +1584,10 @@ and turn registers.
 
 The ring macros' four clock pins, in place of eight, are hung on the register tree after the tree is built,
 as in section 12, and the budgets of section 12 stand: 340 ps from the root to any tile clock pin, tile pins
-within 20 ps of each other, and 580 ps from the root to any flip-flop at SS under the 600 ps limit.
+within 20 ps of each other, and 580 ps from the root to any flip-flop at SS under the 600 ps limit. The tree
+takes the two settings of the 1.25 GHz grade (section 17.6): leaf clusters of at most 30 um, which keep the
+branch to the tiles free of padding buffers, and clock buffers and clock gates of the SLVT flavour. Without
+them the first layout reached tile 7's pin in 357.2 ps and its latest flip-flop in 591.8 ps at SS.
 
 The power grid is the strip's (section 13), with the macro grids over the wide macros' M4 supply stripes and
 the strip's bumps. The analysis takes 8 mW for each 256x256 SRAM and 2 mW for each 128x64 SRAM, the strip's

@@ -1257,3 +1257,99 @@ Allowed  Masters barred                   Cone gates  Result                    
 With cluster 1 alone, 35 of the gates would take spares in clusters 2 and 3, and the distances include
 them. With clusters 1 and 2 every gate finds its spare there, at most 57.8 um from its pins, where revision 2
 on engine_spare took spares up to 63.5 um away (Run 22: Spare-Cell Base and Metal-Only Change).
+
+17 Ring Buffers in 256x256 SRAMs
+================================
+
+17.1 What an Integrator Sees
+----------------------------
+
+engine_wide is a drop-in for the ECO engine's slot with other macros inside (Holyhead-SWA Engine
+Specification, section 20). Its outline (692.928 x 131.76 um), ports, pin shapes, pin order and layers are
+the ECO engine's, and its register file reads as revision 2. Each ring buffer stands in two 256x256 SRAMs in
+place of four 256x128 SRAMs, so the engine holds six macros in place of ten. Its views stand in views/wide
+under the release names, and make handoff-wide writes its hand-off. The figures below come from the
+sign-off and power runs of run 25 (Run 25: Ring Buffers in 256x256 SRAMs) unless the text names another run.
+
+==========================  ============================================================================
+Item                        engine_wide against release 1.6's engine_metal
+==========================  ============================================================================
+function, registers         revision 2 (ID 0x5357_4102), with the ring memories of section 17.2
+ports, pins, pin order      the ECO engine's, held by the sign-off frozen check against its final DEF
+outline                     the ECO engine's, 692.928 x 131.76 um
+abstract                    the ECO engine's pins and layers, and obstruction boxes of the grid's shapes
+                            0.009 um beyond the north edge over the two ring channels in place of four
+tile                        the release tile, in orientation N, as released
+timing models               the ECO engine's pins and arcs, with new values (section 17.3)
+power grid, bumps           the strip's grid and bump plan, with macro grids over the wide macros
+scan chains                 chain 8 holds 3,393 flip-flops, chain 9 64, the tile chains as released
+==========================  ============================================================================
+
+17.2 Macros
+-----------
+
+The macros inside the engine are listed below. The chip must merge the SRAMs' layout, which the platform
+lacks, into the engine's GDS as for the strip.
+
+=========================================  ================  ==================  =====  =====================
+Instances                                  Macro             Size (um)           Count  Orientation
+=========================================  ================  ==================  =====  =====================
+u_kring_bank_0 and 1, u_vring_bank_0 and   fakeram7_256x256  33.25 x 84.0        4      FN for bank 0, N for
+1, each as u_macro                                                                      bank 1
+u_ksink and u_vsink, each as u_macro       fakeram7_128x64   16.72 x 21.6        2      FN, N
+u_tile_0 to u_tile_7                       swa_tile          52.704 x 131.76     8      N
+=========================================  ================  ==================  =====  =====================
+
+The ring pairs stand at x = 0 and 90.936 um along the north edge, each 90.936 um wide with a 24 um channel
+between its pin edges, and the sink pair at the strip's place (x = 137.7 um, south edge).
+
+17.3 Clocks
+-----------
+
+The insertion delays that the models carry on the engine's clock pins are listed below, as minimum to
+maximum clock tree path at the first slew index, rising, in ps, against the ECO engine's models of release
+1.2 (views/eco). The engine's tree uses clock buffers of the SLVT flavour, as the 1.25 GHz grade does, and
+reaches its tile pins earlier than the strip's.
+
+======  ==========================  ==========================
+Corner  clk, wide (ECO engine)      pclk, wide (ECO engine)
+======  ==========================  ==========================
+SS      445.0 to 520.4 (464.6 to    52.4 to 57.5 (81.3 to
+        532.5)                      92.7)
+TT      349.7 to 414.7 (356.0 to    41.2 to 46.4 (62.9 to
+        415.2)                      71.9)
+FF      298.4 to 358.3 (294.7 to    35.5 to 40.3 (52.5 to
+        347.6)                      60.0)
+======  ==========================  ==========================
+
+By the targets check of run 25, the root reaches the tile clock pins within 305.5 ps at SS (budget 340 ps)
+and within 11.5 ps of each other, and its latest flip-flop in 537.9 ps at SS (budget 580 ps, limit 600 ps).
+The four ring macros' clock pins hang on the register tree at 541.4 to 556.0 ps at SS.
+
+17.4 Power and IR Drop
+----------------------
+
+Power at the workload and the worst static drop at each corner are listed below from the power runs of run
+25, beside engine_metal's of the release 1.6 build. The SRAMs' figures rest on their typical views and are
+estimates. The views charge each macro the same energy on every clock edge, so the four fewer ring macros
+take 12.5 mW off at TT, and fewer reads would show no saving.
+
+==========  ======================  ======================  ============================
+Corner      engine_wide             engine_metal            Worst drop, engine_wide
+==========  ======================  ======================  ============================
+SS          130.97 mW               142.95 mW               VSS 1.58% at u_tile_7
+TT          148.27 mW               160.40 mW               VSS 1.58% at u_tile_7
+FF          176.37 mW               188.37 mW               VSS 1.70% at u_tile_7
+==========  ======================  ======================  ============================
+
+Each drop is the engine's own, within its 1.8% share, and the tile's (0.16% to 0.20%) comes on top. The
+analysis takes 8 mW for each 256x256 SRAM and 2 mW for each 128x64 SRAM, 36 mW as in the strip.
+
+17.5 What Did Not Change
+------------------------
+
+The tile, its views and its GDS are the release tile's, and the chip's tile-level integration is unchanged.
+The engine's ports, port budgets, clocks, modes, reset and scan ports, the bump plan and the layers are the
+strip's. The function is revision 2's, so software sees no difference, and the engine's throughput (one key
+per eight cycles, 1,208 cycles for a steady-state block) is the strip's. Every open item of section 14
+applies to engine_wide as to the strip.

@@ -11,12 +11,14 @@ failures=""
 
 for step in "$@"; do
     echo "==== $step"
+    start=$(date +%s)
     if make --no-print-directory "$step"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
         failures="$failures $step"
     fi
+    echo "==== $step: $(($(date +%s) - start)) s"
 done
 
 [ -z "$failures" ] || echo "failed steps:$failures"

@@ -220,7 +220,7 @@ Target                 What it does
 ============
 
 The ECO engine is the error clear of release 1.2, made as a change on the frozen engine's final database
-(Holyhead-SWA Release Notes, section 6). Its targets are listed below in the order of the flow.
+(Holyhead-SWA Release Notes, section 7). Its targets are listed below in the order of the flow.
 
 ======================  ===========================================================================================
 Target                  What it does
@@ -242,7 +242,7 @@ Target                  What it does
 ================
 
 The 1.25 GHz grade builds both levels in build/fast, from the ECO engine's patched sources with the grade's
-own patches, and with its own constraints and settings (Holyhead-SWA Release Notes, sections 4 and 5). Its
+own patches, and with its own constraints and settings (Holyhead-SWA Release Notes, sections 5 and 6). Its
 targets are listed below.
 
 ==========================  =======================================================================================
@@ -260,7 +260,7 @@ Target                      What it does
 ====================
 
 engine_fold has the ECO engine's function and ports and the release tile as it is, laid out in two rows of
-four tiles in build/fold (Holyhead-SWA Release Notes, section 3). Its targets are listed below.
+four tiles in build/fold (Holyhead-SWA Release Notes, section 4). Its targets are listed below.
 
 ==========================  =======================================================================================
 Target                      What it does
@@ -277,7 +277,7 @@ Target                      What it does
 =========================================
 
 engine_spare is the ECO engine's final database with a pool of spare cells in free sites, and engine_metal is
-revision 2 of the register file made on it in wires and vias alone (Holyhead-SWA Release Notes, section 2).
+revision 2 of the register file made on it in wires and vias alone (Holyhead-SWA Release Notes, section 3).
 Their targets are listed below.
 
 ==========================  =======================================================================================

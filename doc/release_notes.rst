@@ -7,19 +7,22 @@ Holyhead-SWA Release Notes
 
 Holyhead-SWA is a sliding-window attention engine with sink tokens, hardened as an ASAP7 macro for a 1.125 GHz
 core clock, with a second speed grade of 1.25 GHz on the same outline and pins. Release 1.0 signed off the
-tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade, an engine in two rows and
-a spare-cell base with a metal-only revision beside them.
+tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade, an engine in two rows, a
+spare-cell base with a metal-only revision, and an engine with its ring buffers in 256x256 SRAMs beside them.
 
-Release 1.6 holds:
+Release 1.7 holds:
 
 * the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with the
   error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11;
-* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 4), rebuilt unchanged with the final
+* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 5), rebuilt unchanged with the final
   DEF, netlist and SPEF of run 17;
-* engine_fold (section 3), a drop-in for the ECO engine by its port list in another outline, with the release
+* engine_fold (section 4), a drop-in for the ECO engine by its port list in another outline, with the release
   tile in orientations N and FN, rebuilt unchanged with the final DEF, netlist and SPEF of run 20; and
-* engine_spare and engine_metal (section 2), the ECO engine with a pool of spare cells, and revision 2 of the
-  register file made on it in metal alone.
+* engine_spare and engine_metal (section 3), the ECO engine with a pool of spare cells, and revision 2 of the
+  register file made on it in metal alone, rebuilt unchanged with the final DEF, netlist and SPEF of run 22;
+  and
+* engine_wide (section 2), a drop-in for the ECO engine's slot with revision 2's function and each ring
+  buffer in two 256x256 SRAMs.
 
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
@@ -27,10 +30,11 @@ release 1.2 as a further patch (Engine Testbench, section 5.7), which the config
 of both fast levels run, and which release 1.4 locks. The grade's clock gates are two further patches,
 eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. engine_fold is built from the ECO
 engine's patched sources without them. Revision 2 is a further pair of patches on the ECO engine's sources,
-eco/metal_rtl.patch and eco/metal_tb.patch, from which engine_metal is built.
+eco/metal_rtl.patch and eco/metal_tb.patch, from which engine_metal is built, and engine_wide is built from
+revision 2's sources with eco/wide_rtl.patch and eco/wide_tb.patch.
 
 Release 1.4 (tag v1.4) signed off the power revision of the 1.25 GHz grade in its release run (run 18, commit
-3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 5), is kept at tag v1.3. The
+3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 6), is kept at tag v1.3. The
 release table in Runs is the record of each release's run and commits, and the record of each release run is
 listed below.
 
@@ -44,9 +48,64 @@ Release  Record of the release run
 1.4      Run 18: Release 1.4
 1.5      Run 21: Release 1.5
 1.6      Run 23: Release 1.6
+1.7      Run 26: Release 1.7
 =======  ======================================================
 
-2 Release 1.6: Spare-Cell Base and Revision 2 in Metal
+2 Release 1.7: Ring Buffers in 256x256 SRAMs
+============================================
+
+.. image:: images/engine_wide_routed.png
+   :alt: Routed engine_wide
+
+engine_wide is the strip engine with each ring buffer in two 256x256 SRAMs (fakeram7_256x256) in place of
+four 256x128 SRAMs: six macros in the engine in place of ten. It drops into the ECO engine's slot, with the
+ECO engine's outline, ports, pins and pin order, the release tile as it is, and revision 2's function. The
+picture shows the routed engine_wide, drawn from the final DEF of run 25 by flow/lib/final_picture.tcl (0.25 um
+a pixel) and scaled down for the documents, with the two ring pairs along the north side of the west region,
+the sink pair in the south band and the tiles as abstracts.
+
+* Bank c of a ring holds beats 2c and 2c + 1 of a key as one word, written whole, since the macro has no
+  write mask. Beat 2c waits in a one-beat buffer, and beat 2c + 1 is taken in a cycle without a read of its
+  bank, at most one cycle late. A held beat is never a pending write, and a taken START or a core reset
+  discards it, so a sequence dropped inside a ring packet cannot hold the ingress (Holyhead-SWA Engine
+  Specification, section 20.3).
+* Each bank is read twice per key period into the 128-bit read register, so no register is added and the
+  feed schedule, the value gap and the 1,208-cycle block are the strip's.
+* The ring pairs face each other across 24 um channels, derived from the strip's routed channel, in a row of
+  181.872 um. Every pin takes the strip's place from the strip's floorplan, and the sink pair keeps its place.
+* The clock tree takes the 1.25 GHz grade's 30 um leaf clusters and SLVT clock cells, which bring the root's
+  latest flip-flop from 591.8 ps to 537.9 ps at SS, within the 580 ps budget.
+* Four fewer macros take 12.5 mW off the engine at TT, because the SRAMs' views charge the same energy on
+  every clock edge. The views give no access energy, so the read plan shows no power figure.
+* The bench of revision 2 passes unchanged on the derivative, and the derivative's cases (a START inside a
+  ring packet, a core reset inside a ring word, stalls, second beats against reads, the shortest read after a
+  write) pass on revision 2 with the released memories. Five planted faults of the ring controller fail it.
+
+The figures of engine_wide are listed below against engine_metal's, from the sign-off and power runs of run
+25 (Run 25: Ring Buffers in 256x256 SRAMs).
+
+==================================  =========================  =========================
+Figure                              engine_metal               engine_wide
+==================================  =========================  =========================
+SRAMs                               8 x 256x128, 2 x 128x64    4 x 256x256, 2 x 128x64
+Setup at SS, func                   +25.3 ps                   +44.9 ps
+Hold at FF, func and shift          +5.6 ps                    +10.1 ps
+Root to latest flip-flop at SS      561.8 ps                   537.9 ps
+Power at SS, TT, FF                 142.95, 160.40, 188.37 mW  130.97, 148.27, 176.37 mW
+Worst static drop (VSS)             1.70% at FF                1.70% at FF
+Utilization of the west region      52.50%                     51.73%
+Cells placed, own                   24,053                     22,585
+==================================  =========================  =========================
+
+The records are Run 25: Ring Buffers in 256x256 SRAMs, and Run 26: Release 1.7. The derivation is in the
+Holyhead-SWA Engine Specification, section 20, the plan's review in the Holyhead-SWA Design Review, section
+7, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 17.
+
+Release 1.7 also moves the README's list of make targets into the Holyhead-SWA Build Commands, and records a
+dry run of a second metal-only change on engine_metal (Run 24: Second Metal-Only Change, Dry Run, and the
+Holyhead-SWA Engine Integration Notes, section 16.5). Nothing released changed.
+
+3 Release 1.6: Spare-Cell Base and Revision 2 in Metal
 ======================================================
 
 .. image:: images/engine_metal_west.png
@@ -99,7 +158,7 @@ The records are Run 22: Spare-Cell Base and Metal-Only Change, and Run 23: Relea
 the Holyhead-SWA Engine Specification, section 19, the plan's review in the Holyhead-SWA Design Review, section
 6, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 16.
 
-3 Release 1.5: Engine in Two Rows
+4 Release 1.5: Engine in Two Rows
 =================================
 
 .. image:: images/engine_fold_routed.png
@@ -210,7 +269,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 |                            |                      | tile PASS, 29 checks                     |                      |
 +----------------------------+----------------------+------------------------------------------+----------------------+
 
-4 Release 1.4: Power Revision of the 1.25 GHz Grade
+5 Release 1.4: Power Revision of the 1.25 GHz Grade
 ===================================================
 
 .. image:: images/engine_fast_routed.png
@@ -221,7 +280,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 
 The 1.25 GHz grade's engine (engine_fast, first picture) has the same floorplan, with its own placement and
 its M7 straps at half the release pitch. Its tile is in the second picture. Both are drawn by
-flow/lib/final_picture.tcl, as in section 7, from the final DEF of run 17 (commit adc9506), the layout of
+flow/lib/final_picture.tcl, as in section 8, from the final DEF of run 17 (commit adc9506), the layout of
 release 1.4's grade, and scaled down for the documents.
 
 Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
@@ -314,7 +373,7 @@ The grade's views stand in views/fast under the release names. The Holyhead-SWA 
 section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
 drop, and the SLVT share.
 
-5 Release 1.3: Speed Grade of 1.25 GHz
+6 Release 1.3: Speed Grade of 1.25 GHz
 ======================================
 
 This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 3 gives the power
@@ -395,7 +454,7 @@ Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-S
 section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
 and the SLVT share.
 
-6 Release 1.2: Error Clear ECO
+7 Release 1.2: Error Clear ECO
 ==============================
 
 A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
@@ -436,7 +495,7 @@ The abstract equals that of release 1.1 below its banner. The models keep their 
 pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The record of
 the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
-7 Releases 1.0 and 1.1: Tile and Frozen Engine
+8 Releases 1.0 and 1.1: Tile and Frozen Engine
 ==============================================
 
 .. image:: images/tile_routed.png
@@ -444,7 +503,7 @@ the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
 Release 1.0 signed off the tile (swa_tile) and the engine (swa_engine) at 1.125 GHz. Release 1.1 rebuilt the
 same layouts with the hand-off abstracts cut to the outline and to the shapes drawn beyond it, and its engine
-is the frozen engine on which the ECO of release 1.2 is made (section 6). The Holyhead-SWA Engine Integration
+is the frozen engine on which the ECO of release 1.2 is made (section 7). The Holyhead-SWA Engine Integration
 Notes describe release 1.1.
 
 The picture shows the routed tile. It is drawn from the final DEF of run 4, the layout of release 1.1, by

@@ -71,6 +71,8 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 23   release_1_6.rst      spare   release    0.0 (+25.4)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
 23   release_1_6.rst      metal   release    0.0 (+25.3)  0.0       +5.6 (FF)   n/a       0        3,343.8 own
 24   metal_dry_run.rst    metal   dry run    n/a          n/a       n/a         n/a       n/a      n/a
+25   wide.rst             wide    sign-off   0.0 (+25.9)  0.0       +9.6 (FF)   0         0        3,216.9 own
+25   wide.rst             wide    sign-off   0.0 (+44.9)  0.0       +10.1 (FF)  0         0        3,219.5 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -81,7 +83,8 @@ built together, and run 17 their sign-off runs with --record after the engine's 
 and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Run 22 built the spare-cell base
 (spare, engine_spare) and revision 2 on it in metal (metal, engine_metal) on the ECO engine's final database,
 with incremental routing only, whose overflow the flow does not report. Run 24 maps a second metal-only
-change onto engine_metal's spares without building a level, so it has no layout figures. Synthesis reports
+change onto engine_metal's spares without building a level, so it has no layout figures. Run 25 lists the
+first sign-off run of engine_wide (wide), on trial B, and the recorded one on the kept trial D. Synthesis reports
 slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the
 tiles and the ten SRAMs (11,958 um2).
 
@@ -102,8 +105,8 @@ Release  Configurations signed off    Release run            Commit of the run  
 1.5      tile, engine, engine_eco,    21, release_1_5.rst    38f2a05            f438657
          tile_fast, engine_fast,
          engine_fold
-1.6      tile, engine, engine_eco,    23, release_1_6.rst    455ac4a            the commit that
-         tile_fast, engine_fast,                                                adds this row
+1.6      tile, engine, engine_eco,    23, release_1_6.rst    455ac4a            6d1bd63
+         tile_fast, engine_fast,
          engine_fold, engine_spare,
          engine_metal
 =======  ===========================  =====================  =================  ==================

@@ -95,6 +95,22 @@ engine_spare,setup_slack_ns,0.025376
 engine_spare,synth_cells,14209
 engine_spare,timed_endpoints,22634
 engine_spare,wire_length_um,247806
+engine_wide,bench_block_cycles,1208
+engine_wide,bench_lanes,8
+engine_wide,block_cycles_ratio,1
+engine_wide,cell_area_um2,3219.45
+engine_wide,core_area_um2,91300.2
+engine_wide,die_area_um2,91300.2
+engine_wide,excepted_endpoints,68
+engine_wide,exceptions,12
+engine_wide,hold_slack_ns,0.010128
+engine_wide,max_delays_ns,0.8889
+engine_wide,period_ns,0.8889
+engine_wide,power_mw,148.267
+engine_wide,setup_slack_ns,0.044858
+engine_wide,synth_cells,14071
+engine_wide,timed_endpoints,22462
+engine_wide,wire_length_um,245693
 tile,bench_block_cycles,1208
 tile,bench_lanes,8
 tile,cell_area_um2,4023.5

@@ -17,18 +17,16 @@ abstracts. It is drawn from the final DEF of run 4, the layout of release 1.1, b
 
 ## 1 Status
 
-Release 1.6 (tag v1.6) is **signed off**. It adds engine_spare, the ECO engine of release 1.2 with a pool of
-1,288 spare cells in eight clusters over its west region, and engine_metal, revision 2 of the register file
-(ID 0x5357_4102, CAPS at 0x010, STATUS.apb_error) made on that base in wires and vias alone
-([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal)).
-The released levels are unchanged. Its release run (run 23, commit 455ac4a) was made from a fresh clone with an
-empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`, followed by `make check-faults`,
-and took 141.9 minutes. It gave SIGNOFF PASS on all eight configurations: the tile (29 checks), the
-frozen engine (31), the ECO engine (32), tile_fast (30), engine_fast (32), engine_fold (32), engine_spare (32)
-and engine_metal (33, its six planted faults of revision 2 caught), with the locked limits compared, the goals
-met, the views in views/ and its five subfolders equal to a fresh build, and the recorded figures matched. The
-project's own checks passed on all six engines, and each of the twenty planted faults of `make check-faults`
-was caught. The record is [Run 23: Release 1.6](runs/release_1_6.rst).
+Release 1.6 (tag v1.6) is **signed off**: all eight configurations gave SIGNOFF PASS under `--release` in
+its release run (run 23, commit 455ac4a), described in the
+[Holyhead-SWA Release Notes, section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal).
+
+Release 1.7 adds engine_wide, the strip engine with each ring buffer in two 256x256 SRAMs, a drop-in for the
+ECO engine's slot with revision 2's function ([section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
+Its recorded sign-off run (run 25, [Run 25: Ring Buffers in 256x256 SRAMs](runs/wide.rst)) passed every
+check but the levels check, which failed because the tile's own run was missing at the time, and a second
+run of the power and levels checks passed. engine_wide is **not yet signed off**: its release run (run 26,
+all nine configurations under `--release`) is open.
 
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
@@ -68,18 +66,19 @@ Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) 
 
 ## 3 Levels
 
-The levels of release 1.6 are listed below, one for each grade and derivative, with the section of the release
+The levels of release 1.7 are listed below, one for each grade and derivative, with the section of the release
 notes that describes it.
 
 | Level | Clock | Configuration | Views | Release notes |
 |---|---|---|---|---|
-| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 7](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 7](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 6](doc/release_notes.rst#release-1-2-error-clear-eco) |
-| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 4](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 5](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
-| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 3](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
-| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
-| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 2](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 8](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 8](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 7](doc/release_notes.rst#release-1-2-error-clear-eco) |
+| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 5](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 6](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
+| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 4](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
+| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Ring buffers in 256x256 SRAMs (engine_wide), revision 2 in the strip's slot with six macros | 1.125 GHz | signoff/engine_wide.toml | views/wide/ | [section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams) |
 
 ## 4 Tools
 

@@ -73,6 +73,7 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 24   metal_dry_run.rst    metal   dry run    n/a          n/a       n/a         n/a       n/a      n/a
 25   wide.rst             wide    sign-off   0.0 (+25.9)  0.0       +9.6 (FF)   0         0        3,216.9 own
 25   wide.rst             wide    sign-off   0.0 (+44.9)  0.0       +10.1 (FF)  0         0        3,219.5 own
+26   release_1_7.rst      wide    release    0.0 (+44.9)  0.0       +10.1 (FF)  0         0        3,219.5 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -109,11 +110,16 @@ Release  Configurations signed off    Release run            Commit of the run  
          tile_fast, engine_fast,
          engine_fold, engine_spare,
          engine_metal
+1.7      tile, engine, engine_eco,    26, release_1_7.rst    1083b1d            the commit that
+         tile_fast, engine_fast,                                                adds this row
+         engine_fold, engine_spare,
+         engine_metal, engine_wide
 =======  ===========================  =====================  =================  ==================
 
 Release 1.0 had a first release run, run 5, made from commit cd6d8bd and recorded in b719600. The later record
 commits of releases 1.3 and 1.4 mend the records of the release's runs or add to them, and the tag is placed
 at the last one (v1.3 at 14d42d4, v1.4 at 9e38d01). Release 1.5 had a first start of run 21 from commit
 b73809b, whose four engine sign-off runs side by side ran out of memory; tag v1.5 is placed at the commit that
-adds its row, f438657. Release 1.6 had one start of run 23; tag v1.6 is placed at the commit that adds its
-row. Where tags v1.0 to v1.2 were placed is not recorded.
+adds its row, f438657. Release 1.6 had one start of run 23; tag v1.6 is placed at 6d1bd63. Release 1.7 had one start of run 26,
+whose last steps ran by hand on the same build (Run 26: Release 1.7); tag v1.7 is placed at the commit that
+adds its row. Where tags v1.0 to v1.2 were placed is not recorded.

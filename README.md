@@ -17,16 +17,18 @@ abstracts. It is drawn from the final DEF of run 4, the layout of release 1.1, b
 
 ## 1 Status
 
-Release 1.6 (tag v1.6) is **signed off**: all eight configurations gave SIGNOFF PASS under `--release` in
-its release run (run 23, commit 455ac4a), described in the
-[Holyhead-SWA Release Notes, section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal).
-
-Release 1.7 adds engine_wide, the strip engine with each ring buffer in two 256x256 SRAMs, a drop-in for the
-ECO engine's slot with revision 2's function ([section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
-Its recorded sign-off run (run 25, [Run 25: Ring Buffers in 256x256 SRAMs](runs/wide.rst)) passed every
-check but the levels check, which failed because the tile's own run was missing at the time, and a second
-run of the power and levels checks passed. engine_wide is **not yet signed off**: its release run (run 26,
-all nine configurations under `--release`) is open.
+Release 1.7 (tag v1.7) is **signed off**. It adds engine_wide, the strip engine with each ring buffer in two
+256x256 SRAMs, a drop-in for the ECO engine's slot with revision 2's function and six macros in place of ten
+([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
+The released levels are unchanged. Its release run (run 26, commit 1083b1d) was made from a fresh clone with an
+empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` and `make check-faults`. It gave
+SIGNOFF PASS on all nine configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32),
+tile_fast (30), engine_fast (32), engine_fold (32), engine_spare (32), engine_metal (33) and engine_wide
+(33, its five planted faults of the ring controller caught), with the locked limits compared, the goals
+met, the views in views/ and its six subfolders equal to a fresh build, and the recorded figures matched. The
+project's own checks passed on all seven engines, and each of the twenty-seven planted faults of `make
+check-faults` was caught. Three steps ran beside others on the same build to fit the session, as the record
+says: [Run 26: Release 1.7](runs/release_1_7.rst).
 
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
@@ -63,6 +65,12 @@ and SPEF of run 11, and gave the same sign-off figures. The models' rows are bou
 | Sign-off (`signoff run --release`) | SIGNOFF PASS per level | tile PASS, frozen engine PASS, ECO engine PASS | release run |
 
 Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR drop) are estimates.
+
+engine_wide meets the same targets on the strip's outline, by its recorded run and own checks (run 25): setup
++44.9 ps at SS, hold +10.1 ps at FF, west region 51.73% routed, SLVT 6.5%, root to any flop 537.9 ps at SS,
+skew 34.8 ps, worst VSS drop 1.70% at FF, tile models within 0.7 ps and engine models within 3.2 ps of flat
+timing, and 148.27 mW at TT against engine_metal's 160.40 mW
+([Run 25: Ring Buffers in 256x256 SRAMs](runs/wide.rst)).
 
 ## 3 Levels
 
@@ -104,11 +112,14 @@ integration and of sign-off, is described in [Holyhead-SWA Build Commands](doc/c
 
 ## 6 Closed and Open Items
 
-Release 1.6 closes the items below.
+Release 1.7 closes the items below.
 
-- All eight configurations gave SIGNOFF PASS under the release bars in run 23, which admit no open item.
-- The project's own checks passed on all six engines, and each of the twenty planted faults was caught.
-- tb/pending is empty at tag v1.6.
+- All nine configurations gave SIGNOFF PASS under the release bars in run 26, which admit no open item.
+- The project's own checks passed on all seven engines, and each of the twenty-seven planted faults was
+  caught.
+- A second metal-only change was tried on engine_metal as a dry run (Run 24): revision 2's cones as a stand-in
+  do not fit cluster 1 alone and fit clusters 1 and 2, at most 57.8 um from their pins.
+- tb/pending is empty at tag v1.7.
 
 The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 14.
 
@@ -128,9 +139,12 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
 - Three mutants survive in release 1.1's draw (one in the tile, two in the engine), and two in the ECO and
   fast engines' draws. The Engine Testbench, sections 4, 5.5 and 5.10, gives the reasons.
 - The spare-cell base's worst hold at FF is a scan link between two spare flip-flops, 5.6 ps against the ECO
-  engine's 8.5 ps, and its longer chains 8 and 9 have no test patterns. A second metal change on engine_metal,
-  from the spares that revision 2 left, has not been tried, and cluster 1 by the APB registers has no NAND2x1,
-  AOI21x1 or AO21x1 left (Holyhead-SWA Engine Integration Notes, section 16).
+  engine's 8.5 ps, and its longer chains 8 and 9 have no test patterns. A second metal change on engine_metal
+  has been mapped only as a dry run, without routing or sign-off (Holyhead-SWA Engine Integration Notes,
+  sections 16.4 and 16.5).
+- In engine_wide a core reset that left a lone beat in a ring's buffer would pass the bench, because the START
+  that must follow any core reset empties it. Its SRAM figures rest on the 256x256 macro's typical view, which
+  charges the same energy on every clock edge (Run 25: Ring Buffers in 256x256 SRAMs).
 - In the 1.25 GHz grade the tile's drain buffer (0.76 mW of the tile's 10.695 mW in release 1.4) keeps the
   power of its registers' data pins, which follow the accumulators' sum on every cycle, since a gate on each
   data bit does not fit the tile's utilization band. The tile's latest flop stands 238.1 ps from its pin at

@@ -39,10 +39,14 @@ flow_source $platform/setRC.tcl
 # DFFHQNx1 to x3 map to SDFHx1 to x3. DFFHQx4 and the falling-edge flops
 # have none. Latches, clock gates and the asynchronous flops stay barred,
 # while the wrappers' own instances of such cells stay as written.
-set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
-    DFFHQx4_* DFFLQ* SDF* DFFASRHQN* DHLx* DLLx* ICG*
+set barred {DFFHQx4_* DFFLQ* SDF* DFFASRHQN* DHLx* DLLx* ICG*}
+
+# The platform bars its small-drive cells. A level built for area may take
+# them (SYNTH_SMALL_CELLS=1).
+if {![info exists ::env(SYNTH_SMALL_CELLS)] || $::env(SYNTH_SMALL_CELLS) ne "1"} {
+    lappend barred *x1p*_ASAP7* *xp*_ASAP7*
 }
+set_dont_use $barred
 
 # ---- Sources ---------------------------------------------------------------
 

@@ -49,7 +49,7 @@ SYNTH_VT      ?= RVT LVT SLVT
 # spare pool, the only masters that synthesis may use.
 synth_vt       = $(or $(SYNTH_VT_$*),$(SYNTH_VT))
 synth_settings = $(shell $(SYNTH) --version) $(TOP_$*) $(synth_vt) $(SYNTH_EFFORT) $(MACROS_$*) $(BLACKBOX_$*) \
-$(SYNTH_GOAL_$*)$(if $(SYNTH_ONLY_$*), $(SYNTH_ONLY_$*))
+$(SYNTH_GOAL_$*)$(if $(SYNTH_ONLY_$*), $(SYNTH_ONLY_$*))$(if $(SYNTH_SMALL_CELLS_$*), small cells)
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
 $(BUILD)/%/synth.stamp: FORCE
@@ -66,6 +66,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	 SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
 	 SYNTH_VT="$(synth_vt)" \
 	 SYNTH_ONLY="$(SYNTH_ONLY_$*)" \
+	 SYNTH_SMALL_CELLS=$(SYNTH_SMALL_CELLS_$*) \
 	 SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	 SYNTH_GOAL=$(SYNTH_GOAL_$*) \
 	 SYNTH_THREADS=$(SYNTH_THREADS) \

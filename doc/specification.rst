@@ -1595,3 +1595,154 @@ the strip's bumps. The analysis takes 8 mW for each 256x256 SRAM and 2 mW for ea
 
 The top's core flip-flops stay on chain 8, whose length and shift time against the other chains are given
 in the run record of the derivative.
+
+21 Area-Recovered Tile and Engine
+=================================
+
+21.1 Levels
+-----------
+
+The level tile_compact is swa_tile rebuilt for area at the same function, ports, pin order, clock, targets
+and power, in an outline of 50.112 x 131.76 um (116 steps of 0.432 um, six columns narrower than the released
+52.704 um). Every west-edge pin keeps its released offset, and its partner on the east edge keeps the same
+height, so tiles still abut pin to pin across the channels. clk and scan_en stay in the 2 um at the middle
+of the north edge and move with it, by 1.296 um to x = 24.540 and 25.548 um.
+
+The level engine_compact is engine_wide's top (revision 2's function with the ring buffers in 256x256 SRAMs,
+section 20) with eight tile_compact in orientation N, west to east as in the strip. Its west region, channels
+(6.048 um) and east margin (6.048 um) are engine_wide's, so the outline is 672.192 x 131.76 um and only its
+east end moves, by 20.736 um. Every signal pin keeps engine_wide's layer, edge and offset. The released levels
+stay as they are.
+
+21.2 Area of the Released Tile
+------------------------------
+
+The table below divides the released tile's routed cells (release 1.1 layout, rebuilt unchanged in every
+release since) by unit and by cause. A register, clock gate or tap belongs to its unit by name. Every other
+cell is shared among the units of the registers that it feeds, in proportion to their number, and a cell that
+feeds only output ports belongs to the ports. The columns are registers (Regs), clock gates (Gates),
+synthesized logic (Comb), setup and slew repair (Repair), gates remapped by repair (Remap), hold buffers
+(Hold), port buffers (Port) and clock tree buffers (Tree), in um2. Points are percent of the 6,944 um2 core.
+
+==================  ======  =====  ======  ======  =====  =====  =====  =====  ======  ======
+Unit                Regs    Gates  Comb    Repair  Remap  Hold   Port   Tree   Total   Points
+==================  ======  =====  ======  ======  =====  =====  =====  =====  ======  ======
+accumulators        894.1   2.4    347.9   36.6    22.5   21.6   0.1    29.7   1355.0  19.51
+dot product         220.9   0.0    324.1   9.3     0.8    0.1    0.0    5.3    560.6   8.07
+weight times value  70.1    0.0    214.0   4.4     1.0    0.4    0.0    1.9    291.7   4.20
+softmax             34.3    0.0    61.2    1.1     1.8    0.1    0.0    0.8    99.4    1.43
+query register      373.2   1.3    27.4    8.1     0.0    3.8    0.0    9.8    423.6   6.10
+feed register       109.8   0.0    1.6     2.1     0.0    24.8   24.4   2.6    165.2   2.38
+drain buffer        780.0   2.4    211.7   29.7    21.5   4.9    5.5    18.2   1073.9  15.46
+ports               0.0     0.0    10.2    13.6    0.0    2.1    28.1   0.0    54.0    0.78
+taps and row ends                                                                42.7    0.62
+total               2482.5  6.0    1198.2  104.9   47.7   57.8   58.1   68.2   4066.2  58.56
+==================  ======  =====  ======  ======  =====  =====  =====  =====  ======  ======
+
+Registers take 61% of the routed area, all of them SDFHx1 (0.3645 um2), and the synthesized logic 29%.
+Three cells make up 39% of the logic: OA332x1 and AO32x1 in the multiplexers that read the accumulators,
+the drain words and the query chunks (1,459 and 1,684 cells, 430 um2), and the full adders of the sums.
+The platform bars every cell of its small-drive range (``*xp*`` and ``*x1p*``), which holds the smaller
+inverting forms of these gates.
+
+21.3 Candidates
+---------------
+
+Each candidate below was judged before it was built, with its estimated saving in the routed tile and what it
+costs. An estimate marked "trial" comes from a layout through the clock tree in a scratch folder (Run 27:
+Area-Recovered Tile and Engine). The others are counted from the released routed netlist.
+
+=====================================  ==============  ==================================================
+Candidate                              Saving (um2)    Cost and decision
+=====================================  ==============  ==================================================
+C1 small-drive cells in synthesis      107 (trial)     Synthesis falls from 3,222.1 to 3,051.0 um2. The
+                                                       latest path by synthesis's estimate is 30 ps
+                                                       later, and placement adds 45 um2 more repair.
+                                                       Smaller input loads lower the power. Taken.
+C2 one weight and shift copy           46              The eight lane copies of the 12-bit weight and
+                                                       6-bit shift (144 registers) hold the same value
+                                                       from the same gated clock. One copy of 18
+                                                       registers serves every lane through 18 nets of
+                                                       fan-out 8. Fewer gated clock pins. Taken.
+C3 narrow align stage                  67              The align stage of the dot product holds eight
+                                                       37-bit terms (296 registers). Holding the 8-bit
+                                                       product, 5-bit exponent and sign instead (112
+                                                       registers) moves the shift into the part-sum
+                                                       cycle, which has some 400 ps to spare at SS. The
+                                                       latency stays four cycles. Fewer ungated clock
+                                                       pins. Taken.
+C4 port buffers                        up to 30        Of 382 input buffers, 261 drive only a hold buffer
+                                                       and 35 only a register. Of 382 output buffers,
+                                                       252 are the only load of their driver. Without
+                                                       them a neighbour sees whatever stands behind the
+                                                       pin, and each input loses about 10 ps of hold
+                                                       delay that hold buffers give back. Held in reserve.
+C5 repair beyond the slack             under 20        Most repair is slew and load repair of the nets
+                                                       that select 256 multiplexer inputs. Setup repair
+                                                       keeps a 5 ps margin, which the +35.7 ps slack of
+                                                       the released tile does not need, but little of
+                                                       the repair is setup repair. Not taken.
+C6 hold buffers                        under 20        413 sit on scan links between clock-gate branches,
+                                                       248 on neighbour and port inputs, where the hold
+                                                       window shared with the neighbour needs them, and
+                                                       63 elsewhere. The chains already keep to one
+                                                       branch where they can. Not taken.
+C7 load multiplexers to clock gates    about 10        111 registers load under an enable (the score and
+                                                       its flags in the dot product, 65 in the softmax).
+                                                       Two clock gates (0.52 um2) replace about 11 um2 of
+                                                       multiplexers and add two branches whose scan links
+                                                       take hold buffers. Not taken.
+=====================================  ==============  ==================================================
+
+No unit, lane, register stage that a target needs, or clock gate is removed. C2 and C3 are the registers
+that the function does not need at this clock: C2 holds one value eight times, and C3 registers a term that
+the next cycle can form from fewer bits. The accumulators' shifted sums, the query and drain buffers and the
+feed register are the function's own storage and stay.
+
+21.4 Outline
+------------
+
+The core of 50.112 x 131.76 um holds 6,602.8 um2. The band of 58% within one point allows at most 3,895.6 um2
+of routed cells at 59%, 170.6 um2 (4.2%) under the released 4,066.2 um2. The next column (50.544 um) gives
+6,659.7 um2 for the tile and 89,023 um2 for the engine, over both area goals, so the goal admits this width
+alone.
+
+The table below gives the routed cell area that the taken candidates reach, from the trials of Run 27.
+
+==============================  ==========  ===========
+Layout                          Cells       Utilization
+==============================  ==========  ===========
+released tile, routed           4,066.2     58.56%
+C1 at 50.112 um, clock tree     3,934.6     59.59%
+C1 to C3, clock tree            3,821.3     57.87%
+C1 to C3, routed                3,846.3     58.25%
+==============================  ==========  ===========
+
+C1 to C3 save 219.9 um2 in the routed tile, 49 um2 more than the goal needs. C4 stays in reserve for a
+layout that misses the band.
+
+21.5 Power
+----------
+
+The goal holds the tile's workload power at TT at the released 10.2945 mW. C1 lowers the switched
+capacitance of the logic. C2 and C3 take 310 clock pins off the tree, 184 of them on the ungated clock, and
+C3 moves the shift's toggling from 37-bit terms to 14-bit fields ahead of the register. No candidate raises
+the power by estimate, and the trial's own power run decides.
+
+The engine's power counts each tile at its own run's power, so a tile that saves power would hide a rise in
+the top. The top's own power (the engine's power less the power of its macros, tiles and SRAMs) of
+engine_wide and engine_compact is reported beside each other. The top's netlist is engine_wide's, so a rise
+is a fault to be found and fixed.
+
+21.6 Engine Outline, Power Grid and Bumps
+-----------------------------------------
+
+The engine is placed as engine_wide, from the tile's width: 222.912 um of west region, eight tiles of
+50.112 um, seven channels and the east margin of 6.048 um each, 672.192 um in all (5.10:1). The clock root
+and every signal pin stay in the west region or on the west edge. The tiles' origins stay on the 0.432 um
+grid, so their M5 straps meet the engine's grid as before.
+
+At 672.192 um the last M9 strap of each rail and the VDD bump column at 686.6 um fall off the die. The bump
+sources of the power analysis are generated again for the new width at the same pitch (40 um along the
+strip, 30 um across), and the hand-off names the bump map. The static drop must stay within the 1.8% share at
+SS, TT and FF.

@@ -216,3 +216,13 @@ define differ_run
 	@$(PYTHON) tools/differ_registers.py $(realpath $(BUILD))/$(3)/report.json > $(4)
 	@grep -v '^#' $(4) | sed 's/^/  differs: /'
 endef
+
+# ---- Benches of two designs ------------------------------------------------
+
+# A bench that holds two designs side by side, built in two states and run
+# from a random start state of every register, and run in four states from
+# unknown. Each instance draws its own start values.
+#   $(1) top module, $(2) file list, $(3) build folder, $(4) seed
+sim_two_state_build = $(SIM) verilate --binary --timing -j $(SIM_THREADS) --top-module $(1) -Mdir $(3) -f $(2)
+sim_two_state_run   = $(3)/V$(1) +verilator+rand+reset+2 +verilator+seed+$(4)
+sim_four_state_run  = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)

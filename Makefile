@@ -52,6 +52,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/metal.mk
 -include flow/wide.mk
+-include flow/compact.mk
 include scripts/checks.mk
 
 # ---- Targets ---------------------------------------------------------------
@@ -154,66 +155,134 @@ ci-early-fold: fold-place-engine $(TILE_ABSTRACT)
 
 # Every level of both grades from its sources to GDS, power and IR drop at
 # each corner, then the sign-off command on each level and the project's own
-# checks on each engine. The tiles run first, since the engines' levels
-# check reads the tiles' reports. Each group runs side by side, each run
-# with its own log. At most three engines run at once: four side by side
-# took more than the machine's 47 GB, and the kernel ended three of them.
-# SIGNOFF_FLAGS passes --record after a change that moves the recorded
-# figures, or --release for a release run.
-SIGNOFF_FLAGS ?=
+# checks on each engine, and the compact levels last in the same order. The
+# tiles run first, since the engines' levels check reads the tiles' reports.
+# Each group runs side by side, each run with its own log and exit status.
+# A failed run or check does not stop the steps after it. Each verdict goes
+# to verdicts.txt, and make fails at the end if any failed. A failed build of
+# the released levels stops the run at once, since none could be judged.
+# stages.txt gets the start and end of each stage. SIGNOFF_FLAGS passes
+# --record after a change that moves the recorded figures, or --release for a
+# release run.
+SIGNOFF_FLAGS    ?=
+SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
+SIGNOFF_STAGES   := $(BUILD)/signoff/stages.txt
+SIGNOFF_LEVELS   := final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold \
+                    final-spare handoff-spare final-metal handoff-metal final-wide handoff-wide
 
-# $(1) configurations
-define signoff_together
+# Job slots of the release machine, 15 cores and 47 GB. Four engine runs side
+# by side at -j 5 took more than the 47 GB, and the kernel ended three of them
+# (run 21). Three side by side fit (runs 21, 23 and 26). Peaks measured at
+# -j 4 outside the recorded runs are about 12 to 14 GB for an engine run and
+# 3 GB for a tile run. So no step runs more than three configurations at once,
+# each at SIGNOFF_JOBS: with the default of 4, that is 12 of the 15 cores and
+# at most 42 GB.
+
+# Under make -n the steps are listed, and no log, status or verdict is written.
+signoff_dry = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# $(1) stage
+stage_start = start=$$(date +%s)
+stage_end   = end=$$(date +%s); printf '%s  %s  %6d s  %s\n' "$$(date -d @$$start '+%F %T')" \
+                  "$$(date -d @$$end '+%F %T')" $$((end - start)) "$(1)" >> $(SIGNOFF_STAGES)
+
+# $(1) run or step, whose log and exit status stand in build/signoff
+signoff_verdict = printf '%-32s %-4s %s\n' "$(1)" "$$(cat $(BUILD)/signoff/$(1).status 2>/dev/null || echo none)" \
+                      "$$(tail -n 1 $(BUILD)/signoff/$(1).log 2>/dev/null)" >> $(SIGNOFF_VERDICTS)
+
+# $(1) configurations, side by side
+signoff_together = $(stage_start); \
+    for name in $(1); do \
+        { $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
+              > $(BUILD)/signoff/$$name.log 2>&1; echo $$? > $(BUILD)/signoff/$$name.status; } & \
+    done; wait; \
+    for name in $(1); do cat $(BUILD)/signoff/$$name.log; $(call signoff_verdict,$$name); done; \
+    $(call stage_end,signoff $(1))
+
+# $(1) step, $(2) its make targets if other than the step. The output also
+# goes to build/signoff/STEP.log, whose last line is the step's verdict.
+signoff_step = $(if $(signoff_dry),$(MAKE) --no-print-directory $(or $(2),$(1)) \
+                       || echo "make -n lists $(1) no further before its inputs are built",$(stage_start); \
+                   { $(MAKE) --no-print-directory $(or $(2),$(1)) 2>&1; echo $$? > $(BUILD)/signoff/$(1).status; } \
+                   | tee $(BUILD)/signoff/$(1).log; $(call signoff_verdict,$(1)); $(call stage_end,$(1)))
+
+# $(1) power-corners target, $(2) configurations whose power runs it makes.
+# Their logs and statuses are removed first, so that a run that never
+# starts shows none.
+signoff_power = $(if $(signoff_dry),$(call signoff_step,$(1)),\
+                    for corner in $(POWER_CORNERS); do for name in $(2); do \
+                        rm -f $(BUILD)/signoff/power_$${corner}_$$name.status $(BUILD)/signoff/power_$${corner}_$$name.log; \
+                    done; done; \
+                    $(call signoff_step,$(1)); \
+                    for corner in $(POWER_CORNERS); do for name in $(2); do \
+                        $(call signoff_verdict,power_$${corner}_$$name); \
+                    done; done)
+
+signoff_summary = [ -s $(SIGNOFF_VERDICTS) ] || { echo "signoff: no verdict in $(SIGNOFF_VERDICTS)"; exit 1; }; \
+    failed=$$(awk '$$2 != "0"' $(SIGNOFF_VERDICTS)); \
+    if [ -n "$$failed" ]; then \
+        echo "signoff: $$(echo "$$failed" | wc -l) of $$(wc -l < $(SIGNOFF_VERDICTS)) runs and steps failed:"; \
+        echo "$$failed"; exit 1; \
+    fi; \
+    echo "signoff: all $$(wc -l < $(SIGNOFF_VERDICTS)) runs and steps ended with status 0, listed in $(SIGNOFF_VERDICTS)"
+
+signoff:
 	@mkdir -p $(BUILD)/signoff
-	@pids=""; for name in $(1); do \
-	    $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
-	        > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
-	 done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	 for name in $(1); do cat $(BUILD)/signoff/$$name.log; done; [ $$failed -eq 0 ]
-endef
-
-signoff: final-tile views-tile final-engine handoff final-eco handoff-eco final-fast final-fold \
-         final-spare handoff-spare final-metal handoff-metal final-wide handoff-wide
-	$(MAKE) --no-print-directory power-corners
-	$(MAKE) --no-print-directory power-corners-fast
-	$(MAKE) --no-print-directory power-corners-fold
-	$(MAKE) --no-print-directory power-corners-spare
-	$(MAKE) --no-print-directory power-corners-metal
-	$(MAKE) --no-print-directory power-corners-wide
-	$(call signoff_together,tile tile_fast)
-	$(call signoff_together,engine engine_eco engine_fast)
-	$(call signoff_together,engine_fold engine_spare engine_metal)
-	$(call signoff_together,engine_wide)
-	$(MAKE) --no-print-directory power-groups-fast
-	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory check-own-eco
-	$(MAKE) --no-print-directory check-own-fast
-	$(MAKE) --no-print-directory check-own-fold
-	$(MAKE) --no-print-directory check-own-spare
-	$(MAKE) --no-print-directory check-own-metal
-	$(MAKE) --no-print-directory check-own-wide
+	@rm -f $(SIGNOFF_VERDICTS) $(SIGNOFF_STAGES)
+	+@$(call signoff_step,build,$(SIGNOFF_LEVELS))
+	@[ "$$(cat $(BUILD)/signoff/build.status)" = 0 ] || { echo "signoff: a released level failed to build"; exit 1; }
+	+@$(call signoff_power,power-corners,tile engine)
+	+@$(call signoff_power,power-corners-fast,tile_fast engine_fast)
+	+@$(call signoff_power,power-corners-fold,engine_fold)
+	+@$(call signoff_power,power-corners-spare,engine_spare)
+	+@$(call signoff_power,power-corners-metal,engine_metal)
+	+@$(call signoff_power,power-corners-wide,engine_wide)
+	@$(call signoff_together,tile tile_fast)
+	@$(call signoff_together,engine engine_eco engine_fast)
+	@$(call signoff_together,engine_fold engine_spare engine_metal)
+	@$(call signoff_together,engine_wide)
+	+@$(call signoff_step,power-groups-fast)
+	+@$(call signoff_step,check-own)
+	+@$(call signoff_step,check-own-eco)
+	+@$(call signoff_step,check-own-fast)
+	+@$(call signoff_step,check-own-fold)
+	+@$(call signoff_step,check-own-spare)
+	+@$(call signoff_step,check-own-metal)
+	+@$(call signoff_step,check-own-wide)
+	+@$(call signoff_step,final-compact)
+	+@$(call signoff_step,handoff-compact)
+	+@$(call signoff_power,power-corners-compact,tile_compact engine_compact)
+	@$(call signoff_together,tile_compact)
+	@$(call signoff_together,engine_compact)
+	+@$(call signoff_step,check-own-compact)
+	@$(signoff_summary)
 
 # Power and IR drop of both levels at each corner. Each corner has a folder
-# of its own, so that the engine counts each tile with the tile's run of the
-# same corner. A whole tile run directly under build/signoff would be taken
-# before it, so a stale one is removed first, and the tile's own sign-off
-# run follows.
+# of its own, and each engine run is given the tile's run of its corner by
+# tile_report, so that the engine counts each tile at that corner whatever
+# other tile runs stand under build/signoff.
 POWER_CORNERS ?= SS TT FF
-power_run = $(SIGNOFF) run signoff/$(1)_power.toml -D corner=$(2) --only $(3) -j $(SIGNOFF_JOBS) \
-                --out $(BUILD)/signoff/power_$(2)/$(1) > $(BUILD)/signoff/power_$(2)_$(1).log 2>&1
+
+# $(1) configuration, $(2) corner, $(3) checks, $(4) further options. Each
+# run leaves its log and exit status beside its folder.
+power_run = ( $(SIGNOFF) run signoff/$(1)_power.toml -D corner=$(2) --only $(3) -j $(SIGNOFF_JOBS) $(4) \
+                  --out $(BUILD)/signoff/power_$(2)/$(1) > $(BUILD)/signoff/power_$(2)_$(1).log 2>&1; \
+              status=$$?; echo $$status > $(BUILD)/signoff/power_$(2)_$(1).status; exit $$status )
+
+# $(1) tile configuration, $(2) corner
+power_tile_report = -D tile_report=$(BUILD)/signoff/power_$(2)/$(1)/report.json
 
 # $(1) tile configuration, $(2) engine configuration
 define power_corners
-	@rm -rf $(BUILD)/signoff/$(1)
 	@mkdir -p $(BUILD)/signoff
 	@for corner in $(POWER_CORNERS); do \
+	    rm -f $(BUILD)/signoff/power_$${corner}_$(2).status $(BUILD)/signoff/power_$${corner}_$(2).log; \
 	    { $(call power_run,$(1),$${corner},power$(COMMA)ir$(COMMA)lvs) && \
-	      $(call power_run,$(2),$${corner},power$(COMMA)ir); \
-	      echo $$? > $(BUILD)/signoff/power_$${corner}_$(2).status; } & \
+	      $(call power_run,$(2),$${corner},power$(COMMA)ir,$(call power_tile_report,$(1),$${corner})); } & \
 	done; wait
 	@failed=0; for corner in $(POWER_CORNERS); do \
 	    tail -n 1 $(BUILD)/signoff/power_$${corner}_$(1).log $(BUILD)/signoff/power_$${corner}_$(2).log 2>/dev/null; \
-	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(2).status)" = 0 ] || failed=1; \
+	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(2).status 2>/dev/null)" = 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
 endef
 
@@ -280,21 +349,22 @@ final-fold: fold-final-engine fold-handoff-engine
 handoff-fold: final-fold
 
 # Power and IR drop of an engine on the release tile at each corner, each
-# beside the release tile's run of the same corner, which power-corners
-# leaves in that corner's folder and which runs here where it is missing.
+# given the release tile's run of the same corner. power-corners leaves that
+# run in the corner's folder, and it runs again here where it failed, is
+# missing or is older than the tile's GDS.
 # $(1) engine configuration
 define power_corners_release_tile
-	@rm -rf $(BUILD)/signoff/tile
 	@mkdir -p $(BUILD)/signoff
 	@for corner in $(POWER_CORNERS); do \
-	    { { [ -f $(BUILD)/signoff/power_$${corner}/tile/report.json ] || \
+	    rm -f $(BUILD)/signoff/power_$${corner}_$(1).status $(BUILD)/signoff/power_$${corner}_$(1).log; \
+	    { { [ "$$(cat $(BUILD)/signoff/power_$${corner}_tile.status 2>/dev/null)" = 0 ] && \
+	        [ $(BUILD)/signoff/power_$${corner}/tile/report.json -nt $(BUILD)/tile/6_final.gds ] || \
 	        $(call power_run,tile,$${corner},power$(COMMA)ir$(COMMA)lvs); } && \
-	      $(call power_run,$(1),$${corner},power$(COMMA)ir); \
-	      echo $$? > $(BUILD)/signoff/power_$${corner}_$(1).status; } & \
+	      $(call power_run,$(1),$${corner},power$(COMMA)ir,$(call power_tile_report,tile,$${corner})); } & \
 	done; wait
 	@failed=0; for corner in $(POWER_CORNERS); do \
-	    tail -n 1 $(BUILD)/signoff/power_$${corner}_$(1).log; \
-	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(1).status)" = 0 ] || failed=1; \
+	    tail -n 1 $(BUILD)/signoff/power_$${corner}_$(1).log 2>/dev/null; \
+	    [ "$$(cat $(BUILD)/signoff/power_$${corner}_$(1).status 2>/dev/null)" = 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
 endef
 
@@ -328,6 +398,25 @@ check-own-wide: final-wide
 	@echo "check-own-wide: PASS"
 
 .PHONY: check-own-wide
+
+# ---- Area-recovered tile and engine ----------------------------------------
+
+# tile_compact and engine_compact build in build/compact (flow/compact.mk).
+# The engine counts each tile with tile_compact's run of the same corner.
+power-corners-compact: final-compact
+	$(call power_corners,tile_compact,engine_compact)
+
+# The project's own checks on both levels: the floorplan checks on the placed
+# databases, then the strip's checks in a view of the build folder with
+# both compact levels, against the strip's targets (Holyhead-SWA Engine
+# Specification, section 21).
+check-own-compact: final-compact
+	+@$(MAKE) --no-print-directory check-floorplan-compact-tile
+	+@$(MAKE) --no-print-directory check-floorplan-compact-engine
+	+@$(MAKE) --no-print-directory check-own-compact-view
+	@echo "check-own-compact: PASS"
+
+.PHONY: power-corners-compact check-own-compact
 
 # ---- Spare-cell base and metal-only change ---------------------------------
 

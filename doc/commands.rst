@@ -84,23 +84,37 @@ once, in step 4. Step 7 already includes the floorplan checks of steps 8 and 9.
 
 ``make signoff`` builds every level of both grades, the engine in two rows, the spare-cell base, revision 2
 in metal and the derivative with 256x256 ring SRAMs from its sources to GDS, and runs the sign-off command on
-all nine configurations and the project's
-own checks on each engine. Each sign-off run writes its results to build/signoff/NAME and its log to
-build/signoff/NAME.log. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off command after a change
+all nine released configurations and the project's own checks on each engine. The compact levels, tile_compact
+and engine_compact, then follow as the last group, built, judged and checked in the same order. Each sign-off
+run writes its results to build/signoff/NAME, its log to build/signoff/NAME.log and its exit status to
+build/signoff/NAME.status. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off command after a change
 that moves the recorded figures, and ``SIGNOFF_FLAGS=--release`` passes ``--release`` for a release run.
+
+A release run is ``make signoff SIGNOFF_FLAGS=--release`` followed by ``make check-faults``, and needs no
+attention. A failed sign-off run, power run or own check does not stop the steps after it. Each run and step
+writes one line to build/signoff/verdicts.txt, with its exit status and the last line of its log, and make fails
+at the end if any status is not 0. A failed build in step 1 stops the run at once, because no level could be
+judged on it. Each stage writes its start, its end and its length in seconds to build/signoff/stages.txt, from
+which the run's record gives the wall time of each stage. ``make -n signoff`` lists the steps without writing
+any log, status or verdict.
+
+No step runs more than three configurations at once, each with SIGNOFF_JOBS jobs. Four engine runs side by
+side took more than the release machine's 47 GB in run 21, and three fit. A group of three at the default of
+4 jobs takes 12 of the machine's 15 cores.
 
 The steps of ``make signoff`` are listed below in the order in which they run.
 
 ==  ==================================================  ==========================================================
 #   Targets                                             What they do
 ==  ==================================================  ==========================================================
-1   ``final-tile``, ``views-tile``, ``final-engine``,   every level to GDS with its hand-off views
+1   ``final-tile``, ``views-tile``, ``final-engine``,   every released level to GDS with its hand-off views
     ``handoff``, ``final-eco``, ``handoff-eco``,
     ``final-fast``, ``final-fold``, ``final-spare``,
     ``handoff-spare``, ``final-metal``,
-    ``handoff-metal``, ``final-wide``, ``handoff-wide``
-2   ``power-corners``, ``power-corners-fast``,          power and IR drop of every level at SS, TT and FF
-    ``power-corners-fold``, ``power-corners-spare``,
+    ``handoff-metal``, ``final-wide``,
+    ``handoff-wide``
+2   ``power-corners``, ``power-corners-fast``,          power and IR drop of every released level at SS, TT and
+    ``power-corners-fold``, ``power-corners-spare``,    FF, each engine with its tile's run of the same corner
     ``power-corners-metal``, ``power-corners-wide``
 3   sign-off command on tile and tile_fast              both tiles side by side, ahead of the engines, whose
                                                         levels check reads the tiles' reports
@@ -111,13 +125,21 @@ The steps of ``make signoff`` are listed below in the order in which they run.
 6   sign-off command on engine_wide                     alone, since at most three engines fit the memory
 7   ``power-groups-fast``                               power of both levels of the 1.25 GHz grade by group and
                                                         by unit
-8   ``check-own``, ``check-own-eco``,                   the project's own checks on each engine (section 5)
-    ``check-own-fast``, ``check-own-fold``,
+8   ``check-own``, ``check-own-eco``,                   the project's own checks on each released engine
+    ``check-own-fast``, ``check-own-fold``,             (section 5)
     ``check-own-spare``, ``check-own-metal``,
     ``check-own-wide``
+9   ``final-compact``, ``handoff-compact``              both compact levels to GDS with their hand-off views
+10  ``power-corners-compact``                           power and IR drop of both compact levels at SS, TT and FF
+11  sign-off command on tile_compact                    alone, ahead of engine_compact, whose levels check reads
+                                                        its report
+12  sign-off command on engine_compact                   alone
+13  ``check-own-compact``                               the project's own checks on the compact levels
 ==  ==================================================  ==========================================================
 
-``make check-faults`` is not part of ``make signoff``. It is run after it, on the databases that it builds.
+In stages.txt, step 1 is named ``build``, the other steps of make targets after their targets, and those of
+the sign-off command ``signoff`` followed by the configurations. ``make check-faults`` is not part of ``make signoff``. It is run after it, on
+the databases that it builds.
 
 4 Release Levels
 ================
@@ -150,7 +172,8 @@ Target                                       What it does
 ``views-commit-engine``                      copies only the engine's abstract and models, for a derivative that
                                              reads the release tile
 ``power-corners``                            power and IR drop of both levels at SS, TT and FF, one folder for
-                                             each corner
+                                             each corner, the engine's run given the tile's run of its corner
+                                             by ``-D tile_report``
 ===========================================  =======================================================================
 
 4.1 Hand-off Views

@@ -8,9 +8,9 @@ name    = "engine_wide-power-$corner"
 [vars]
 corner = "SS"
 
-# Each tile counts with the power of a tile run beside this one that names
-# the same GDS. Give each corner a folder of its own for the tile's run and
-# this one, and check the note on the tile's power, since a tile run
-# directly under build/signoff is seen as well.
+# Each tile counts with the power of the run at tile_report, by default the
+# tile's own sign-off run at TT. A run at another corner must be given the
+# tile's run of that corner with -D tile_report=..., as the power-corners
+# targets do, or the tile counts with its typical power.
 [power]
 corner = "$corner"

@@ -105,7 +105,7 @@ integration and of sign-off, is described in [Holyhead-SWA Build Commands](doc/c
 | Command | What it does |
 |---|---|
 | `make ci` | Runs the steps of continuous integration, which .ci/run calls on every landing. |
-| `make signoff` | Builds every level to GDS and runs sign-off on all eight configurations and the project's own checks on each engine. |
+| `make signoff` | Builds every level to GDS and runs sign-off on all eleven configurations, the nine released and the two compact levels, with the project's own checks on every engine. |
 | `make handoff` | Writes the hand-off views of the tile and the frozen engine into build/handoff. |
 | `make check-own` | Runs the project's own checks on the tile and the frozen engine. |
 | `make sim` | Runs every bench run of the engine's RTL in two states and in four states. |

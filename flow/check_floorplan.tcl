@@ -90,6 +90,13 @@ report_check keepouts $faults "$checked cells"
 lassign [pin_order_faults $::flow_dir/pins.cfg $level] faults listed
 report_check pins $faults "[dict size $listed] pins"
 
+# A level rebuilt in another width names the released abstract whose pins
+# it keeps.
+if {[info exists ::released_pins]} {
+  lassign [released_pin_faults $::released_pins] faults compared
+  report_check "released pins" $faults "$compared pins against $::released_pins"
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -718,3 +718,72 @@ check-faults-wide:
 	    && echo "check-faults-wide: PASS" || { echo "check-faults-wide: FAIL"; exit 1; }
 
 .PHONY: check-floorplan-wide check-view-wide check-own-wide-view check-faults-wide $(WIDE_FAULT_TARGETS)
+
+# ---- Area-recovered tile and engine ----------------------------------------
+
+# The floorplan checks of tile_compact, whose settings name the released
+# abstract that its pins keep, and of engine_compact, which is laid out as
+# engine_wide, each run on any of their placed databases
+FLOORPLAN_DB_compact_tile   ?= $(BUILD)/compact/tile/3_place.odb
+FLOORPLAN_DB_compact_engine ?= $(BUILD)/compact/top/engine/3_place.odb
+
+check-floorplan-compact-tile:
+	@mkdir -p $(CHECK_DIR)
+	@$(call layout_env,tile) GRADE=compact LEVEL=tile CHECK_INPUT=$(FLOORPLAN_DB_compact_tile) $(PNR_RUN) \
+	    flow/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan_compact_tile.log 2>&1; status=$$?; \
+	    grep -h '^check\|^  ' $(CHECK_DIR)/check_floorplan_compact_tile.log \
+	        || tail -n 5 $(CHECK_DIR)/check_floorplan_compact_tile.log; \
+	    exit $$status
+
+check-floorplan-compact-engine:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-floorplan-wide \
+	    FLOORPLAN_DB_wide=$(FLOORPLAN_DB_compact_engine) TILE_BUILD=$(BUILD)/compact/tile
+
+# The strip's checks and targets on both levels, in a view of the build
+# folder whose tile/ is tile_compact's folder and whose engine/ and handoff/
+# are engine_compact's, with engine_wide's SRAMs and constraints and the
+# compact RTL
+COMPACT_CHECK_VIEW := $(BUILD)/compact/check_view
+COMPACT_CHECK_DIR  := $(BUILD)/compact/checks
+COMPACT_TARGET_IR  ?= $(BUILD)/signoff/engine_compact/report.json
+COMPACT_CHECK_VARS  = BUILD=$(COMPACT_CHECK_VIEW) CHECK_SRAMS="fakeram7_256x256 fakeram7_128x64" \
+                      SDC_engine=constraints/engine_wide.func.sdc \
+                      XPROP_FILES_tile_rtl="$(call design_list,designs/tile_compact.json,files)" \
+                      XPROP_FILES_engine_rtl="$(call design_list,designs/engine_compact.json,files)" \
+                      TARGET_IR_tile=$(BUILD)/signoff/tile_compact/report.json TARGET_IR_engine=$(COMPACT_TARGET_IR)
+
+check-view-compact:
+	@rm -rf $(COMPACT_CHECK_VIEW)
+	@mkdir -p $(COMPACT_CHECK_VIEW)
+	@ln -s ../tile $(COMPACT_CHECK_VIEW)/tile
+	@ln -s ../top/engine $(COMPACT_CHECK_VIEW)/engine
+	@ln -s ../top/handoff $(COMPACT_CHECK_VIEW)/handoff
+
+check-own-compact-view: check-view-compact
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory check-own $(COMPACT_CHECK_VARS) CHECK_DIR=$(COMPACT_CHECK_DIR) \
+	    && echo "check-own-compact-view: PASS" || { echo "check-own-compact-view: FAIL"; exit 1; }
+
+# A west pin of the tile 0.144 um north of its released place
+fault-floorplan-compact-pin:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_compact_tile) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_tile.odb FAULT_PIN=feed_in_kdata[0] \
+	    FAULT_SHIFT=0.144 $(PNR_RUN) tests/faults/pin_shift.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-compact-tile FLOORPLAN_DB_compact_tile=$(FAULT_DIR)/$@/swa_tile.odb,^  feed_in_kdata\[0\] is M4)
+
+# Tile 7 of the engine 8.64 um further east leaves a channel wider than 10 um.
+fault-floorplan-compact-channel:
+	@mkdir -p $(FAULT_DIR)/$@
+	@FAULT_INPUT=$(FLOORPLAN_DB_compact_engine) FAULT_OUTPUT=$(FAULT_DIR)/$@/swa_engine.odb FAULT_MACROS=u_tile_7 \
+	    FAULT_SHIFT=8.64 $(PNR_RUN) tests/faults/macro_shift.tcl > $(FAULT_DIR)/$@/damage.log 2>&1 \
+	    || { tail -n 5 $(FAULT_DIR)/$@/damage.log; exit 1; }
+	$(call expect_failure,$@,check-floorplan-compact-engine FLOORPLAN_DB_compact_engine=$(FAULT_DIR)/$@/swa_engine.odb,channel west of u_tile_7 is wider than 10 um)
+
+COMPACT_FAULT_TARGETS := fault-floorplan-compact-pin fault-floorplan-compact-channel
+
+check-faults-compact:
+	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(COMPACT_FAULT_TARGETS) CHECK_DIR=$(COMPACT_CHECK_DIR) \
+	    && echo "check-faults-compact: PASS" || { echo "check-faults-compact: FAIL"; exit 1; }
+
+.PHONY: check-floorplan-compact-tile check-floorplan-compact-engine check-view-compact check-own-compact-view
+.PHONY: check-faults-compact $(COMPACT_FAULT_TARGETS)

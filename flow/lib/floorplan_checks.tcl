@@ -486,3 +486,57 @@ proc check_layers {} {
   }
   report_check layers $faults "signals to $::top_signal_layer, supplies to $::top_supply_layer, $wires wires"
 }
+
+# ---- Released pins ---------------------------------------------------------
+
+# A level rebuilt in another width keeps the released abstract's signal
+# pins: west pins in place, east pins by the width change, north and south
+# pins by half of it. Returns the faults and the number of pins compared.
+proc released_pin_faults {lef_file} {
+  set source [open $lef_file]
+  set text [read $source]
+  close $source
+  if {![regexp {\n\s*SIZE ([\d.]+) BY ([\d.]+) ;} $text -> old_width old_height]} {
+    return [list [list "no SIZE in $lef_file"] 0]
+  }
+  set dbu [$::block getDefUnits]
+  set die [$::block getDieArea]
+  set shift [expr {[$die dx] - round($old_width * $dbu)}]
+  set faults {}
+  set compared 0
+  foreach {match name body} [regexp -all -inline {\n\s*PIN (\S+)\n(.*?)\n\s*END \1} $text] {
+    if {[regexp {USE (POWER|GROUND)} $body]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+      lappend faults "$name has no shape in $lef_file"
+      continue
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 == 0} {
+      set move 0
+    } elseif {$bx1 == round($old_width * $dbu)} {
+      set move $shift
+    } else {
+      set move [expr {$shift / 2}]
+    }
+    set expected [list [expr {$bx0 + $move}] $by0 [expr {$bx1 + $move}] $by1]
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set shape [lindex [$pin getBoxes] 0]
+    set found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set found_layer [[$shape getTechLayer] getName]
+    incr compared
+    if {$found ne $expected || $found_layer ne $layer} {
+      lappend faults [format "%s is %s (%s), released %s (%s) moved by %.3f um" $name $found_layer \
+        [join [lmap value $found {format %.3f [expr {double($value) / $dbu}]}]] $layer \
+        [join [lmap value $expected {format %.3f [expr {double($value) / $dbu}]}]] [expr {double($move) / $dbu}]]
+    }
+  }
+  return [list $faults $compared]
+}

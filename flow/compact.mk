@@ -86,3 +86,96 @@ views-commit-compact: handoff-compact
 	+$(COMPACT_ENGINE_MAKE) views-commit-engine
 
 .PHONY: compact-sources sim-compact compact-handoff-tile final-compact handoff-compact views-commit-compact
+
+# ---- Lockstep bench --------------------------------------------------------
+
+# The released tile and tile_compact run side by side on the same inputs,
+# and every output port is compared in every cycle. The compact tile's nine
+# modules are copied under a prefix, so that both tiles elaborate in one
+# bench. Both read the released packages and library modules, which the
+# patched copy must hold unchanged.
+LOCKSTEP          := $(COMPACT)/lockstep
+LOCKSTEP_TOP      := tile_lockstep_tb
+LOCKSTEP_MODULES  := swa_tile swa_accumulators swa_dot_product swa_drain_buffer swa_feed_reg \
+                     swa_fp8_decode swa_query_reg swa_softmax swa_weight_value
+LOCKSTEP_SHARED   := rtl/swa_pkg.sv rtl/swa_tables_pkg.sv rtl/lib/swa_clock_gate.sv rtl/lib/swa_check_enable.sv
+LOCKSTEP_CELLS     = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LOCKSTEP_NAMES    := $(shell echo $(LOCKSTEP_MODULES) | tr ' ' '|')
+
+# Cycles of each run. A random run fails unless every lane has seen each of
+# the 65,536 pairs of key and query codes.
+LOCKSTEP_SEED            ?= 1
+LOCKSTEP_RANDOM          ?= 4000000
+LOCKSTEP_DIRECTED        ?= 1000000
+LOCKSTEP_FOUR_RANDOM     ?= 2000000
+LOCKSTEP_FOUR_DIRECTED   ?= 400000
+
+# Prefixed copy of a compact tile and the bench's file list
+#   $(1) source folder of the compact tile, $(2) work folder
+define lockstep_prepare
+	@rm -rf $(2)
+	@mkdir -p $(2)/compact
+	@for file in $(LOCKSTEP_SHARED); do \
+	    cmp -s $$file $(1)/$$file || { echo "FAIL  $(1)/$$file differs from $$file"; exit 1; }; \
+	done
+	@for module in $(LOCKSTEP_MODULES); do \
+	    sed -E 's/\b($(LOCKSTEP_NAMES))\b/compact_\1/g' $(1)/rtl/tile/$$module.sv \
+	        > $(2)/compact/compact_$$module.sv || exit 1; \
+	done
+	@printf '%s\n' $(LOCKSTEP_CELLS) $(LOCKSTEP_SHARED) $(addprefix rtl/tile/,$(LOCKSTEP_MODULES:=.sv)) \
+	    $(addprefix $(2)/compact/compact_,$(LOCKSTEP_MODULES:=.sv)) tests/compact/tile_lockstep_tb.sv > $(2)/files.f
+endef
+
+# Two-state runs from a random start state
+#   $(1) work folder, $(2) expected verdict (pass or fail)
+define lockstep_two_state
+	@$(call sim_two_state_build,$(LOCKSTEP_TOP),$(1)/files.f,$(1)/two_state) > $(1)/two_state_build.log 2>&1 \
+	    || { tail -n 30 $(1)/two_state_build.log; exit 1; }
+	@failed=0; \
+	 tests/compact/lockstep_run.sh $(1)/two_state_random.log "two-state random" $(2) \
+	     $(call sim_two_state_run,$(LOCKSTEP_TOP),$(1)/files.f,$(1)/two_state,$(LOCKSTEP_SEED)) \
+	     +test=random +cycles=$(LOCKSTEP_RANDOM) +seed=$(LOCKSTEP_SEED) || failed=1; \
+	 tests/compact/lockstep_run.sh $(1)/two_state_directed.log "two-state directed" $(2) \
+	     $(call sim_two_state_run,$(LOCKSTEP_TOP),$(1)/files.f,$(1)/two_state,$(LOCKSTEP_SEED)) \
+	     +test=directed +cycles=$(LOCKSTEP_DIRECTED) +seed=$(LOCKSTEP_SEED) || failed=1; \
+	 [ $$failed -eq 0 ]
+endef
+
+# Four-state runs from unknown, each built and run by one command
+#   $(1) work folder
+define lockstep_four_state
+	@failed=0; \
+	 tests/compact/lockstep_run.sh $(1)/four_state_random.log "four-state random" pass \
+	     $(call sim_four_state_run,$(LOCKSTEP_TOP),$(1)/files.f) \
+	     +test=random +cycles=$(LOCKSTEP_FOUR_RANDOM) +seed=$(LOCKSTEP_SEED) || failed=1; \
+	 tests/compact/lockstep_run.sh $(1)/four_state_directed.log "four-state directed" pass \
+	     $(call sim_four_state_run,$(LOCKSTEP_TOP),$(1)/files.f) \
+	     +test=directed +cycles=$(LOCKSTEP_FOUR_DIRECTED) +seed=$(LOCKSTEP_SEED) || failed=1; \
+	 [ $$failed -eq 0 ]
+endef
+
+sim-compact-lockstep: $(COMPACT)/sources.done
+	$(call lockstep_prepare,$(COMPACT_SRC),$(LOCKSTEP)/bench)
+	$(call lockstep_two_state,$(LOCKSTEP)/bench,pass)
+	$(call lockstep_four_state,$(LOCKSTEP)/bench)
+	@echo "sim-compact-lockstep: PASS"
+
+# Each fault patch goes over a copy of the compact sources, and its target
+# passes only when the bench reports the mismatch in both two-state runs.
+LOCKSTEP_FAULTS := $(patsubst tests/faults/compact_lockstep_%.patch,%,$(wildcard tests/faults/compact_lockstep_*.patch))
+
+fault-compact-lockstep-%: $(COMPACT)/sources.done
+	@rm -rf $(LOCKSTEP)/fault_$*_src
+	@mkdir -p $(LOCKSTEP)/fault_$*_src
+	@cp -r $(COMPACT_SRC)/rtl $(LOCKSTEP)/fault_$*_src/rtl
+	@patch -s -p1 -d $(LOCKSTEP)/fault_$*_src < tests/faults/compact_lockstep_$*.patch \
+	    || { echo "tests/faults/compact_lockstep_$*.patch does not apply"; exit 1; }
+	$(call lockstep_prepare,$(LOCKSTEP)/fault_$*_src,$(LOCKSTEP)/fault_$*)
+	$(call lockstep_two_state,$(LOCKSTEP)/fault_$*,fail)
+	@echo "fault $@: caught"
+
+fault-compact-lockstep: $(addprefix fault-compact-lockstep-,$(LOCKSTEP_FAULTS))
+	@[ -n "$(LOCKSTEP_FAULTS)" ] || { echo "fault-compact-lockstep: FAIL, no fault patch"; exit 1; }
+	@echo "fault-compact-lockstep: PASS, $(words $(LOCKSTEP_FAULTS)) faults caught"
+
+.PHONY: sim-compact-lockstep fault-compact-lockstep

@@ -78,20 +78,62 @@ tables-check:
 
 # ---- Continuous integration ------------------------------------------------
 
-# Sign-off checks of every landing, and the flow through placement of both
-# levels, each placed netlist proved against the RTL and held to its
-# constraints by an early sign-off run. scripts/ci.sh runs the steps below
-# in turn, goes on past a failed one and prints the count at the end.
-SIGNOFF     ?= signoff
+# Sign-off checks of every landing, and the flow through placement of every
+# level, each placed netlist proved against the RTL and held to its
+# constraints by an early sign-off run. scripts/ci.sh runs ci-prepare alone,
+# then the groups below side by side, each group's steps of CI_STEPS in turn.
+# It goes on past a failed step, prints each step's log whole when the step
+# ends, with its time, and fails at the end if any step failed.
+SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_CHECKS   ?= lock,design,bench,coverage,mutants
-CI_STEPS    ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
-               equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
-               ci-early-engine-fast ci-fold fold-check-engine ci-early-fold ci-spare ci-metal \
-               ci-wide wide-check-engine wide-equiv-place-engine ci-early-wide
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
+CI_STEPS     ?= tables-check model-test ci-engine ci-eco ci-tile ci-fast layout check-tile check-engine \
+                equiv-place-tile equiv-place-engine ci-early-tile ci-early-engine ci-early-tile-fast \
+                ci-early-engine-fast ci-fold fold-check-engine ci-early-fold ci-spare ci-metal \
+                ci-wide wide-check-engine wide-equiv-place-engine ci-early-wide ci-compact \
+                compact-check-tile compact-equiv-place-tile ci-early-compact sim-compact-lockstep
+
+# Groups that run side by side. Steps that build in the same folder stand in
+# one group, because two makes that build one file at once overwrite each
+# other. All that two groups read in common, ci-prepare builds first.
+CI_GROUPS           := engine levels derivatives
+CI_GROUP_engine     := tables-check model-test ci-engine
+CI_GROUP_levels     := layout check-tile check-engine equiv-place-tile equiv-place-engine ci-early-tile \
+                       ci-early-engine ci-tile ci-fast ci-early-tile-fast ci-early-engine-fast ci-fold \
+                       fold-check-engine ci-early-fold
+CI_GROUP_derivatives := ci-eco ci-spare ci-metal ci-wide wide-check-engine wide-equiv-place-engine ci-early-wide \
+                       ci-compact compact-check-tile compact-equiv-place-tile ci-early-compact sim-compact-lockstep
+
+# Threads of each group. ci-prepare runs alone and takes all twelve. The
+# groups after it take four each, twelve in all of the machine's 15 cores,
+# which leaves three for make, the sign-off command's own processes and
+# the system.
+ci_threads           = SIGNOFF_JOBS=$(1) SYNTH_THREADS=$(1) PNR_THREADS=$(1) EQUIV_THREADS=$(1) \
+                       SIM_THREADS=$(1) CHECK_THREADS=$(1)
+CI_THREADS_prepare     ?= 12
+CI_THREADS_engine      ?= 4
+CI_THREADS_levels      ?= 4
+CI_THREADS_derivatives ?= 4
+
+# A step in no group would never run, and one in two groups would run twice
+# at once.
+ci_grouped = $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+ci_group   = "$(1) $(call ci_threads,$(CI_THREADS_$(1))): $(filter $(CI_STEPS),$(CI_GROUP_$(1)))"
 
 ci:
-	@scripts/ci.sh $(CI_STEPS)
+	@[ -z "$(filter-out $(ci_grouped),$(CI_STEPS))" ] || \
+	    { echo "ci: no group holds $(filter-out $(ci_grouped),$(CI_STEPS))"; exit 1; }
+	@[ $(words $(ci_grouped)) -eq $(words $(sort $(ci_grouped))) ] || \
+	    { echo "ci: a step stands in two groups"; exit 1; }
+	@scripts/ci.sh $(BUILD)/ci "prepare $(call ci_threads,$(CI_THREADS_prepare)): ci-prepare" \
+	    $(foreach group,$(CI_GROUPS),$(call ci_group,$(group)))
+
+# What the groups read in common: the patched sources of every derivative,
+# the placed release tile and its abstract, which the engines in two rows
+# and with wide rings read, and the engine's floorplan, which gives
+# engine_wide and engine_compact their pins.
+ci-prepare: $(BUILD)/eco/sources.done $(BUILD)/grade/sources.done $(BUILD)/metal/sources.done \
+            $(BUILD)/wide/sources.done $(BUILD)/compact/sources.done abstract-tile $(BUILD)/engine/2_floorplan.odb
 
 ci-engine:
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_engine
@@ -150,6 +192,27 @@ ci-early-fold: fold-place-engine $(TILE_ABSTRACT)
 	    --out $(BUILD)/signoff/early_fold -D tile_lef=$(BUILD)/tile/swa_tile.lef \
 	    -D tile_ss=$(BUILD)/tile/swa_tile_ss.lib -D tile_tt=$(BUILD)/tile/swa_tile_tt.lib \
 	    -D tile_ff=$(BUILD)/tile/swa_tile_ff.lib
+
+# tile_compact's bench is engine_compact's bench on the same patched
+# sources, with the tile judged where it stands as dut.u_tile_0, so the
+# bench runs once, on the engine.
+ci-compact: $(BUILD)/compact/sources.done
+	$(SIGNOFF) run signoff/tile_compact.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_tile_compact
+	$(SIGNOFF) run signoff/engine_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_engine_compact
+
+# The engine's early run reads the placed compact tile's abstract. It has no
+# sign-off run of the tile to read.
+ci-early-compact: compact-place-tile compact-place-engine compact-abstract-tile
+	$(SIGNOFF) run signoff/tile_compact.toml --early $(BUILD)/compact/tile/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_tile_compact
+	$(SIGNOFF) run signoff/engine_compact.toml --early $(BUILD)/compact/top/engine/3_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_engine_compact -D tile_lef=$(BUILD)/compact/tile/swa_tile.lef \
+	    -D tile_ss=$(BUILD)/compact/tile/swa_tile_ss.lib -D tile_tt=$(BUILD)/compact/tile/swa_tile_tt.lib \
+	    -D tile_ff=$(BUILD)/compact/tile/swa_tile_ff.lib
+
+.PHONY: ci-prepare ci-compact ci-early-compact
 
 # ---- Sign-off ----------------------------------------------------------------
 

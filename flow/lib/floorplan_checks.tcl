@@ -504,7 +504,23 @@ proc released_pin_faults {lef_file} {
   set shift [expr {[$die dx] - round($old_width * $dbu)}]
   set faults {}
   set compared 0
-  foreach {match name body} [regexp -all -inline {\n\s*PIN (\S+)\n(.*?)\n\s*END \1} $text] {
+  # A pattern with a back reference takes minutes on the tile's LEF, so
+  # the pins are cut out line by line.
+  set pins {}
+  set name ""
+  foreach line [split $text "\n"] {
+    set words [regexp -inline -all {\S+} $line]
+    if {$name eq "" && [lindex $words 0] eq "PIN" && [llength $words] == 2} {
+      set name [lindex $words 1]
+      set body ""
+    } elseif {$name ne "" && $words eq [list END $name]} {
+      lappend pins $name $body
+      set name ""
+    } elseif {$name ne ""} {
+      append body $line "\n"
+    }
+  }
+  foreach {name body} $pins {
     if {[regexp {USE (POWER|GROUND)} $body]} {
       continue
     }

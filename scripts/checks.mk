@@ -423,6 +423,7 @@ FAULT_TARGETS := fault-scan-swap fault-scan-cut fault-scan-turn fault-xprop-rese
 
 check-faults:
 	@$(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory -k $(FAULT_TARGETS) check-faults-fold check-faults-wide \
+	    check-faults-compact fault-compact-lockstep \
 	    && echo "check-faults: PASS" || { echo "check-faults: FAIL"; exit 1; }
 
 # ---- All checks ------------------------------------------------------------

@@ -87,6 +87,26 @@ views-commit-compact: handoff-compact
 
 .PHONY: compact-sources sim-compact compact-handoff-tile final-compact handoff-compact views-commit-compact
 
+# ---- Held weight and shift -------------------------------------------------
+
+# Setup slack at SS through the weight and shift registers, with the buffers
+# that repair put behind them: one copy for every lane in tile_compact, a
+# copy in each lane in the released tile.
+held_paths = @PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(COMPACT)/held NUM_CORES=$(PNR_THREADS) HELD_CORNER=SS \
+                 HELD_DB=$(1)/6_final.odb HELD_SPEF=$(1)/6_final.spef HELD_SDC=$(1)/6_final.sdc \
+                 HELD_REGISTERS="$(2)" HELD_OUT=$(COMPACT)/held/$(3).tsv $(PNR_RUN) flow/held_paths.tcl \
+                 > $(COMPACT)/held/$(3).log 2>&1 || { tail -n 20 $(COMPACT)/held/$(3).log; exit 1; }; \
+             grep -h '^held paths' $(COMPACT)/held/$(3).log
+
+# Both tiles are built by their own targets first, so that no rule of
+# this make builds a file in the tile's folder.
+compact-held-paths: compact-final-tile final-tile
+	@mkdir -p $(COMPACT)/held
+	$(call held_paths,$(COMPACT)/tile,*held_weight* *held_shift*,compact)
+	$(call held_paths,$(BUILD)/tile,*lane_weight* *lane_shift*,released)
+
+.PHONY: compact-held-paths
+
 # ---- Lockstep bench --------------------------------------------------------
 
 # The released tile and tile_compact run side by side on the same inputs,

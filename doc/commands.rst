@@ -22,62 +22,88 @@ engine_fold                 build/fold/engine                   build/fold/hando
 engine_spare                build/spare                         build/spare/handoff  views/spare/
 engine_metal                build/metal                         build/metal/handoff  views/metal/
 engine_wide                 build/wide/engine                   build/wide/handoff   views/wide/
+tile_compact                build/compact/tile                  build/compact/       views/compact/
+                                                                handoff
+engine_compact              build/compact/top/engine            build/compact/top/   views/compact/
+                                                                handoff
 ==========================  ==================================  ===================  ===============
 
 Every level after the frozen engine is built from patched copies of the RTL and bench (build/eco/src,
-build/grade/src, build/metal/src and build/wide/src), so that rtl/ and tb/ stay as the frozen engine's. Every engine outside
-the 1.25 GHz grade reads the release tile from build/tile.
+build/grade/src, build/metal/src, build/wide/src and build/compact/src), so that rtl/ and tb/ stay as the
+frozen engine's. Every engine outside the 1.25 GHz grade and engine_compact reads the release tile from
+build/tile, and engine_compact reads tile_compact from build/compact/tile.
 
 2 Continuous Integration
 ========================
 
-``make ci`` is the test command of continuous integration, which .ci/run calls on every landing. It runs the
-steps of CI_STEPS in the Makefile one after another, goes on past a failed step, and ends with the list of
-failed steps and the count of passed and failed ones. It fails when any step fails. The sign-off checks of a
-step are runs of the sign-off command with ``--only`` or ``--early`` on the configuration named.
+``make ci`` is the test command of continuous integration, which .ci/run calls on every landing. It first
+runs ``ci-prepare`` alone at 12 threads, which builds what the later steps read in common: the patched sources
+of every derivative, the placed release tile with its abstract and models, and the engine's floorplan. Three
+groups of steps then run side by side at 4 threads each (SIGNOFF_JOBS, SYNTH_THREADS, PNR_THREADS,
+EQUIV_THREADS, SIM_THREADS and CHECK_THREADS), each group's steps one after another. Steps that build in the
+same folder stand in the same group, so that no two makes write one file at once. A failed step does not stop
+the others. Each step's log goes to build/ci/STEP.log and is printed whole when the step ends, and the run ends
+with a table of each group's wall time and each step's time and result. It fails when any step fails. The sign-
+off checks of a step are runs of the sign-off command with ``--only`` or ``--early`` on the configuration
+named.
 
-The steps are listed below in the order in which they run.
+The steps of each group are listed below in the order in which they run.
 
-==  ========================  ====================================================================================
-#   Step                      What it does
-==  ========================  ====================================================================================
-1   ``tables-check``          compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
-2   ``model-test``            runs the unit tests of the reference model
-3   ``ci-engine``             runs the lock, design, bench, coverage and mutants checks on signoff/engine.toml
-4   ``ci-eco``                runs the lock, design and bench checks on signoff/engine_eco.toml, on the patched
-                              RTL and bench
-5   ``ci-tile``               runs the lock and design checks on signoff/tile.toml
-6   ``ci-fast``               runs the lock and design checks on signoff/tile_fast.toml and signoff/engine_fast.toml
-7   ``layout``                synthesizes and places the tile and the engine, writes the placed tile's abstract and
-                              models, and runs the floorplan check of both levels
-8   ``check-tile``            floorplan check of the placed tile
-9   ``check-engine``          floorplan check of the placed engine
-10  ``equiv-place-tile``      proves the placed tile's netlist equal to its RTL, with scan_en held at 0
-11  ``equiv-place-engine``    proves the placed engine's netlist equal to its RTL, with scan_en held at 0
-12  ``ci-early-tile``         early sign-off of signoff/tile.toml on the placed tile's DEF
-13  ``ci-early-engine``       early sign-off of signoff/engine.toml on the placed engine's DEF, with the placed
-                              tile's abstract and models in place of its final views
-14  ``ci-early-tile-fast``    places tile_fast in build/fast and runs its early sign-off
-15  ``ci-early-engine-fast``  places engine_fast and writes the abstract of tile_fast, then runs the early sign-off
-                              of engine_fast
-16  ``ci-fold``               runs the lock and design checks on signoff/engine_fold.toml
-17  ``fold-check-engine``     places engine_fold in build/fold and runs its own floorplan check
-18  ``ci-early-fold``         early sign-off of engine_fold on its placed DEF, with the placed release tile's
-                              abstract and models
-19  ``ci-spare``              runs the lock and design checks on signoff/engine_spare.toml
-20  ``ci-metal``              runs the lock, design and bench checks on signoff/engine_metal.toml, on revision 2's
-                              patched RTL and bench
-21  ``ci-wide``               runs the lock, design and bench checks on signoff/engine_wide.toml, on the
-                              derivative's patched RTL and bench
-22  ``wide-check-engine``     synthesizes and places engine_wide in build/wide and runs its own floorplan check
-23  ``wide-equiv-place-engine``  proves engine_wide's placed netlist equal to its RTL, with scan_en held at 0
-24  ``ci-early-wide``         early sign-off of engine_wide on its placed DEF, with the placed release tile's
-                              abstract and models
-==  ========================  ====================================================================================
+==  ============  ============================  ============================================================================
+#   Group         Step                          What it does
+==  ============  ============================  ============================================================================
+1   engine        ``tables-check``              compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
+2   engine        ``model-test``                runs the unit tests of the reference model
+3   engine        ``ci-engine``                 runs the lock, design, bench, coverage and mutants checks on
+                                                signoff/engine.toml
+4   levels        ``layout``                    synthesizes and places the tile and the engine, writes the placed tile's
+                                                abstract and models, and runs the floorplan check of both levels
+5   levels        ``check-tile``                floorplan check of the placed tile
+6   levels        ``check-engine``              floorplan check of the placed engine
+7   levels        ``equiv-place-tile``          proves the placed tile's netlist equal to its RTL, with scan_en held at 0
+8   levels        ``equiv-place-engine``        proves the placed engine's netlist equal to its RTL, with scan_en held at 0
+9   levels        ``ci-early-tile``             early sign-off of signoff/tile.toml on the placed tile's DEF
+10  levels        ``ci-early-engine``           early sign-off of signoff/engine.toml on the placed engine's DEF, with the
+                                                placed tile's abstract and models in place of its final views
+11  levels        ``ci-tile``                   runs the lock and design checks on signoff/tile.toml
+12  levels        ``ci-fast``                   runs the lock and design checks on signoff/tile_fast.toml and
+                                                signoff/engine_fast.toml
+13  levels        ``ci-early-tile-fast``        places tile_fast in build/fast and runs its early sign-off
+14  levels        ``ci-early-engine-fast``      places engine_fast and writes the abstract of tile_fast, then runs the
+                                                early sign-off of engine_fast
+15  levels        ``ci-fold``                   runs the lock and design checks on signoff/engine_fold.toml
+16  levels        ``fold-check-engine``         places engine_fold in build/fold and runs its own floorplan check
+17  levels        ``ci-early-fold``             early sign-off of engine_fold on its placed DEF, with the placed release
+                                                tile's abstract and models
+18  derivatives   ``ci-eco``                    runs the lock, design and bench checks on signoff/engine_eco.toml, on the
+                                                patched RTL and bench
+19  derivatives   ``ci-spare``                  runs the lock and design checks on signoff/engine_spare.toml
+20  derivatives   ``ci-metal``                  runs the lock, design and bench checks on signoff/engine_metal.toml, on
+                                                revision 2's patched RTL and bench
+21  derivatives   ``ci-wide``                   runs the lock, design and bench checks on signoff/engine_wide.toml, on the
+                                                derivative's patched RTL and bench
+22  derivatives   ``wide-check-engine``         synthesizes and places engine_wide in build/wide and runs its own
+                                                floorplan check
+23  derivatives   ``wide-equiv-place-engine``   proves engine_wide's placed netlist equal to its RTL, with scan_en held
+                                                at 0
+24  derivatives   ``ci-early-wide``             early sign-off of engine_wide on its placed DEF, with the placed release
+                                                tile's abstract and models
+25  derivatives   ``ci-compact``                runs the lock and design checks on signoff/tile_compact.toml and the lock,
+                                                design and bench checks on signoff/engine_compact.toml
+26  derivatives   ``compact-check-tile``        synthesizes and places tile_compact in build/compact and runs its own
+                                                floorplan check, with the released pins
+27  derivatives   ``compact-equiv-place-tile``  proves tile_compact's placed netlist equal to its RTL, with scan_en held
+                                                at 0
+28  derivatives   ``ci-early-compact``          places engine_compact and writes the abstract of the placed compact tile,
+                                                then runs the early sign-off of both levels
+29  derivatives   ``sim-compact-lockstep``      runs the released tile and tile_compact side by side in two and four
+                                                states and compares every output in every cycle
+==  ============  ============================  ============================================================================
 
 The checks of step 3 are those of CI_CHECKS, which can be given on the command line. engine_fast, engine_fold
 and engine_spare have no bench step. They are built from the ECO engine's patched sources, whose bench CI runs
-once, in step 4. Step 7 already includes the floorplan checks of steps 8 and 9.
+once, in step 18. tile_compact's bench is engine_compact's bench on the same patched sources, so it runs once,
+in step 25. Step 4 already includes the floorplan checks of steps 5 and 6.
 
 3 Sign-off
 ==========

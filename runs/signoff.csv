@@ -15,6 +15,22 @@ engine,setup_slack_ns,0.025743
 engine,synth_cells,14225
 engine,timed_endpoints,22530
 engine,wire_length_um,244997
+engine_compact,bench_block_cycles,1208
+engine_compact,bench_lanes,8
+engine_compact,block_cycles_ratio,1
+engine_compact,cell_area_um2,3268.09
+engine_compact,core_area_um2,88568
+engine_compact,die_area_um2,88568
+engine_compact,excepted_endpoints,68
+engine_compact,exceptions,12
+engine_compact,hold_slack_ns,0.009895
+engine_compact,max_delays_ns,0.8889
+engine_compact,period_ns,0.8889
+engine_compact,power_mw,136.533
+engine_compact,setup_slack_ns,0.037279
+engine_compact,synth_cells,14071
+engine_compact,timed_endpoints,22462
+engine_compact,wire_length_um,254609
 engine_eco,bench_block_cycles,1208
 engine_eco,bench_lanes,8
 engine_eco,block_cycles_ratio,1
@@ -125,6 +141,20 @@ tile,setup_slack_ns,0.03566
 tile,synth_cells,17883
 tile,timed_endpoints,28048
 tile,wire_length_um,134447
+tile_compact,bench_block_cycles,1208
+tile_compact,bench_lanes,8
+tile_compact,cell_area_um2,3803.64
+tile_compact,core_area_um2,6602.76
+tile_compact,die_area_um2,6602.76
+tile_compact,excepted_endpoints,0
+tile_compact,exceptions,2
+tile_compact,hold_slack_ns,0.008263
+tile_compact,period_ns,0.8889
+tile_compact,power_mw,8.81936
+tile_compact,setup_slack_ns,0.042922
+tile_compact,synth_cells,19150
+tile_compact,timed_endpoints,26808
+tile_compact,wire_length_um,134258
 tile_fast,bench_block_cycles,1208
 tile_fast,bench_lanes,8
 tile_fast,cell_area_um2,4040.05

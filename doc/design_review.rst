@@ -356,3 +356,142 @@ them sound.
 |     | west region, not 0.43, and the released row is |          | 183.6 um).                                     | check of check-own-wide.       |
 |     | 183.6 um.                                      |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+8 Review of the Area-Recovered Tile and Engine
+==============================================
+
+The plan of tile_compact and engine_compact (Holyhead-SWA Engine Specification, section 21) was reviewed
+before it was filed, from the requirements, the released specification and run records, the floorplan scripts,
+the sign-off command's levels and frozen checks and the locked limits. That review found four serious faults
+and one minor, listed below. It checked the tile width of 50.112 um on the 0.432 um grid, the outline of
+672.192 x 131.76 um, the tile's supply straps clear of clk and scan_en, the pins and clock root in the west
+region, the frozen check on a shorter die, the clock budgets with a shorter trunk, neighbour hold across the
+6.048 um channels and the taps within 25 um, and found them sound. The trials and runs that followed are
+recorded in Run 27: Area-Recovered Tile and Engine.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
++=====+================================================+==========+================================================+================================+
+| A1  | The area goals of 6,603 um2 and 88,600 um2     | serious  | None to the goals, which are the aim of the    | Section 21.4 gives the         |
+|     | admit one tile width, 50.112 um, and the       |          | work and were set before any candidate was     | arithmetic. The die-area and   |
+|     | engine built from it. In the band of 58%       |          | studied. Candidates worth at least 170.6 um2   | utilization checks of the      |
+|     | within one point that core holds at most       |          | had to be shown before any was built (section  | sign-off runs of tile_compact  |
+|     | 3,895.6 um2 of routed cells, 170.6 um2 (4.2%)  |          | 21.3). A goal that three well-founded attempts | and engine_compact.            |
+|     | less than the released tile. A saving of 150   |          | miss stays pending with the best legal         |                                |
+|     | um2 leaves the tile at 59.3%, out of band, and |          | outline.                                       |                                |
+|     | the next column (50.544 um) misses both goals. |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| A2  | The released tile's recorded power of 10.2945  | serious  | The goals are the recorded 10.2945 and 148.267 | The power checks of both       |
+|     | mW is over a goal of 10.29 mW, so a tile of    |          | mW. Run 27 gives the top's own power (power_mw | sign-off runs, and the         |
+|     | equal power fails. The engine's figure adds    |          | less macro_power_mw) of engine_wide and        | comparison in Run 27.          |
+|     | the top's own power to eight times the tile    |          | engine_compact side by side, and a rise is a   |                                |
+|     | run's (148.267 = 65.911 + 8 x 10.2945 mW), so  |          | fault (section 21.5).                          |                                |
+|     | a tile 0.3 mW lower hides a rise of 2.4 mW in  |          |                                                |                                |
+|     | the top.                                       |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| A3  | The level lookup takes a complete run before a | serious  | The tile macro of each engine configuration    | Shown once in Run 27: with the |
+|     | partial one, whatever its date, so the power   |          | takes its report from the variable             | tile's TT run present,         |
+|     | run of an engine at SS or FF used the tile's   |          | tile_report, which defaults to the tile's own  | engine_wide's FF power run     |
+|     | TT sign-off run unless that folder was         |          | sign-off run. Every power target passes the    | counts the tile at its FF      |
+|     | removed. Left in place, it puts engine_wide at |          | tile report of its corner, and no target       | power (176.37 mW, the recorded |
+|     | about 151.3 mW at FF against 176.37 mW, and    |          | removes the folder of another run.             | figure). make power-corners    |
+|     | the VSS drop at u_tile_7 is judged on 23% less |          |                                                | and power-corners-compact.     |
+|     | tile current while every check passes.         |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| A4  | In a release run a pending row fails the goals | serious  | make signoff runs every step, writes each      | The release 1.8 run, whose     |
+|     | check, so a missed compact goal gives SIGNOFF  |          | verdict to build/signoff/verdicts.txt and the  | record is still to be written. |
+|     | FAIL and make stops in that group. With        |          | time of each stage to stages.txt, and runs the |                                |
+|     | tile_compact beside the released tiles, no     |          | compact levels as the last group. It fails at  |                                |
+|     | engine group, own check or planted fault would |          | the end if any step failed.                    |                                |
+|     | run, and the nine released levels would get no |          |                                                |                                |
+|     | verdict.                                       |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| A5  | The baseline of 17,812 cells was the first     | minor    | Corrected in sections 21.2 and 21.6. The bump  | The IR checks of               |
+|     | synthesis, not the frozen RTL's 17,883 or the  |          | sources were generated again for the new width | engine_compact at SS, TT and   |
+|     | routed 17,532. At 672.192 um the last M9 strap |          | (scripts/bump_sources.py --width 672.192).     | FF (make                       |
+|     | of each rail and the VDD bump column at 686.6  |          |                                                | power-corners-compact).        |
+|     | um lie off the die, so the supply sources      |          |                                                |                                |
+|     | change. The release run cannot start first,    |          |                                                |                                |
+|     | because the new levels have no flow until they |          |                                                |                                |
+|     | close.                                         |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+Before the levels were built, the plan was reviewed once more by a reviewer who had no part in it and was
+given only the requirements and section 21. That review found four serious and six minor faults, listed below.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID  | Finding                                        | Severity | Fix, or reason for none                        | Coverage                       |
++=====+================================================+==========+================================================+================================+
+| P1  | No check compared the behaviour of             | serious  | A lockstep testbench (make                     | Passing: random and directed   |
+|     | tile_compact with the released tile's,         |          | sim-compact-lockstep) runs the released tile   | runs of 4.0M and 1.0M cycles   |
+|     | although C2 and C3 change the registers of the |          | and tile_compact side by side and compares     | in two states and of 2.0M and  |
+|     | dot product and of every lane.                 |          | every output in every cycle.                   | 0.4M in four, with no mismatch |
+|     |                                                |          |                                                | and all 65,536 code pairs on   |
+|     |                                                |          |                                                | every lane (Run 27). Both      |
+|     |                                                |          |                                                | planted faults of the patch    |
+|     |                                                |          |                                                | (compact_lockstep_early_sign,  |
+|     |                                                |          |                                                | compact_lockstep_stale_weight) |
+|     |                                                |          |                                                | are caught by make             |
+|     |                                                |          |                                                | fault-compact-lockstep and by  |
+|     |                                                |          |                                                | the faults check of            |
+|     |                                                |          |                                                | engine_compact's sign-off. The |
+|     |                                                |          |                                                | locked bench passes on         |
+|     |                                                |          |                                                | engine_compact.                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P2  | Freeing the small-drive cells (``*xp*`` and    | serious  | The cells are freed for tile_compact alone, by | Passing: the drc and lvs       |
+|     | ``*x1p*``) needs the reason that the platform  |          | a synthesis setting of that level. The kit has | checks of tile_compact's       |
+|     | bars them, their libraries at every corner,    |          | them in its libraries at every corner.         | sign-off. Its timing at SS and |
+|     | the SLVT share and DRC, and the plan gave none |          |                                                | FF with those libraries and    |
+|     | of these.                                      |          |                                                | its SLVT share check cover the |
+|     |                                                |          |                                                | rest.                          |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P3  | The candidates were judged on area alone, and  | serious  | Run 27 gives the timing and power of each      | The trial table of Run 27.     |
+|     | the trial table gave no timing, so a trial     |          | trial. As the flow reports them, T1 (C1 alone) |                                |
+|     | that loses slack looks as good as one that     |          | has +19.3 ps of setup slack at SS and +8.1 ps  |                                |
+|     | does not.                                      |          | of hold slack at FF, and T2 (C1 to C3) +30.7   |                                |
+|     |                                                |          | ps and +8.5 ps.                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P4  | C2 puts 18 nets of fan-out 8 (held_weight and  | serious  | None to the plan. The slack of those paths is  | make compact-held-paths (Run   |
+|     | held_shift) on paths whose slack the plan does |          | taken from the layout.                         | 27): the worst setup slack at  |
+|     | not show.                                      |          |                                                | SS through the 18 registers is |
+|     |                                                |          |                                                | +67.3 ps against the tile's    |
+|     |                                                |          |                                                | +42.9 ps, and repair put 51    |
+|     |                                                |          |                                                | buffers behind them (the       |
+|     |                                                |          |                                                | released tile's 144 copies:    |
+|     |                                                |          |                                                | +95.3 ps, 12 buffers).         |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P5  | The case for C3 was thin. Nothing showed that  | minor    | None to the design. The lockstep testbench     | The lockstep testbench covers  |
+|     | moving the shift into the part-sum cycle gives |          | compares the two tiles.                        | all 65,536 code pairs on every |
+|     | the released result for every pair of codes.   |          |                                                | lane (Run 27).                 |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P6  | The power of the candidates was given only as  | minor    | None before the layout. The sign-off runs give | tile_compact's sign-off power  |
+|     | a direction, with no figure against the goals. |          | the figures.                                   | is 8.8194 mW at TT against the |
+|     |                                                |          |                                                | goal of 10.2945 mW.            |
+|     |                                                |          |                                                | engine_compact's comes from    |
+|     |                                                |          |                                                | its own sign-off run.          |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P7  | The plan gave no IR figure for the shorter     | minor    | The bump sources are generated for 672.192 um  | IR at SS, TT and FF by make    |
+|     | engine and no bump map for its width.          |          | (section 21.6), and the hand-off names the     | power-corners-compact. The     |
+|     |                                                |          | bump map.                                      | bump map is in the             |
+|     |                                                |          |                                                | Holyhead-SWA Engine            |
+|     |                                                |          |                                                | Integration Notes (VDD columns |
+|     |                                                |          |                                                | at x = 6.6 to 646.6 um, VSS at |
+|     |                                                |          |                                                | 24 to 664 um, 40 um pitch).    |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P8  | The clock budgets and the tile models came     | minor    | Both are measured again on the new levels.     | make check-own-compact: the    |
+|     | from the released levels, and both change with |          |                                                | floorplan checks of both       |
+|     | a narrower tile and a shorter trunk.           |          |                                                | levels, the targets and the    |
+|     |                                                |          |                                                | flat timing of the models.     |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P9  | The hold-buffer counts disagree. C4 has 261    | minor    | C6 counted the hold buffers of 13 scan inputs  | Not a check.                   |
+|     | input buffers that drive only a hold buffer,   |          | with the scan links. Section 21.3 now says so. |                                |
+|     | and C6 has 248 hold buffers on neighbour and   |          |                                                |                                |
+|     | port inputs.                                   |          |                                                |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| P10 | The released core is 6,944.28 um2 (52.704 x    | minor    | Section 21.2 gives the core area. The taps     | Not a check.                   |
+|     | 131.76 um), the taps were read as 0.61 points  |          | take 42.75 um2, which the table rounds to      |                                |
+|     | of it rather than 0.62, and the 107 um2 of C1  |          | 42.7, so 0.62 points stands. Section 21.3      |                                |
+|     | was given without its derivation.              |          | gives the 107 um2 as the released tile at the  |                                |
+|     |                                                |          | clock tree (4,041.7 um2) less trial T1         |                                |
+|     |                                                |          | (3,934.6 um2).                                 |                                |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -1083,19 +1083,19 @@ total                                                 11.480
 A combinational cell carries no unit name after flat synthesis, so it is counted in the unit that owns most
 of the registers that it reaches. The tile's units are listed below.
 
-=================  ======  ========  ========  ========
-Tile unit          Cells   Own (mW)  Net (mW)  Total
-=================  ======  ========  ========  ========
-accumulators       6,734   2.382     1.696     4.078
-dot product        3,778   1.797     0.977     2.774
-clock tree         374     0.564     0.898     1.462
-weight times value 2,366   0.494     0.380     0.873
-drain buffer       3,798   0.753     0.064     0.817
-feed register      580     0.582     0.076     0.657
-ports              1,123   0.127     0.418     0.545
-softmax            658     0.190     0.065     0.255
-query register     1,794   0.010     0.009     0.018
-=================  ======  ========  ========  ========
+==================  ======  ========  ========  ========
+Tile unit           Cells   Own (mW)  Net (mW)  Total
+==================  ======  ========  ========  ========
+accumulators        6,734   2.382     1.696     4.078
+dot product         3,778   1.797     0.977     2.774
+clock tree          374     0.564     0.898     1.462
+weight times value  2,366   0.494     0.380     0.873
+drain buffer        3,798   0.753     0.064     0.817
+feed register       580     0.582     0.076     0.657
+ports               1,123   0.127     0.418     0.545
+softmax             658     0.190     0.065     0.255
+query register      1,794   0.010     0.009     0.018
+==================  ======  ========  ========  ========
 
 The engine's own cells draw 11.84 mW of its 46.96 mW, the rest being the SRAMs' views. Its groups and the
 units above 0.2 mW are listed below.
@@ -1622,7 +1622,9 @@ release since) by unit and by cause. A register, clock gate or tap belongs to it
 cell is shared among the units of the registers that it feeds, in proportion to their number, and a cell that
 feeds only output ports belongs to the ports. The columns are registers (Regs), clock gates (Gates),
 synthesized logic (Comb), setup and slew repair (Repair), gates remapped by repair (Remap), hold buffers
-(Hold), port buffers (Port) and clock tree buffers (Tree), in um2. Points are percent of the 6,944 um2 core.
+(Hold), port buffers (Port) and clock tree buffers (Tree), in um2. Points are percent of the core of
+52.704 x 131.76 um (6,944.28 um2). Synthesis of the frozen RTL gives 17,883 cells, and the routed database
+holds 17,532 of them.
 
 ==================  ======  =====  ======  ======  =====  =====  =====  =====  ======  ======
 Unit                Regs    Gates  Comb    Repair  Remap  Hold   Port   Tree   Total   Points
@@ -1658,6 +1660,8 @@ Candidate                              Saving (um2)    Cost and decision
 C1 small-drive cells in synthesis      107 (trial)     Synthesis falls from 3,222.1 to 3,051.0 um2. The
                                                        latest path by synthesis's estimate is 30 ps
                                                        later, and placement adds 45 um2 more repair.
+                                                       The saving is the released tile's 4,041.7 um2
+                                                       at the clock tree less the trial's 3,934.6 um2.
                                                        Smaller input loads lower the power. Taken.
 C2 one weight and shift copy           46              The eight lane copies of the 12-bit weight and
                                                        6-bit shift (144 registers) hold the same value
@@ -1685,8 +1689,11 @@ C5 repair beyond the slack             under 20        Most repair is slew and l
 C6 hold buffers                        under 20        413 sit on scan links between clock-gate branches,
                                                        248 on neighbour and port inputs, where the hold
                                                        window shared with the neighbour needs them, and
-                                                       63 elsewhere. The chains already keep to one
-                                                       branch where they can. Not taken.
+                                                       63 elsewhere. The hold buffers of 13 scan inputs
+                                                       are counted with the scan links, which is why C4
+                                                       finds 261 input buffers that drive only a hold
+                                                       buffer. The chains already keep to one branch
+                                                       where they can. Not taken.
 C7 load multiplexers to clock gates    about 10        111 registers load under an enable (the score and
                                                        its flags in the dot product, 65 in the softmax).
                                                        Two clock gates (0.52 um2) replace about 11 um2 of

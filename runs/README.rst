@@ -74,6 +74,9 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 25   wide.rst             wide    sign-off   0.0 (+25.9)  0.0       +9.6 (FF)   0         0        3,216.9 own
 25   wide.rst             wide    sign-off   0.0 (+44.9)  0.0       +10.1 (FF)  0         0        3,219.5 own
 26   release_1_7.rst      wide    release    0.0 (+44.9)  0.0       +10.1 (FF)  0         0        3,219.5 own
+27   compact.rst          tile_c  trial T1   0.0 (+19.3)  0.0       +8.1 (FF)   not run   not run  3,934.6 CTS
+27   compact.rst          tile_c  sign-off   0.0 (+42.9)  0.0       +8.3 (FF)   0         0        3,803.6
+27   compact.rst          eng_c   sign-off   0.0 (+37.3)  0.0       +9.9 (FF)   0         0        3,268.1 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -85,7 +88,9 @@ and eng_f are the levels tile_fast and engine_fast of the 1.25 GHz grade. Run 22
 (spare, engine_spare) and revision 2 on it in metal (metal, engine_metal) on the ECO engine's final database,
 with incremental routing only, whose overflow the flow does not report. Run 24 maps a second metal-only
 change onto engine_metal's spares without building a level, so it has no layout figures. Run 25 lists the
-first sign-off run of engine_wide (wide), on trial B, and the recorded one on the kept trial D. Synthesis reports
+first sign-off run of engine_wide (wide), on trial B, and the recorded one on the kept trial D. Run 27 lists
+the area-recovered tile's first layout trial, at the clock tree with taps, and the recorded runs of
+tile_compact (tile_c) and engine_compact (eng_c). Synthesis reports
 slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the
 tiles and the ten SRAMs (11,958 um2).
 

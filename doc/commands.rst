@@ -269,7 +269,7 @@ Target                 What it does
 ============
 
 The ECO engine is the error clear of release 1.2, made as a change on the frozen engine's final database
-(Holyhead-SWA Release Notes, section 7). Its targets are listed below in the order of the flow.
+(Holyhead-SWA Release Notes, section 8). Its targets are listed below in the order of the flow.
 
 ======================  ===========================================================================================
 Target                  What it does
@@ -291,7 +291,7 @@ Target                  What it does
 ================
 
 The 1.25 GHz grade builds both levels in build/fast, from the ECO engine's patched sources with the grade's
-own patches, and with its own constraints and settings (Holyhead-SWA Release Notes, sections 5 and 6). Its
+own patches, and with its own constraints and settings (Holyhead-SWA Release Notes, sections 6 and 7). Its
 targets are listed below.
 
 ==========================  =======================================================================================
@@ -309,7 +309,7 @@ Target                      What it does
 ====================
 
 engine_fold has the ECO engine's function and ports and the release tile as it is, laid out in two rows of
-four tiles in build/fold (Holyhead-SWA Release Notes, section 4). Its targets are listed below.
+four tiles in build/fold (Holyhead-SWA Release Notes, section 5). Its targets are listed below.
 
 ==========================  =======================================================================================
 Target                      What it does
@@ -326,7 +326,7 @@ Target                      What it does
 =========================================
 
 engine_spare is the ECO engine's final database with a pool of spare cells in free sites, and engine_metal is
-revision 2 of the register file made on it in wires and vias alone (Holyhead-SWA Release Notes, section 3).
+revision 2 of the register file made on it in wires and vias alone (Holyhead-SWA Release Notes, section 4).
 Their targets are listed below.
 
 ==========================  =======================================================================================
@@ -362,7 +362,7 @@ Target                      What it does
 ================================
 
 engine_wide has revision 2's function with each ring buffer in two 256x256 SRAMs, on the strip's outline and
-pins with the release tile as it is, laid out in build/wide (Holyhead-SWA Release Notes, section 2). Its
+pins with the release tile as it is, laid out in build/wide (Holyhead-SWA Release Notes, section 3). Its
 targets are listed below.
 
 ==========================  =======================================================================================
@@ -381,7 +381,34 @@ Target                      What it does
 ``check-faults-wide``       the planted faults of engine_wide's own checks
 ==========================  =======================================================================================
 
-11 Simulation and Reference Model
+11 Area-Recovered Tile and Engine
+=================================
+
+tile_compact is the tile rebuilt for area from the released RTL with eco/compact_rtl.patch, in a narrower
+outline with the released pins, and engine_compact is engine_wide's top with eight of these tiles, laid out in
+build/compact (Holyhead-SWA Release Notes, section 2). Their targets are listed below.
+
+==========================  =======================================================================================
+Target                      What it does
+==========================  =======================================================================================
+``compact-sources``         applies eco/compact_rtl.patch to a copy of engine_wide's sources
+``sim-compact``             the runs of ``make sim`` on the compact RTL and the locked bench
+``sim-compact-lockstep``    the released tile and tile_compact side by side, every output compared in every cycle
+``final-compact``           both levels to GDS, with their hand-off views in build/compact/handoff and
+                            build/compact/top/handoff
+``handoff-compact``         the same as ``final-compact``
+``views-commit-compact``    copies both levels' abstracts and models into views/compact
+``compact-TARGET``          any tile target run for tile_compact, such as ``compact-place-tile``, or any engine
+                            target run for engine_compact, such as ``compact-route-engine``
+``compact-held-paths``      setup slack at SS through the weight and shift registers of both tiles, with the
+                            buffers behind them
+``power-corners-compact``   power and IR drop at SS, TT and FF, each engine run beside the tile's run of its corner
+``check-own-compact``       the project's own checks on both levels (section 5), with the released pins of the tile
+``check-faults-compact``    the planted faults of the compact levels' own checks
+``fault-compact-lockstep``  the two planted faults of the patch, each run on the lockstep bench
+==========================  =======================================================================================
+
+12 Simulation and Reference Model
 =================================
 
 The bench and the reference model are run by the targets below. Every bench run is listed in design.json.
@@ -398,7 +425,7 @@ Target                What it does
 ``tables-check``      compares rtl/swa_tables_pkg.sv with the output of model/gen_tables.py
 ====================  =============================================================================================
 
-12 Settings
+13 Settings
 ===========
 
 The settings below can be given on the make command line.

@@ -381,13 +381,13 @@ recorded in Run 27: Area-Recovered Tile and Engine.
 |     | um2 leaves the tile at 59.3%, out of band, and |          | outline.                                       |                                |
 |     | the next column (50.544 um) misses both goals. |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| A2  | The released tile's recorded power of 10.2945  | serious  | The goals are the recorded 10.2945 and 148.267 | The power checks of both       |
-|     | mW is over a goal of 10.29 mW, so a tile of    |          | mW. Run 27 gives the top's own power (power_mw | sign-off runs, and the         |
-|     | equal power fails. The engine's figure adds    |          | less macro_power_mw) of engine_wide and        | comparison in Run 27.          |
-|     | the top's own power to eight times the tile    |          | engine_compact side by side, and a rise is a   |                                |
-|     | run's (148.267 = 65.911 + 8 x 10.2945 mW), so  |          | fault (section 21.5).                          |                                |
-|     | a tile 0.3 mW lower hides a rise of 2.4 mW in  |          |                                                |                                |
-|     | the top.                                       |          |                                                |                                |
+| A2  | The released tile's recorded power of 10.2945  | serious  | The goals are the recorded 10.2945 and 148.267 | The power checks of both sign- |
+|     | mW is over a goal of 10.29 mW, so a tile of    |          | mW. Run 27 gives the top's own power (power_mw | off runs. Run 27 finds the top |
+|     | equal power fails. The engine's figure adds    |          | less macro_power_mw) of engine_wide and        | 0.066 mW above engine_wide's   |
+|     | the top's own power to eight times the tile    |          | engine_compact side by side, and a rise is a   | (10.705 against 10.639 mW at   |
+|     | run's (148.267 = 65.911 + 8 x 10.2945 mW), so  |          | fault (section 21.5).                          | TT), traces it to slew repair  |
+|     | a tile 0.3 mW lower hides a rise of 2.4 mW in  |          |                                                | after global routing, and      |
+|     | the top.                                       |          |                                                | leaves it open.                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | A3  | The level lookup takes a complete run before a | serious  | The tile macro of each engine configuration    | Shown once in Run 27: with the |
 |     | partial one, whatever its date, so the power   |          | takes its report from the variable             | tile's TT run present,         |

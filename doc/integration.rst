@@ -1353,3 +1353,106 @@ The engine's ports, port budgets, clocks, modes, reset and scan ports, the bump 
 strip's. The function is revision 2's, so software sees no difference, and the engine's throughput (one key
 per eight cycles, 1,208 cycles for a steady-state block) is the strip's. Every open item of section 14
 applies to engine_wide as to the strip.
+
+18 Area-Recovered Tile and Engine
+=================================
+
+18.1 What an Integrator Sees
+----------------------------
+
+tile_compact is the tile at 50.112 x 131.76 um with the released ports, pin order, function and latency, and
+engine_compact is engine_wide with eight of these tiles, 672.192 x 131.76 um (Holyhead-SWA Engine
+Specification, section 21). A chip that places engine_compact sees engine_wide's pins at their places on an
+outline that ends 20.736 um further west. A chip that places the tile itself sees the released pins on the
+west edge, the east-edge pins at the same heights on a narrower outline, and clk and scan_en moved with the
+middle of the north edge. The views stand in views/compact under the release names, and make handoff-compact
+writes the hand-off of both levels. The figures below come from the sign-off, power and own-check runs of run
+27 (Run 27: Area-Recovered Tile and Engine).
+
+==========================  ============================================================================
+Item                        tile_compact and engine_compact against the tile and engine_wide
+==========================  ============================================================================
+function, registers         the released tile's, with 6,500 registers in place of 6,810; revision 2's in
+                            the engine (ID 0x5357_4102)
+ports, pins, pin order      the tile's ports and pin order, west-edge pins at their released places;
+                            engine_wide's engine pins, held by the frozen checks of both levels
+outline                     tile 50.112 x 131.76 um (6,602.8 um2), engine 672.192 x 131.76 um (88,568 um2)
+tile pitch in the engine    56.16 um (50.112 um of tile and a 6.048 um channel), tile 0 at x = 222.912 um
+timing models               the same pins and arcs, with new values (section 18.3)
+power grid, bumps           the strip's grid and bump pitches on the shorter outline (section 18.4)
+scan chains                 the tile's 16 chains of 406 or 407 flip-flops, chain 8 of the engine 3,393
+==========================  ============================================================================
+
+18.2 Tile Pins
+--------------
+
+Every signal pin of the west edge keeps its released layer and offset, and its partner on the east edge
+keeps the same height, so neighbouring tiles still meet pin to pin across the 6.048 um channels (check-own-
+compact found 382 partners, largest offset 0.000 um). The north-edge pins move with the middle of the edge.
+
+=========  ===========  ====================  ====================
+Pin        Layer        Released x (um)       tile_compact x (um)
+=========  ===========  ====================  ====================
+clk        M5           25.836                24.540
+scan_en    M5           26.844                25.548
+=========  ===========  ====================  ====================
+
+18.3 Clocks
+-----------
+
+The insertion delays that the engine models carry on the clock pins are listed below, as minimum to maximum
+clock tree path at the first slew index, rising, in ps, against engine_wide's models (views/wide).
+
+======  ==========================  ==========================
+Corner  clk, compact (wide)         pclk, compact (wide)
+======  ==========================  ==========================
+SS      479.0 to 553.3 (445.0 to    59.3 to 64.0 (52.4 to
+        520.4)                      57.5)
+TT      370.8 to 429.7 (349.7 to    47.4 to 50.8 (41.2 to
+        414.7)                      46.4)
+FF      311.4 to 362.2 (298.4 to    41.0 to 43.9 (35.5 to
+        358.3)                      40.3)
+======  ==========================  ==========================
+
+The clock at the engine's pins must therefore arrive up to 34 ps earlier at SS than for engine_wide. By the
+targets check of run 27, the tile's pin reaches its latest flip-flop in 234.1 ps at SS (budget 240 ps), the
+engine's root reaches the tile clock pins within 286.5 to 293.5 ps at SS and its latest flip-flop in 565.1 ps
+(budget 580 ps, limit 600 ps), with 31.1 ps of skew across the engine and 17.6 ps within a tile.
+
+18.4 Power, IR Drop and Bumps
+-----------------------------
+
+Power at the workload and the worst static drop at each corner are listed below from the power runs of run
+27, each engine run reading the tile's run of the same corner. The SRAMs' figures rest on their typical views
+and are estimates.
+
+==========  ==============  ==============  ================  =============================
+Corner      tile_compact    engine_compact  engine_wide       Worst drop, engine_compact
+==========  ==============  ==============  ================  =============================
+SS          7.145 mW        121.26 mW       130.97 mW         VDD 1.56% at u_ksink
+TT          8.819 mW        136.53 mW       148.27 mW         VSS 1.33% at u_tile_4
+FF          11.486 mW       160.99 mW       176.37 mW         VSS 1.43% at u_tile_4
+==========  ==============  ==============  ================  =============================
+
+Each drop is the engine's own, within its 1.8% share, and the tile's (0.15% to 0.17%) comes on top. The top's
+own power at TT is 10.705 mW against engine_wide's 10.639 mW (Run 27, section 9).
+
+The bumps keep the pitches of section 8.2 on the shorter outline. The VDD column at x = 686.6 um and the last
+M9 strap of each rail fall off the die, so the map has one VDD column fewer than the strip's, as listed below.
+
+==============================  ======================================================  ===
+Item                            Value                                                   Run
+==============================  ======================================================  ===
+VDD bump columns                x = 6.6 + 40 k, k = 0 to 16 (17 columns)                27
+VSS bump columns                x = 24.0 + 40 k, k = 0 to 16 (17 columns)               27
+bump rows                       y = 10.88 + 30 j, j = 0 to 4                            27
+feed points                     391 on VDD, 391 on VSS                                  27
+==============================  ======================================================  ===
+
+18.5 What Did Not Change
+------------------------
+
+The engine's ports, port budgets, clocks, modes, reset and scan ports, layers, west region and channels are
+engine_wide's, and its function is revision 2's, so software sees no difference. The tile's function, latency
+and throughput (1,208 cycles for a steady-state block) are the released tile's, and its ports keep their
+order. The released levels and their views are unchanged.

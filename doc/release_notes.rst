@@ -8,21 +8,24 @@ Holyhead-SWA Release Notes
 Holyhead-SWA is a sliding-window attention engine with sink tokens, hardened as an ASAP7 macro for a 1.125 GHz
 core clock, with a second speed grade of 1.25 GHz on the same outline and pins. Release 1.0 signed off the
 tile and the engine, and the later releases added an ECO engine, the 1.25 GHz grade, an engine in two rows, a
-spare-cell base with a metal-only revision, and an engine with its ring buffers in 256x256 SRAMs beside them.
+spare-cell base with a metal-only revision, an engine with its ring buffers in 256x256 SRAMs, and an
+area-recovered tile and engine beside them.
 
-Release 1.7 holds:
+Release 1.8 holds:
 
 * the 1.125 GHz grade of release 1.2 (the tile, the frozen engine of release 1.1 and the ECO engine with the
   error clear), rebuilt unchanged, with the final DEF, netlist and SPEF of run 11;
-* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 5), rebuilt unchanged with the final
+* the 1.25 GHz grade (tile_fast and engine_fast) of release 1.4 (section 6), rebuilt unchanged with the final
   DEF, netlist and SPEF of run 17;
-* engine_fold (section 4), a drop-in for the ECO engine by its port list in another outline, with the release
+* engine_fold (section 5), a drop-in for the ECO engine by its port list in another outline, with the release
   tile in orientations N and FN, rebuilt unchanged with the final DEF, netlist and SPEF of run 20; and
-* engine_spare and engine_metal (section 3), the ECO engine with a pool of spare cells, and revision 2 of the
+* engine_spare and engine_metal (section 4), the ECO engine with a pool of spare cells, and revision 2 of the
   register file made on it in metal alone, rebuilt unchanged with the final DEF, netlist and SPEF of run 22;
   and
-* engine_wide (section 2), a drop-in for the ECO engine's slot with revision 2's function and each ring
-  buffer in two 256x256 SRAMs.
+* engine_wide (section 3), a drop-in for the ECO engine's slot with revision 2's function and each ring
+  buffer in two 256x256 SRAMs, rebuilt unchanged with the final DEF, netlist and SPEF of run 25; and
+* tile_compact and engine_compact (section 2), the tile at the same function in an outline 2.592 um
+  narrower, and engine_wide built from eight of them.
 
 The RTL of release 1.1 is frozen at commit 13b3aca. The error clear of release 1.2 is a patch to it, from
 which the ECO engine and the 1.25 GHz grade are built. The bench of release 1.3 adds the review findings of
@@ -31,10 +34,11 @@ of both fast levels run, and which release 1.4 locks. The grade's clock gates ar
 eco/power_tile.patch and eco/power_engine.patch, applied for the grade only. engine_fold is built from the ECO
 engine's patched sources without them. Revision 2 is a further pair of patches on the ECO engine's sources,
 eco/metal_rtl.patch and eco/metal_tb.patch, from which engine_metal is built, and engine_wide is built from
-revision 2's sources with eco/wide_rtl.patch and eco/wide_tb.patch.
+revision 2's sources with eco/wide_rtl.patch and eco/wide_tb.patch. tile_compact and engine_compact are built
+from engine_wide's sources with eco/compact_rtl.patch.
 
 Release 1.4 (tag v1.4) signed off the power revision of the 1.25 GHz grade in its release run (run 18, commit
-3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 6), is kept at tag v1.3. The
+3812302, Run 18: Release 1.4), and its first revision, release 1.3 (section 7), is kept at tag v1.3. The
 release table in Runs is the record of each release's run and commits, and the record of each release run is
 listed below.
 
@@ -49,9 +53,70 @@ Release  Record of the release run
 1.5      Run 21: Release 1.5
 1.6      Run 23: Release 1.6
 1.7      Run 26: Release 1.7
+1.8      Run 28: Release 1.8
 =======  ======================================================
 
-2 Release 1.7: Ring Buffers in 256x256 SRAMs
+2 Release 1.8: Area-Recovered Tile and Engine
+=============================================
+
+.. image:: images/engine_compact_routed.png
+   :alt: Routed engine_compact
+
+tile_compact is the tile rebuilt for area at the same function, ports, pin order, clock and targets, in 50.112
+x 131.76 um in place of 52.704 x 131.76 um, 4.9% less die area. engine_compact is engine_wide's top with
+eight of these tiles, 672.192 x 131.76 um, with every signal pin at engine_wide's place. The picture shows the
+routed engine_compact, drawn from the final DEF of run 27 by flow/lib/final_picture.tcl and scaled down for
+the documents, with the ring pairs and sink pair in the west region and the tiles as abstracts.
+
+* The tile takes the platform's small-drive cells in synthesis, holds one weight and shift copy for all eight
+  lanes in place of one per lane, and registers the 14-bit product fields in the dot product's align stage in
+  place of the 37-bit terms, with the shift after the register (Holyhead-SWA Engine Specification, section
+  21). It has 310 registers fewer at the same latency.
+* Every west-edge pin of the tile keeps its released place and its east-edge partner the same height, so
+  tiles abut as before. clk and scan_en move 1.296 um west with the middle of the north edge.
+* A lockstep testbench runs the released tile and tile_compact side by side over 7.4 million cycles in two
+  and four states, with every weight and value code pair on every lane, and finds no difference.
+* The engine's bumps keep their pitches on the shorter outline, with one VDD column fewer (Holyhead-SWA
+  Engine Integration Notes, section 18.4).
+
+The tile's routed cells are listed below by cause, released against compact, from scripts/area_by_unit.py
+(Run 27: Area-Recovered Tile and Engine, section 5).
+
+=====================================  ==========  ============
+Cause (um2)                            Released    tile_compact
+=====================================  ==========  ============
+registers and clock gates              2,488.5     2,375.7
+synthesized logic                      1,198.2     1,104.8
+setup and slew repair                  104.9       119.1
+gates remapped by repair               47.7        14.1
+hold buffers                           57.8        64.7
+port buffers                           58.1        56.5
+clock tree                             68.2        68.6
+taps and row ends                      42.7        42.7
+total                                  4,066.2     3,846.4
+utilization of the core                58.56%      58.25%
+=====================================  ==========  ============
+
+The sign-off figures of both levels are listed below against the released ones, from the recorded runs and
+power runs of run 27.
+
+==================================  =============  =============  =============  ==============
+Figure                              tile           tile_compact   engine_wide    engine_compact
+==================================  =============  =============  =============  ==============
+Die area                            6,944.3 um2    6,602.8 um2    91,300 um2     88,568 um2
+Setup at SS, func                   +35.7 ps       +42.9 ps       +44.9 ps       +37.3 ps
+Hold at FF, func and shift          +8.1 ps        +8.3 ps        +10.1 ps       +9.9 ps
+Power at TT                         10.2945 mW     8.8194 mW      148.27 mW      136.53 mW
+Top's own power at TT                                             10.639 mW      10.705 mW
+Worst static drop, engine                                         VSS 1.70% FF   VDD 1.56% SS
+==================================  =============  =============  =============  ==============
+
+The top's own power is 0.066 mW above engine_wide's, from slew repair around the ring SRAMs after global
+routing in the shorter die, and is left open (Run 27, section 10). The records are Run 27: Area-Recovered
+Tile and Engine, and Run 28: Release 1.8. The plan's reviews are in the Holyhead-SWA Design Review, section
+8, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 18.
+
+3 Release 1.7: Ring Buffers in 256x256 SRAMs
 ============================================
 
 .. image:: images/engine_wide_routed.png
@@ -105,7 +170,7 @@ Release 1.7 also moves the README's list of make targets into the Holyhead-SWA B
 dry run of a second metal-only change on engine_metal (Run 24: Second Metal-Only Change, Dry Run, and the
 Holyhead-SWA Engine Integration Notes, section 16.5). Nothing released changed.
 
-3 Release 1.6: Spare-Cell Base and Revision 2 in Metal
+4 Release 1.6: Spare-Cell Base and Revision 2 in Metal
 ======================================================
 
 .. image:: images/engine_metal_west.png
@@ -158,7 +223,7 @@ The records are Run 22: Spare-Cell Base and Metal-Only Change, and Run 23: Relea
 the Holyhead-SWA Engine Specification, section 19, the plan's review in the Holyhead-SWA Design Review, section
 6, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 16.
 
-4 Release 1.5: Engine in Two Rows
+5 Release 1.5: Engine in Two Rows
 =================================
 
 .. image:: images/engine_fold_routed.png
@@ -269,7 +334,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 |                            |                      | tile PASS, 29 checks                     |                      |
 +----------------------------+----------------------+------------------------------------------+----------------------+
 
-5 Release 1.4: Power Revision of the 1.25 GHz Grade
+6 Release 1.4: Power Revision of the 1.25 GHz Grade
 ===================================================
 
 .. image:: images/engine_fast_routed.png
@@ -280,7 +345,7 @@ Runs 19 and 20: Engine in Two Rows. The table below sets the targets against the
 
 The 1.25 GHz grade's engine (engine_fast, first picture) has the same floorplan, with its own placement and
 its M7 straps at half the release pitch. Its tile is in the second picture. Both are drawn by
-flow/lib/final_picture.tcl, as in section 8, from the final DEF of run 17 (commit adc9506), the layout of
+flow/lib/final_picture.tcl, as in section 9, from the final DEF of run 17 (commit adc9506), the layout of
 release 1.4's grade, and scaled down for the documents.
 
 Release 1.4 lowers the workload power of the 1.25 GHz grade with the same function, SRAMs, outline, pin
@@ -373,7 +438,7 @@ The grade's views stand in views/fast under the release names. The Holyhead-SWA 
 section 13.5, list what changed for the chip: the clock insertion delays and arcs of the models, power and IR
 drop, and the SLVT share.
 
-6 Release 1.3: Speed Grade of 1.25 GHz
+7 Release 1.3: Speed Grade of 1.25 GHz
 ======================================
 
 This section describes the grade's first revision, release 1.3, kept at tag v1.3. Section 3 gives the power
@@ -454,7 +519,7 @@ Release 1.3's views of the grade stand in views/fast at tag v1.3. The Holyhead-S
 section 13, list what differs for the chip against release 1.2: the timing models' arcs, power and IR drop,
 and the SLVT share.
 
-7 Release 1.2: Error Clear ECO
+8 Release 1.2: Error Clear ECO
 ==============================
 
 A STATUS write with pwdata[3] = 1 now clears the sticky protocol_error, and a STATUS write no longer answers
@@ -495,7 +560,7 @@ The abstract equals that of release 1.1 below its banner. The models keep their 
 pclk arcs moved, by 31.7 ps at most at SS (Holyhead-SWA Engine Integration Notes, section 12). The record of
 the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
-8 Releases 1.0 and 1.1: Tile and Frozen Engine
+9 Releases 1.0 and 1.1: Tile and Frozen Engine
 ==============================================
 
 .. image:: images/tile_routed.png
@@ -503,7 +568,7 @@ the stage is Run 10: Error Clear ECO on the Frozen Engine.
 
 Release 1.0 signed off the tile (swa_tile) and the engine (swa_engine) at 1.125 GHz. Release 1.1 rebuilt the
 same layouts with the hand-off abstracts cut to the outline and to the shapes drawn beyond it, and its engine
-is the frozen engine on which the ECO of release 1.2 is made (section 7). The Holyhead-SWA Engine Integration
+is the frozen engine on which the ECO of release 1.2 is made (section 8). The Holyhead-SWA Engine Integration
 Notes describe release 1.1.
 
 The picture shows the routed tile. It is drawn from the final DEF of run 4, the layout of release 1.1, by

@@ -1753,3 +1753,28 @@ At 672.192 um the last M9 strap of each rail and the VDD bump column at 686.6 um
 sources of the power analysis are generated again for the new width at the same pitch (40 um along the
 strip, 30 um across), and the hand-off names the bump map. The static drop must stay within the 1.8% share at
 SS, TT and FF.
+
+21.7 As Built
+-------------
+
+C1 to C3 were built, and C4 to C7 were not needed. The routed tile holds 3,846.4 um2 of cells with taps
+(58.25% of the core), 219.8 um2 under the released tile, and the engine's west region 51.91%. Both levels
+meet every target of the specification and the locked goals, by their recorded sign-off runs and the
+project's own checks (Run 27: Area-Recovered Tile and Engine).
+
+==============================  ================  ================
+Figure                          tile_compact      engine_compact
+==============================  ================  ================
+die area                        6,602.8 um2       88,568 um2
+setup slack at SS               +42.9 ps          +37.3 ps
+hold slack at FF                +8.3 ps           +9.9 ps
+power at TT (goal)              8.819 mW          136.53 mW
+                                (10.2945 mW)      (148.267 mW)
+SLVT share                      4.8%              6.1%
+tile pin to latest flip-flop    234.1 ps at SS    565.1 ps root to
+                                                  latest, at SS
+==============================  ================  ================
+
+The workload power of the tile fell by 1.475 mW (14%), where section 21.5 had given only its direction. The top's
+own power rose by 0.066 mW over engine_wide's, from repair after global routing and not from the netlist
+(Run 27, section 9).

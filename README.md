@@ -19,7 +19,7 @@ abstracts. It is drawn from the final DEF of run 4, the layout of release 1.1, b
 
 Release 1.7 (tag v1.7) is **signed off**. It adds engine_wide, the strip engine with each ring buffer in two
 256x256 SRAMs, a drop-in for the ECO engine's slot with revision 2's function and six macros in place of ten
-([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
+([Holyhead-SWA Release Notes, section 3](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
 The released levels are unchanged. Its release run (run 26, commit 1083b1d) was made from a fresh clone with an
 empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` and `make check-faults`. It gave
 SIGNOFF PASS on all nine configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32),
@@ -79,14 +79,14 @@ notes that describes it.
 
 | Level | Clock | Configuration | Views | Release notes |
 |---|---|---|---|---|
-| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 8](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 8](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
-| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 7](doc/release_notes.rst#release-1-2-error-clear-eco) |
-| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 5](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 6](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
-| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 4](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
-| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
-| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 3](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
-| Ring buffers in 256x256 SRAMs (engine_wide), revision 2 in the strip's slot with six macros | 1.125 GHz | signoff/engine_wide.toml | views/wide/ | [section 2](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams) |
+| Tile (`swa_tile`), one query row | 1.125 GHz | signoff/tile.toml | views/ | [section 9](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| Frozen engine (`swa_engine`), the engine of release 1.1 | 1.125 GHz | signoff/engine.toml | views/ | [section 9](doc/release_notes.rst#releases-1-0-and-1-1-tile-and-frozen-engine) |
+| ECO engine, the error clear of release 1.2 on the frozen engine | 1.125 GHz | signoff/engine_eco.toml | views/eco/ | [section 8](doc/release_notes.rst#release-1-2-error-clear-eco) |
+| 1.25 GHz grade (tile_fast and engine_fast), power revision of release 1.4 | 1.25 GHz | signoff/tile_fast.toml, signoff/engine_fast.toml | views/fast/ | [section 6](doc/release_notes.rst#release-1-4-power-revision-of-the-1-25-ghz-grade), [section 7](doc/release_notes.rst#release-1-3-speed-grade-of-1-25-ghz) |
+| Engine in two rows (engine_fold) for a near-square slot | 1.125 GHz | signoff/engine_fold.toml | views/fold/ | [section 5](doc/release_notes.rst#release-1-5-engine-in-two-rows) |
+| Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 4](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 4](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
+| Ring buffers in 256x256 SRAMs (engine_wide), revision 2 in the strip's slot with six macros | 1.125 GHz | signoff/engine_wide.toml | views/wide/ | [section 3](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams) |
 
 ## 4 Tools
 

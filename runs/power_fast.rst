@@ -114,15 +114,15 @@ tile 7's pin in 358.4 ps with two pairs of side-by-side buffers (about 58 ps) th
 A BUFx12f stage over about 117 um of M6 takes 40 to 50 ps at SS. Four trials followed, each a layout of the
 engine (trial D also of its power and IR drop at FF).
 
-==========================================  ==============  ==============  ============  ==========  ======
-Trial                                       Tile pins (ps)  Latest flop     Setup (SS)    Power       Kept
-==========================================  ==============  ==============  ============  ==========  ======
-run 16 (LVT tree)                           339.4 to 358.4  596.6 ps        +25.9 ps      6.657 mW    base
-A: own trunk to the tile pins               344.5 to 357.3  636.7 ps        not run       not run     no
-B: SLVT tree and gates in tile and engine   299.9 to 311.3  530.6 ps        +22.7 ps      tile 10.928 no
-C: SLVT tree and gates in the engine only   294.7 to 317.0  555.1 ps        +32.5 ps      6.365 mW    yes
-D: C on the release grid (M7 at 10.8 um)    280.7 to 292.3  539.8 ps        +54.9 ps      not run     no
-==========================================  ==============  ==============  ============  ==========  ======
+==========================================  ==============  ==============  ============  ============  ======
+Trial                                       Tile pins (ps)  Latest flop     Setup (SS)    Power         Kept
+==========================================  ==============  ==============  ============  ============  ======
+run 16 (LVT tree)                           339.4 to 358.4  596.6 ps        +25.9 ps      6.657 mW      base
+A: own trunk to the tile pins               344.5 to 357.3  636.7 ps        not run       not run       no
+B: SLVT tree and gates in tile and engine   299.9 to 311.3  530.6 ps        +22.7 ps      tile 10.928   no
+C: SLVT tree and gates in the engine only   294.7 to 317.0  555.1 ps        +32.5 ps      6.365 mW      yes
+D: C on the release grid (M7 at 10.8 um)    280.7 to 292.3  539.8 ps        +54.9 ps      not run       no
+==========================================  ==============  ==============  ============  ============  ======
 
 Pins and latest flop are check-targets figures at SS, power the engine's own cells at TT, setup the sign-off
 timing check for C and the flow's final report for B and D.
@@ -156,12 +156,12 @@ Both levels were signed off with --record on the build of commit adc9506, tile_f
 engine's levels check reads the tile's run. Their views were copied into views/fast and their figures into
 runs/signoff.csv (commits 66a7db1 and 3812302). tile_fast's layout is run 16's.
 
-===========  ============  ===========  ============  ============  ============  ==========
-Level        Verdict       Power (TT)   Setup (SS)    Hold          Cell area     Run time
-===========  ============  ===========  ============  ============  ============  ==========
-tile_fast    PASS, 29      10.695 mW    +25.2 ps      +7.9 ps (TT)  4,040.0 um2   17 min
-engine_fast  PASS, 31      163.05 mW    +27.7 ps      +10.7 ps (FF) 3,130.2 own   23 min
-===========  ============  ===========  ============  ============  ============  ==========
+===========  ============  ===========  ============  ==============  ============  ==========
+Level        Verdict       Power (TT)   Setup (SS)    Hold            Cell area     Run time
+===========  ============  ===========  ============  ==============  ============  ==========
+tile_fast    PASS, 29      10.695 mW    +25.2 ps      +7.9 ps (TT)    4,040.0 um2   17 min
+engine_fast  PASS, 31      163.05 mW    +27.7 ps      +10.7 ps (FF)   3,130.2 own   23 min
+===========  ============  ===========  ============  ==============  ============  ==========
 
 Slack before and after the revision, at SS for setup and at the worst corner for hold, is tile +21.3 to +25.2
 ps and +8.8 (FF) to +7.9 ps (TT), engine +32.9 to +27.7 ps and +10.3 to +10.7 ps (FF). Both keep the
@@ -170,21 +170,21 @@ scan chain shifts, every control output is known after reset at normal and minim
 models agree with flat timing to 0.7 ps and the engine models to 1.8 ps, the abstract routes from outside in
 four orientations, and all 26 targets are met. Among them:
 
-=====================================  ==============  ==============  ============
-Figure (check-targets)                 SS              FF              Budget at SS
-=====================================  ==============  ==============  ============
-clk pin to the tile clock pins         294.4 to 303.5  up to 210.6     340
-spread of the tile clock pins          9.1             5.2             20
-tile clock pin to tile flip-flops      up to 238.1     up to 141.0     240
-clk pin to the top's flip-flops        488.0 to 542.6  313.9 to 362.7
-clk pin to any flip-flop               542.6           362.7           580
-skew across the engine, clk            54.6            48.8            80
-skew within a tile                     16.8            14.3            60
-static drop, tile + engine, VDD (TT)   0.22% + 1.14%                   3%
-static drop, tile + engine, VSS (TT)   0.23% + 1.25%                   3%
-utilization, tile / west region        58.79% / 51.79%                 58% / 52% +- 1
-SLVT share, tile / engine              7.0% / 6.6%                     35%
-=====================================  ==============  ==============  ============
+=====================================  ================  ==============  ============
+Figure (check-targets)                 SS                FF              Budget at SS
+=====================================  ================  ==============  ============
+clk pin to the tile clock pins         294.4 to 303.5    up to 210.6     340
+spread of the tile clock pins          9.1               5.2             20
+tile clock pin to tile flip-flops      up to 238.1       up to 141.0     240
+clk pin to the top's flip-flops        488.0 to 542.6    313.9 to 362.7
+clk pin to any flip-flop               542.6             362.7           580
+skew across the engine, clk            54.6              48.8            80
+skew within a tile                     16.8              14.3            60
+static drop, tile + engine, VDD (TT)   0.22% + 1.14%                     3%
+static drop, tile + engine, VSS (TT)   0.23% + 1.25%                     3%
+utilization, tile / west region        58.79% / 51.79%                   58% / 52% +- 1
+SLVT share, tile / engine              7.0% / 6.6%                       35%
+=====================================  ================  ==============  ============
 
 The power by group of both levels at TT, before (release 1.3) and after, is listed below. The engine's rows
 are of its own cells; its figure adds eight tiles (85.56 mW), the SRAMs' views (35.14 mW) and the SRAM
@@ -206,19 +206,19 @@ total                     11.480           10.695           11.837           6.3
 By unit, in the same runs (the engine's ports and SRAM macros left out, since release 1.3's split counted
 the macros with the ports):
 
-==================  ============  ============  ==================  ============  ============
-Tile unit           1.3 (mW)      1.4 (mW)      Engine unit         1.3 (mW)      1.4 (mW)
-==================  ============  ============  ==================  ============  ============
-accumulators        4.078         3.816         clock tree          3.328         1.894
-dot product         2.774         2.741         normalizer          2.104         1.058
-clock tree          1.462         1.469         sequencer           1.355         1.068
-weight times value  0.873         0.826         output              1.070         0.139
-drain buffer        0.817         0.757         key ring            0.930         0.548
-feed register       0.657         0.414         value ring          0.847         0.414
-ports               0.545         0.547         ingress             0.749         0.408
-softmax             0.255         0.109         key and value sinks 0.702         0.117
-query register      0.018         0.016         drain collector     0.213         0.145
-==================  ============  ============  ==================  ============  ============
+==================  ============  ============  ====================  ============  ============
+Tile unit           1.3 (mW)      1.4 (mW)      Engine unit           1.3 (mW)      1.4 (mW)
+==================  ============  ============  ====================  ============  ============
+accumulators        4.078         3.816         clock tree            3.328         1.894
+dot product         2.774         2.741         normalizer            2.104         1.058
+clock tree          1.462         1.469         sequencer             1.355         1.068
+weight times value  0.873         0.826         output                1.070         0.139
+drain buffer        0.817         0.757         key ring              0.930         0.548
+feed register       0.657         0.414         value ring            0.847         0.414
+ports               0.545         0.547         ingress               0.749         0.408
+softmax             0.255         0.109         key and value sinks   0.702         0.117
+query register      0.018         0.016         drain collector       0.213         0.145
+==================  ============  ============  ====================  ============  ============
 
 Open
 ====

@@ -63,23 +63,23 @@ planted faults was caught::
 
 The main figures of the two fast levels in run 18 are listed below, with release 1.3's (run 14) beside them.
 
-=====================================  ============  ============  ============  ============
-Figure                                 tile_fast     tile_fast     engine_fast   engine_fast
-                                       1.3           1.4           1.3           1.4
-=====================================  ============  ============  ============  ============
-Power at TT, workload                  11.48 mW      10.695 mW     174.80 mW     163.05 mW
-Goal at TT                             none          10.8 mW       none          169.0 mW
-Power at SS                            9.33 mW       8.75 mW       155.30 mW     146.50 mW
-Power at FF                            14.97 mW      13.95 mW      206.14 mW     190.99 mW
-Setup slack, SS                        +21.3 ps      +25.2 ps      +32.9 ps      +27.7 ps
-Hold slack, worst corner               +8.8 ps (FF)  +7.9 ps (TT)  +10.3 ps (FF) +10.7 ps (FF)
-Worst static drop, own share           0.27% (FF)    0.25% (FF)    1.45% VSS FF  1.41% VDD SS
-Root to latest flop, SS                231.5 ps      238.1 ps      593.6 ps      542.6 ps
-Cell area                              4,045.8 um2   4,040.0 um2   3,318.1 own   3,130.2 own
-Cells placed                           21,205        21,258        23,921 own    22,439 own
-Utilization                            58.88%        58.79%        52.42%        51.79%
-SLVT share                             5.2%          7.0%          5.6%          6.6%
-=====================================  ============  ============  ============  ============
+=====================================  ============  ============  ==============  ============
+Figure                                 tile_fast     tile_fast     engine_fast     engine_fast
+                                       1.3           1.4           1.3             1.4
+=====================================  ============  ============  ==============  ============
+Power at TT, workload                  11.48 mW      10.695 mW     174.80 mW       163.05 mW
+Goal at TT                             none          10.8 mW       none            169.0 mW
+Power at SS                            9.33 mW       8.75 mW       155.30 mW       146.50 mW
+Power at FF                            14.97 mW      13.95 mW      206.14 mW       190.99 mW
+Setup slack, SS                        +21.3 ps      +25.2 ps      +32.9 ps        +27.7 ps
+Hold slack, worst corner               +8.8 ps (FF)  +7.9 ps (TT)  +10.3 ps (FF)   +10.7 ps (FF)
+Worst static drop, own share           0.27% (FF)    0.25% (FF)    1.45% VSS FF    1.41% VDD SS
+Root to latest flop, SS                231.5 ps      238.1 ps      593.6 ps        542.6 ps
+Cell area                              4,045.8 um2   4,040.0 um2   3,318.1 own     3,130.2 own
+Cells placed                           21,205        21,258        23,921 own      22,439 own
+Utilization                            58.88%        58.79%        52.42%          51.79%
+SLVT share                             5.2%          7.0%          5.6%            6.6%
+=====================================  ============  ============  ==============  ============
 
 The tile's root-to-flop row is its clock pin to its latest flip-flop. Hold of tile_fast is +8.8 ps at FF and
 +7.9 ps at TT in release 1.4. The engine's power is eight tiles (85.56 mW), the SRAMs' views (35.14 mW), the

@@ -72,9 +72,16 @@ skew 34.8 ps, worst VSS drop 1.70% at FF, tile models within 0.7 ps and engine m
 timing, and 148.27 mW at TT against engine_metal's 160.40 mW
 ([Run 25: Ring Buffers in 256x256 SRAMs](runs/wide.rst)).
 
+tile_compact and engine_compact meet the same targets in less area, by their recorded runs and own checks (run
+27): tile 6,602.8 um2 at 58.25% routed against 6,944.3 um2 at 58.56%, engine 88,568 um2 against 91,300 um2,
+setup +42.9 and +37.3 ps at SS, hold +8.3 and +9.9 ps at FF, 8.819 mW and 136.53 mW at TT against 10.2945 mW
+and 148.27 mW, SLVT 4.8% and 6.1%, tile pin to latest flop 234.1 ps and root to latest flop 565.1 ps at SS,
+worst drop VDD 1.56% at SS, tile models within 0.8 ps and engine models within 1.9 ps of flat timing
+([Run 27: Area-Recovered Tile and Engine](runs/compact.rst)).
+
 ## 3 Levels
 
-The levels of release 1.7 are listed below, one for each grade and derivative, with the section of the release
+The levels of release 1.8 are listed below, one for each grade and derivative, with the section of the release
 notes that describes it.
 
 | Level | Clock | Configuration | Views | Release notes |
@@ -87,6 +94,7 @@ notes that describes it.
 | Spare-cell base (engine_spare), the ECO engine with a pool of spare cells | 1.125 GHz | signoff/engine_spare.toml | views/spare/ | [section 4](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
 | Revision 2 in metal (engine_metal) on the spare-cell base | 1.125 GHz | signoff/engine_metal.toml | views/metal/ | [section 4](doc/release_notes.rst#release-1-6-spare-cell-base-and-revision-2-in-metal) |
 | Ring buffers in 256x256 SRAMs (engine_wide), revision 2 in the strip's slot with six macros | 1.125 GHz | signoff/engine_wide.toml | views/wide/ | [section 3](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams) |
+| Area-recovered tile (tile_compact) and engine (engine_compact), 50.112 um tiles in engine_wide's top | 1.125 GHz | signoff/tile_compact.toml, signoff/engine_compact.toml | views/compact/ | [section 2](doc/release_notes.rst#release-1-8-area-recovered-tile-and-engine) |
 
 ## 4 Tools
 
@@ -149,6 +157,12 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
   power of its registers' data pins, which follow the accumulators' sum on every cycle, since a gate on each
   data bit does not fit the tile's utilization band. The tile's latest flop stands 238.1 ps from its pin at
   SS, 1.9 ps inside its 240 ps budget.
+- engine_compact's top draws 0.066 mW more than engine_wide's at TT (10.705 against 10.639 mW), though its
+  netlist is the same. The repair after global routing put 1,590 buffers into the shorter die against 339,
+  around the ring SRAMs' channels. Placing the top's cells where engine_wide has them was not tried (Run 27:
+  Area-Recovered Tile and Engine, section 9).
+- The sign-off mutant check drew one mutant in the tile's changed logic, which was caught. The lockstep
+  testbench and two planted faults of the patch stand in for a larger draw.
 
 ## 7 Repository Layout
 
@@ -163,7 +177,7 @@ The folders of the repository are listed below.
 | tests/ | test inputs (cases) and the planted faults of the project's own checks (faults) |
 | constraints/ | constraints of each level by mode |
 | flow/ | floorplan, pin order, power grid, placement, clock tree, routing, ECO, GDS merge and hand-off scripts |
-| eco/ | the RTL and bench patches of release 1.2 with the list of the registers that they change or add, the bench patch of release 1.3, the grade's clock gates of release 1.4, and the RTL and bench patches of revision 2 |
+| eco/ | the RTL and bench patches of release 1.2 with the list of the registers that they change or add, the bench patch of release 1.3, the grade's clock gates of release 1.4, the RTL and bench patches of revision 2 and of the 256x256 derivative, and the area-recovery patch of the tile |
 | signoff/ | sign-off configurations and limits of every level |
 | scripts/ | the project's own checks and the steps of continuous integration |
 | tools/ | all that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |

@@ -111,7 +111,7 @@ Top's own power at TT                                             10.639 mW     
 Worst static drop, engine                                         VSS 1.70% FF   VDD 1.56% SS
 ==================================  =============  =============  =============  ==============
 
-The top's own power is 0.066 mW above engine_wide's, from slew repair around the ring SRAMs after global
+The top's own power is 0.066 mW above engine_wide's, from repair buffers around the ring SRAMs after global
 routing in the shorter die, and is left open (Run 27, section 10). The records are Run 27: Area-Recovered
 Tile and Engine, and Run 28: Release 1.8. The plan's reviews are in the Holyhead-SWA Design Review, section
 8, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 18.

@@ -222,17 +222,22 @@ in engine_wide (release run 26, and the instance table of a power run of this se
 layout, whose power check could not count the tile for lack of the tile's run), 0.066 mW higher.
 scripts/power_groups.py puts the rise in repair buffers (1.902 against 1.723 mW), against less in the clock
 tree (2.651 against 2.715 mW) and in the other logic. The repair after global routing inserted 1,590 buffers
-in 1,128 nets of engine_compact against 339 in 296 nets of engine_wide, and found 1,053 nets into or over
-macros that need sharper edges against 289. The extra buffers lie in the west region around the ring SRAM
-channels (x = 25 to 75 um and 125 to 150 um), where the placement of the same netlist differs with the
-shorter die. The netlist is engine_wide's, so the rise comes from the layout, not from the function.
+in 1,128 nets of engine_compact against 339 in 296 nets of engine_wide, finding 697 long wires against 153
+and 1,053 nets into or over macros that need sharper edges against 289. The extra buffers lie in the west
+region around the ring SRAM channels (x = 25 to 75 um and 125 to 150 um). The netlist is engine_wide's, so
+the rise comes from the layout, not from the function.
+
+A trial in a scratch clone placed the top's cells first at engine_wide's placed positions, with the cells
+east of tile 0 moved west with the tiles, and then ran the flow as it stands. The same repair step still
+inserted 1,550 buffers in 1,103 nets (731 long wires), so the placement is not the cause. The routed length
+of the synthesized nets is 89,968 um in engine_compact against 92,738 um in engine_wide, so the nets are not
+longer either. Why the repair finds more long wires in the shorter die was not found.
 
 10 Not Checked or Left Open
 ===========================
 
-* The top's own power rises by 0.066 mW (0.6%) over engine_wide's. The cause is found (section 9) and not
-  removed. Placing the top's cells where engine_wide's placement has them, with only the tiles moved, would
-  give the same repair, and was not tried.
+* The top's own power rises by 0.066 mW (0.6%) over engine_wide's. The step that adds it is found (section
+  9), but not why that step finds more long wires in the shorter die, and the rise is not removed.
 * The trials T1 and T2 before the signed-off layout were not routed (T1) or were timed by the flow only, and
   their logs were not kept.
 * The mutant check drew one mutant in the changed logic of the tile. The lockstep bench and its two planted

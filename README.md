@@ -159,8 +159,9 @@ The items below stay open. Each is described in the Holyhead-SWA Engine Integrat
   SS, 1.9 ps inside its 240 ps budget.
 - engine_compact's top draws 0.066 mW more than engine_wide's at TT (10.705 against 10.639 mW), though its
   netlist is the same. The repair after global routing put 1,590 buffers into the shorter die against 339,
-  around the ring SRAMs' channels. Placing the top's cells where engine_wide has them was not tried (Run 27:
-  Area-Recovered Tile and Engine, section 9).
+  around the ring SRAMs' channels. A trial that placed the top's cells where engine_wide has them gave the
+  same repair, and why the step finds more long wires is not known (Run 27: Area-Recovered Tile and Engine,
+  section 9).
 - The sign-off mutant check drew one mutant in the tile's changed logic, which was caught. The lockstep
   testbench and two planted faults of the patch stand in for a larger draw.
 

@@ -224,8 +224,9 @@ scripts/power_groups.py puts the rise in repair buffers (1.902 against 1.723 mW)
 tree (2.651 against 2.715 mW) and in the other logic. The repair after global routing inserted 1,590 buffers
 in 1,128 nets of engine_compact against 339 in 296 nets of engine_wide, finding 697 long wires against 153
 and 1,053 nets into or over macros that need sharper edges against 289. The extra buffers lie in the west
-region around the ring SRAM channels (x = 25 to 75 um and 125 to 150 um). The netlist is engine_wide's, so
-the rise comes from the layout, not from the function.
+region around the ring SRAM channels (x = 25 to 75 um and 125 to 150 um). Synthesis gives engine_compact's
+top the same netlist as engine_wide's, byte for byte (1_synth.v, SHA-256 2f51c7de647c428d), so the rise comes
+from the layout, not from the function.
 
 A trial in a scratch clone placed the top's cells first at engine_wide's placed positions, with the cells
 east of tile 0 moved west with the tiles, and then ran the flow as it stands. The same repair step still

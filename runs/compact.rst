@@ -230,9 +230,10 @@ from the layout, not from the function.
 
 A trial in a scratch clone placed the top's cells first at engine_wide's placed positions, with the cells
 east of tile 0 moved west with the tiles, and then ran the flow as it stands. The same repair step still
-inserted 1,550 buffers in 1,103 nets (731 long wires), so the placement is not the cause. The routed length
-of the synthesized nets is 89,968 um in engine_compact against 92,738 um in engine_wide, so the nets are not
-longer either. Why the repair finds more long wires in the shorter die was not found.
+inserted 1,550 buffers in 1,103 nets (731 long wires), so the start of placement is not the cause. The
+global router's first routes had 3,677 tracks of overflow in engine_compact against 1,725 in engine_wide
+(4,970 in the trial) before its extra iterations, and its final routes 296,693 um against 290,036 um. Why
+the repair finds more long wires in the shorter die was not found.
 
 10 Not Checked or Left Open
 ===========================

@@ -389,14 +389,15 @@ recorded in Run 27: Area-Recovered Tile and Engine.
 |     | a tile 0.3 mW lower hides a rise of 2.4 mW in  |          |                                                | after global routing, and      |
 |     | the top.                                       |          |                                                | leaves it open.                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| A3  | The level lookup takes a complete run before a | serious  | The tile macro of each engine configuration    | Shown once in Run 27: with the |
-|     | partial one, whatever its date, so the power   |          | takes its report from the variable             | tile's TT run present,         |
+| A3  | The level lookup takes a complete run before a | serious  | The tile macro of each engine configuration    | Passing: with the tile's TT    |
+|     | partial one, whatever its date, so the power   |          | takes its report from the variable             | sign-off run present,          |
 |     | run of an engine at SS or FF used the tile's   |          | tile_report, which defaults to the tile's own  | engine_wide's FF power run     |
-|     | TT sign-off run unless that folder was         |          | sign-off run. Every power target passes the    | counts the tile at its FF      |
-|     | removed. Left in place, it puts engine_wide at |          | tile report of its corner, and no target       | power (176.37 mW, the recorded |
-|     | about 151.3 mW at FF against 176.37 mW, and    |          | removes the folder of another run.             | figure). make power-corners    |
-|     | the VSS drop at u_tile_7 is judged on 23% less |          |                                                | and power-corners-compact.     |
-|     | tile current while every check passes.         |          |                                                |                                |
+|     | TT sign-off run unless that folder was         |          | sign-off run. Every power target passes the    | gave 176.37 mW, the recorded   |
+|     | removed. Left in place, it puts engine_wide at |          | tile report of its corner, and no target       | figure, and engine_compact's   |
+|     | about 151.3 mW at FF against 176.37 mW, and    |          | removes the folder of another run.             | counted each tile at its FF    |
+|     | the VSS drop at u_tile_7 is judged on 23% less |          |                                                | run's 11.49 mW (Run 27). make  |
+|     | tile current while every check passes.         |          |                                                | power-corners and power-       |
+|     |                                                |          |                                                | corners-compact.               |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | A4  | In a release run a pending row fails the goals | serious  | make signoff runs every step, writes each      | The release 1.8 run, whose     |
 |     | check, so a missed compact goal gives SIGNOFF  |          | verdict to build/signoff/verdicts.txt and the  | record is still to be written. |

@@ -204,7 +204,10 @@ proof of the placed compact tile (make compact-equiv-place-tile) passed in CI.
 ===================
 
 Power and drop at each corner come from make power-corners-compact, each engine run reading the tile's run
-of the same corner, beside engine_wide's of run 26.
+of the same corner, beside engine_wide's of run 26. engine_compact's FF run counted each tile at 11.49 mW,
+the figure of the tile's FF run, while tile_compact's TT sign-off run stood in build/signoff/tile_compact. An
+FF power run of engine_wide in an earlier session, beside the tile's TT sign-off run, likewise gave 176.37 mW,
+its recorded figure.
 
 ==============================  ==================  ==================  ==================
 Figure                          SS                  TT                  FF

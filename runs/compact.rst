@@ -235,8 +235,11 @@ A trial in a scratch clone placed the top's cells first at engine_wide's placed 
 east of tile 0 moved west with the tiles, and then ran the flow as it stands. The same repair step still
 inserted 1,550 buffers in 1,103 nets (731 long wires), so the start of placement is not the cause. The
 global router's first routes had 3,677 tracks of overflow in engine_compact against 1,725 in engine_wide
-(4,970 in the trial) before its extra iterations, and its final routes 296,693 um against 290,036 um. Why
-the repair finds more long wires in the shorter die was not found.
+(4,970 in the trial) before its extra iterations, and its final routes 296,693 um against 290,036 um. The
+clock tree differs as well: engine_compact's has 139 leaf buffers against 97, most of the extra ones in the
+west region, and global routing found 199 clock nets against 154. Whether the clock nets take the tracks
+that the other nets then go around was not tested, so why the repair finds more long wires in the shorter
+die is not known.
 
 10 Not Checked or Left Open
 ===========================

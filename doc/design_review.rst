@@ -399,11 +399,11 @@ recorded in Run 27: Area-Recovered Tile and Engine.
 |     | tile current while every check passes.         |          |                                                | power-corners and power-       |
 |     |                                                |          |                                                | corners-compact.               |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| A4  | In a release run a pending row fails the goals | serious  | make signoff runs every step, writes each      | The release 1.8 run, whose     |
-|     | check, so a missed compact goal gives SIGNOFF  |          | verdict to build/signoff/verdicts.txt and the  | record is still to be written. |
-|     | FAIL and make stops in that group. With        |          | time of each stage to stages.txt, and runs the |                                |
-|     | tile_compact beside the released tiles, no     |          | compact levels as the last group. It fails at  |                                |
-|     | engine group, own check or planted fault would |          | the end if any step failed.                    |                                |
+| A4  | In a release run a pending row fails the goals | serious  | make signoff runs every step, writes each      | Passing: the release 1.8 run   |
+|     | check, so a missed compact goal gives SIGNOFF  |          | verdict to build/signoff/verdicts.txt and the  | (Run 28) ran unattended, with  |
+|     | FAIL and make stops in that group. With        |          | time of each stage to stages.txt, and runs the | 60 runs and steps at status 0  |
+|     | tile_compact beside the released tiles, no     |          | compact levels as the last group. It fails at  | and the wall time of each      |
+|     | engine group, own check or planted fault would |          | the end if any step failed.                    | stage recorded.                |
 |     | run, and the nine released levels would get no |          |                                                |                                |
 |     | verdict.                                       |          |                                                |                                |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -112,7 +112,8 @@ Worst static drop, engine                                         VSS 1.70% FF  
 ==================================  =============  =============  =============  ==============
 
 The top's own power is 0.066 mW above engine_wide's, from repair buffers around the ring SRAMs after global
-routing in the shorter die, and is left open (Run 27, section 10). The records are Run 27: Area-Recovered
+routing in the shorter die, and is left open (Run 27, section 10). Release 1.8's run (run 28, commit 2402855)
+gave SIGNOFF PASS on all eleven configurations, from a fresh clone in one unattended make. The records are Run 27: Area-Recovered
 Tile and Engine, and Run 28: Release 1.8. The plan's reviews are in the Holyhead-SWA Design Review, section
 8, and what the chip sees in the Holyhead-SWA Engine Integration Notes, section 18.
 

@@ -77,6 +77,8 @@ Run  Record               Level   Stage      WNS (ps)     TNS (ps)  Hold (ps)   
 27   compact.rst          tile_c  trial T1   0.0 (+19.3)  0.0       +8.1 (FF)   not run   not run  3,934.6 CTS
 27   compact.rst          tile_c  sign-off   0.0 (+42.9)  0.0       +8.3 (FF)   0         0        3,803.6
 27   compact.rst          eng_c   sign-off   0.0 (+37.3)  0.0       +9.9 (FF)   0         0        3,268.1 own
+28   release_1_8.rst      tile_c  release    0.0 (+42.9)  0.0       +8.3 (FF)   0         0        3,803.6
+28   release_1_8.rst      eng_c   release    0.0 (+37.3)  0.0       +9.9 (FF)   0         0        3,268.1 own
 ===  ===================  ======  =========  ===========  ========  ==========  ========  =======  ===========
 
 Run 12 timed the final layouts of release 1.2 at 800 ps without changing them. Run 19 lists the flow's final
@@ -115,10 +117,16 @@ Release  Configurations signed off    Release run            Commit of the run  
          tile_fast, engine_fast,
          engine_fold, engine_spare,
          engine_metal
-1.7      tile, engine, engine_eco,    26, release_1_7.rst    1083b1d            the commit that
-         tile_fast, engine_fast,                                                adds this row
+1.7      tile, engine, engine_eco,    26, release_1_7.rst    1083b1d            11c43aa
+         tile_fast, engine_fast,
          engine_fold, engine_spare,
          engine_metal, engine_wide
+1.8      tile, engine, engine_eco,    28, release_1_8.rst    2402855            the commit that
+         tile_fast, engine_fast,                                                adds this row
+         engine_fold, engine_spare,
+         engine_metal, engine_wide,
+         tile_compact,
+         engine_compact
 =======  ===========================  =====================  =================  ==================
 
 Release 1.0 had a first release run, run 5, made from commit cd6d8bd and recorded in b719600. The later record
@@ -127,4 +135,5 @@ at the last one (v1.3 at 14d42d4, v1.4 at 9e38d01). Release 1.5 had a first star
 b73809b, whose four engine sign-off runs side by side ran out of memory; tag v1.5 is placed at the commit that
 adds its row, f438657. Release 1.6 had one start of run 23; tag v1.6 is placed at 6d1bd63. Release 1.7 had one start of run 26,
 whose last steps ran by hand on the same build (Run 26: Release 1.7); tag v1.7 is placed at the commit that
-adds its row. Where tags v1.0 to v1.2 were placed is not recorded.
+adds its row, 11c43aa. Release 1.8 had one start of run 28, unattended from start to end; tag v1.8 is placed
+at the commit that adds its row. Where tags v1.0 to v1.2 were placed is not recorded.

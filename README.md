@@ -17,18 +17,20 @@ abstracts. It is drawn from the final DEF of run 4, the layout of release 1.1, b
 
 ## 1 Status
 
-Release 1.7 (tag v1.7) is **signed off**. It adds engine_wide, the strip engine with each ring buffer in two
-256x256 SRAMs, a drop-in for the ECO engine's slot with revision 2's function and six macros in place of ten
-([Holyhead-SWA Release Notes, section 3](doc/release_notes.rst#release-1-7-ring-buffers-in-256x256-srams)).
-The released levels are unchanged. Its release run (run 26, commit 1083b1d) was made from a fresh clone with an
-empty build folder by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` and `make check-faults`. It gave
-SIGNOFF PASS on all nine configurations: the tile (29 checks), the frozen engine (31), the ECO engine (32),
-tile_fast (30), engine_fast (32), engine_fold (32), engine_spare (32), engine_metal (33) and engine_wide
-(33, its five planted faults of the ring controller caught), with the locked limits compared, the goals
-met, the views in views/ and its six subfolders equal to a fresh build, and the recorded figures matched. The
-project's own checks passed on all seven engines, and each of the twenty-seven planted faults of `make
-check-faults` was caught. Three steps ran beside others on the same build to fit the session, as the record
-says: [Run 26: Release 1.7](runs/release_1_7.rst).
+Release 1.8 (tag v1.8) is **signed off**. It adds tile_compact, the tile rebuilt for area at the same function,
+ports, pin order, clock and targets in 50.112 x 131.76 um (4.9% less die area), and engine_compact,
+engine_wide's top with eight of these tiles in 672.192 x 131.76 um
+([Holyhead-SWA Release Notes, section 2](doc/release_notes.rst#release-1-8-area-recovered-tile-and-engine)).
+The released levels are unchanged. Its release run (run 28, commit 2402855) was made from a fresh clone with an
+empty build folder by one unattended `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` and `make
+check-faults`, in 3 h 58 min. It gave SIGNOFF PASS on all eleven configurations: the tile (29 checks), the
+frozen engine (31), the ECO engine (32), tile_fast (30), engine_fast (32), engine_fold (32), engine_spare (32),
+engine_metal (33), engine_wide (33), tile_compact (30) and engine_compact (33, its seven planted faults
+caught), with the locked limits compared, the goals met, the views in views/ and its seven subfolders equal to
+a fresh build, and the recorded figures matched. The project's own checks passed on all eight engines, and
+each of the thirty-one planted faults of `make check-faults` was caught:
+[Run 28: Release 1.8](runs/release_1_8.rst). The figures in this README come from runs 11, 25, 27 and 28 as
+each line says.
 
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
@@ -120,14 +122,18 @@ integration and of sign-off, is described in [Holyhead-SWA Build Commands](doc/c
 
 ## 6 Closed and Open Items
 
-Release 1.7 closes the items below.
+Release 1.8 closes the items below.
 
-- All nine configurations gave SIGNOFF PASS under the release bars in run 26, which admit no open item.
-- The project's own checks passed on all seven engines, and each of the twenty-seven planted faults was
+- All eleven configurations gave SIGNOFF PASS under the release bars in run 28, which admit no open item.
+- tile_compact meets its die-area goal (6,602.8 um2, at most 6,603) and power goal (8.819 mW at TT, at most
+  10.2945), and engine_compact its own (88,568 um2, at most 88,600; 136.53 mW, at most 148.267), with every
+  other target of the specification met by the sign-off runs and own checks.
+- A lockstep testbench compares the released tile with tile_compact in every cycle, over all 65,536 code
+  pairs on every lane, and catches two planted faults of the patch.
+- The project's own checks passed on all eight engines, and each of the thirty-one planted faults was
   caught.
-- A second metal-only change was tried on engine_metal as a dry run (Run 24): revision 2's cones as a stand-in
-  do not fit cluster 1 alone and fit clusters 1 and 2, at most 57.8 um from their pins.
-- tb/pending is empty at tag v1.7.
+- Continuous integration runs its 30 steps in three groups side by side, in 9.2 minutes beside run 28.
+- tb/pending is empty at tag v1.8.
 
 The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 14.
 

@@ -135,7 +135,8 @@ Release 1.8 closes the items below.
 - Continuous integration runs its 30 steps in three groups side by side, in 9.2 minutes beside run 28.
 - tb/pending is empty at tag v1.8.
 
-The items below stay open. Each is described in the Holyhead-SWA Engine Integration Notes, section 14.
+The items below stay open. All but the last two are described in the Holyhead-SWA Engine Integration Notes,
+section 14, and those two in Run 27: Area-Recovered Tile and Engine.
 
 - The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
   modes need none but serve timing of the engine netlist only.

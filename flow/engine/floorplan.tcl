@@ -245,6 +245,6 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # The scan inputs stay open until the chains are stitched after placement.
-check_endpoints $::results_dir/2_floorplan.endpoints.rpt "/SI\$|$::constant_tile_inputs"
+check_endpoints $::results_dir/2_floorplan.endpoints.rpt {/SI$}
 report_stage_design 2_floorplan
 save_stage 2_floorplan

@@ -91,7 +91,7 @@ estimate_parasitics -placement
 global_connect
 check_supply_pins
 check_macros
-check_endpoints $::results_dir/3_place.endpoints.rpt $::constant_tile_inputs
+check_endpoints $::results_dir/3_place.endpoints.rpt
 report_stage_design 3_place
 report_stage_timing 3_place
 save_stage 3_place

@@ -56,8 +56,3 @@ set_layer_parasitics
 # ----------------------------------------------------------------------------
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
-
-# Bit 7 of the per-row vectors leaves every tile as a constant 0, which the
-# tile's timing model carries without an arc, so the next tile's input pin is
-# seen as unconstrained.
-set ::constant_tile_inputs {/feed_in_(mask|qsel|dsel)\[7\]$}

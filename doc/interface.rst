@@ -207,10 +207,11 @@ The APB port is an APB3 completer with zero wait states. pready is high whenever
 reset, so each access completes in its first access cycle, and prdata and pslverr are valid in that cycle.
 While apb_rst is set, pready is low and no access completes. paddr[1:0] are ignored.
 
-The register file exists in two revisions, which ID[7:0] tells apart. Revision 1 (0x01) is that of every
-released level. Revision 2 (0x02) is made in metal only on the same layout and adds CAPS and
-STATUS.apb_error. The result of each kind of access is listed below, with the revisions in which it holds.
-In revision 1, offset 0x010 is one of the other offsets.
+The register file exists in two revisions, which ID[7:0] tells apart. Revision 1 (0x01) is that of the ECO
+engine, engine_fast, engine_fold and engine_spare. Revision 2 (0x02), that of engine_metal, engine_wide and
+engine_compact, adds CAPS and STATUS.apb_error. The frozen engine of release 1.1 also reads 0x01, but it has
+no error clear and answers pslverr to a STATUS write. The result of each kind of access is listed below, with
+the revisions in which it holds. In revision 1, offset 0x010 is one of the other offsets.
 
 =============================================  ========  ==================================================
 Access                                         Revision  Result
@@ -279,7 +280,9 @@ Bit  Field           Meaning
                      not been written since that transfer's value was latched.
 1    core_ready      The core is out of reset and holds a configuration (core_rst low and
                      cfg_loaded high).
-2    core_busy       A block is being loaded, waits to start, or is issuing its keys.
+2    core_busy       A block is being loaded (from its first QUERY beat), waits to start
+                     or issues its keys, drain requests are pending, or an output beat
+                     waits (m_axis_tvalid high). A taken START alone leaves it 0.
 3    protocol_error  Sticky. Set by a stream error (section 2.5), cleared by a taken START,
                      by a core reset and by a STATUS write with pwdata[3] = 1 (section 4.5).
 4    apb_error       Revision 2. Sticky. Set by every access that answers pslverr, cleared
@@ -296,7 +299,9 @@ a START is taken. A sequence that has started is not affected by a later write.
 
 After an APB reset alone, WINDOW holds 128 again, and the host rewrites it before the next START if it needs
 another value. After a core reset alone, the engine fetches the current WINDOW value by itself, and
-s_axis_tready stays low until it has.
+s_axis_tready stays low until it has. With both domains out of reset, cfg_pending is cleared at most 20 pclk
+cycles after the last accepted WINDOW write or the edge that clears apb_rst, and s_axis_tready rises at most
+40 pclk cycles after the later of the edges that clear core_rst and apb_rst.
 
 4.5 Clearing protocol_error
 ---------------------------
@@ -374,7 +379,8 @@ pwdata[3] and pwdata[4] of a STATUS write act independently, so one write can cl
 one. A STATUS write never answers pslverr, so a set and a clear never meet in one access. Because prdata is
 registered at the end of the setup phase, a STATUS read returns the flag as it stood then. The first access
 that shows a set or a clear is the access after the one that made it, also when that access starts in the
-next pclk cycle.
+next pclk cycle. A read that waits through an APB reset returns the register values of the cycle before the
+one in which it completes.
 
 5 Scan Ports
 ============
@@ -382,7 +388,9 @@ next pclk cycle.
 scan_en selects mode shift. In mode func it must be held at 0, and scan_in is then ignored. In mode shift
 both clocks run at 10 ns and chain k shifts from scan_in[k] to scan_out[k]. The chains are listed in the
 Engine Specification, section 14. They are inserted during layout, so the RTL and the synthesized netlist
-drive scan_out with 0.
+drive scan_out with 0. The RTL has no chains. In mode shift its clock gates are open and its state is
+undefined, so an RTL simulation turns the engine's assertions off while scan_en is 1. Both resets are applied
+before mode func resumes.
 
 6 Resets at the Ports
 =====================

@@ -94,6 +94,10 @@ pclk   pclk  5 ns       10 ns       APB registers, APB side of the
                                     configuration transfer
 =====  ====  =========  ==========  ==============================
 
+Either clock may run slower than its listed period in mode func, at any ratio of the two. The times of the
+Holyhead-SWA Interface Specification, sections 4.4 and 4.5, in ns and in pclk cycles and edges, hold at the
+listed periods. Both clocks run without stopping in mode func.
+
 Mode func is normal operation with scan_en held at 0. Mode shift holds scan_en at 1 and shifts all scan
 chains at 100 MHz. The clock uncertainty is 27 ps for setup and 8 ps for hold, on both clocks in both modes.
 Timing is signed off at the SS (0.63 V, 100 C), TT and FF corners with 5% OCV. Setup is closed at SS, and

@@ -92,7 +92,9 @@ with incremental routing only, whose overflow the flow does not report. Run 24 m
 change onto engine_metal's spares without building a level, so it has no layout figures. Run 25 lists the
 first sign-off run of engine_wide (wide), on trial B, and the recorded one on the kept trial D. Run 27 lists
 the area-recovered tile's first layout trial, at the clock tree with taps, and the recorded runs of
-tile_compact (tile_c) and engine_compact (eng_c). Synthesis reports
+tile_compact (tile_c) and engine_compact (eng_c). Run 29 (endpoint_gate.rst) rebuilt and signed off every
+level after a change to the flow's endpoint gate, with release 1.8's layouts and figures, so it adds no row.
+Synthesis reports
 slack only as its own estimate, so its WNS is not listed. Engine areas are of the top's own cells, without the
 tiles and the ten SRAMs (11,958 um2).
 

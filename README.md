@@ -32,6 +32,14 @@ each of the thirty-one planted faults of `make check-faults` was caught:
 [Run 28: Release 1.8](runs/release_1_8.rst). The figures in this README come from runs 11, 25, 27 and 28 as
 each line says.
 
+After release 1.8, the flow's unconstrained-endpoint gate counts the tiles' feed_in_mask[7], feed_in_qsel[7]
+and feed_in_dsel[7], which it had left out in every engine level (commit 47eac8d), and the Interface and Engine
+Specifications were corrected on register revisions, core_busy, transfer bounds, clocks and mode shift. No
+layout step changed. Run 29 (commit 47eac8d) rebuilt every level from a fresh clone in the same way as run 28
+and gave SIGNOFF PASS on all eleven configurations, with every layout equal to release 1.8's, the own checks
+passed on all eight engines and all thirty-one planted faults caught: [Run 29: Endpoint Gate Without
+Exemptions](runs/endpoint_gate.rst). Every figure of release 1.8 in this README holds for that commit.
+
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
 release table in [Runs](runs/README.rst) is the record of each release's run and commits.
@@ -134,9 +142,13 @@ Release 1.8 closes the items below.
   caught.
 - Continuous integration runs its 30 steps in three groups side by side, in 9.2 minutes beside run 28.
 - tb/pending is empty at tag v1.8.
+- After it, the unconstrained-endpoint gate passed in every engine level with no tile pin exempted, in
+  continuous integration's 30 steps on a fresh clone of 47eac8d (839 s beside run 29), and it stops the
+  floorplan on a tile model without an arrival at feed_in_mask[7] (Run 29, section 4).
 
-The items below stay open. All but the last two are described in the Holyhead-SWA Engine Integration Notes,
-section 14, and those two in Run 27: Area-Recovered Tile and Engine.
+The items below stay open. All but the last four are described in the Holyhead-SWA Engine Integration Notes,
+section 14, the next two in Run 27: Area-Recovered Tile and Engine, the gate's in Run 29: Endpoint Gate Without
+Exemptions, and the last one here.
 
 - The hand-off constraints as written call a procedure of the sign-off command. Their resolved copies of both
   modes need none but serve timing of the engine netlist only.
@@ -171,6 +183,12 @@ section 14, and those two in Run 27: Area-Recovered Tile and Engine.
   section 9).
 - The sign-off mutant check drew one mutant in the tile's changed logic, which was caught. The lockstep
   testbench and two planted faults of the patch stand in for a larger draw.
+- The flow's unconstrained-endpoint gate stops on a tile input that has a check but no arrival, but not on
+  one whose model lacks its setup and hold arcs, since such a pin is no endpoint. It counts the report's
+  lines that hold a pin name alone, so a report in another form would count none.
+- The bounds of the configuration transfer in the Holyhead-SWA Interface Specification, section 4.4 (20 and
+  40 pclk cycles), rest on the handshake's cycle count at the listed periods. No bench or sign-off check
+  measures them, and the bench's crossings have no cell delays.
 
 ## 7 Repository Layout
 

@@ -300,8 +300,8 @@ a START is taken. A sequence that has started is not affected by a later write.
 After an APB reset alone, WINDOW holds 128 again, and the host rewrites it before the next START if it needs
 another value. After a core reset alone, the engine fetches the current WINDOW value by itself, and
 s_axis_tready stays low until it has. With both domains out of reset, cfg_pending is cleared at most 20 pclk
-cycles after the last accepted WINDOW write or the edge that clears apb_rst, and s_axis_tready rises at most
-40 pclk cycles after the later of the edges that clear core_rst and apb_rst.
+cycles after the latest of the last accepted WINDOW write and the edges that clear core_rst and apb_rst, and
+s_axis_tready rises at most 40 pclk cycles after the later of the edges that clear core_rst and apb_rst.
 
 4.5 Clearing protocol_error
 ---------------------------
@@ -389,8 +389,8 @@ scan_en selects mode shift. In mode func it must be held at 0, and scan_in is th
 both clocks run at 10 ns and chain k shifts from scan_in[k] to scan_out[k]. The chains are listed in the
 Engine Specification, section 14. They are inserted during layout, so the RTL and the synthesized netlist
 drive scan_out with 0. The RTL has no chains. In mode shift its clock gates are open and its state is
-undefined, so an RTL simulation turns the engine's assertions off while scan_en is 1. Both resets are applied
-before mode func resumes.
+undefined, so an RTL simulation turns the engine's assertions off from the rise of scan_en until both resets
+have ended. Both resets are applied before mode func resumes.
 
 6 Resets at the Ports
 =====================

@@ -32,13 +32,12 @@ each of the thirty-one planted faults of `make check-faults` was caught:
 [Run 28: Release 1.8](runs/release_1_8.rst). The figures in this README come from runs 11, 25, 27 and 28 as
 each line says.
 
-After release 1.8, the flow's unconstrained-endpoint gate counts the tiles' feed_in_mask[7], feed_in_qsel[7]
-and feed_in_dsel[7], which it had left out in every engine level (commit 47eac8d), and the Interface and Engine
-Specifications were corrected on register revisions, core_busy, transfer bounds, clocks and mode shift. No
-layout step changed. Run 29 (commit 47eac8d) rebuilt every level from a fresh clone in the same way as run 28
-and gave SIGNOFF PASS on all eleven configurations, with every layout equal to release 1.8's, the own checks
-passed on all eight engines and all thirty-one planted faults caught: [Run 29: Endpoint Gate Without
-Exemptions](runs/endpoint_gate.rst). Every figure of release 1.8 in this README holds for that commit.
+The figures of release 1.8 in this README hold at commit 47eac8d. There, with the flow's
+unconstrained-endpoint gate counting every tile pin at placement, Run 29 rebuilt every level from a fresh
+clone in the same way as run 28 and gave SIGNOFF PASS on all eleven configurations, with every layout equal to
+release 1.8's, the own checks passed on all eight engines and all thirty-one planted faults caught: [Run 29:
+Endpoint Gate Without Exemptions](runs/endpoint_gate.rst). The commits after it change documents and records
+only.
 
 Every release, with its pictures, changes and figures, is described in the
 [Holyhead-SWA Release Notes](doc/release_notes.rst). The tags are a convenience that a clone may lack, and the
@@ -130,7 +129,7 @@ integration and of sign-off, is described in [Holyhead-SWA Build Commands](doc/c
 
 ## 6 Closed and Open Items
 
-Release 1.8 closes the items below.
+The items below are closed.
 
 - All eleven configurations gave SIGNOFF PASS under the release bars in run 28, which admit no open item.
 - tile_compact meets its die-area goal (6,602.8 um2, at most 6,603) and power goal (8.819 mW at TT, at most
@@ -142,9 +141,10 @@ Release 1.8 closes the items below.
   caught.
 - Continuous integration runs its 30 steps in three groups side by side, in 9.2 minutes beside run 28.
 - tb/pending is empty at tag v1.8.
-- After it, the unconstrained-endpoint gate passed in every engine level with no tile pin exempted, in
-  continuous integration's 30 steps on a fresh clone of 47eac8d (839 s beside run 29), and it stops the
-  floorplan on a tile model without an arrival at feed_in_mask[7] (Run 29, section 4).
+- The unconstrained-endpoint gate skips only the scan inputs at the floorplan, which stay open until the
+  chains are stitched, and nothing at placement. It passes in every engine level in continuous integration's
+  30 steps on a fresh clone of 47eac8d (839 s beside run 29), and it stops the floorplan on a tile model
+  without an arrival at feed_in_mask[7] (Run 29, section 4).
 
 The items below stay open. All but the last four are described in the Holyhead-SWA Engine Integration Notes,
 section 14, the next two in Run 27: Area-Recovered Tile and Engine, the gate's in Run 29: Endpoint Gate Without
